@@ -1,0 +1,36 @@
+include = "signoff/vte.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/vte.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/fakeram_256x64.sv"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added after the floorplan"
+
+# POWER
+
+[power]
+workload = "test=workload"
