@@ -71,11 +71,12 @@ drain port.
 Clock gates, clock muxes, synchronizers and SRAMs are used only through
 ``vte_clock_gate``, ``vte_clock_mux``, ``vte_sync`` and ``vte_sram``.
 
-LANES is the top-level parameter of ``vte``. Its default, 4, is the value
+LANES is the top-level parameter of ``vte``. Its default, 2, is the value
 built. A beat of up to eight addresses takes ceil(count / LANES) cycles,
 since the stride state changes only at the end of a beat. Only LANES of 2
 and 4 give one address per lane per cycle, so the first synthesis chose
-between those two (see Size).
+between those two (see Size). At LANES = 2 a 64-element gather takes 32
+cycles on each core.
 
 Ingress
 -------
@@ -194,7 +195,8 @@ At the end of the beat, in one cycle, L becomes e_{c-1}. The new stride is
 S = d_{c-1}, the delta of the beat's last element. If S != C, then P takes
 C and C takes S. Otherwise C and P are unchanged.
 
-At LANES = 4 an address item is at most 2 + 1 + 2 + 4 x 53 = 217 bits.
+An address item is at most 3 + log2(LANES) + 53 LANES bits, which is 110
+at LANES = 2 and 217 at LANES = 4.
 
 Sync item
 ~~~~~~~~~
@@ -218,7 +220,8 @@ Segments
 In each cycle the symbol merge of a core joins, in this order, a sync item
 if one is due, the address item of that cycle, and the record of that
 cycle, each only if present. A segment is therefore at most
-27 + 217 + 147 = 391 bits, and starts with an item.
+27 + 217 + 147 = 391 bits at LANES = 4 (284 at LANES = 2), and starts
+with an item.
 
 Words
 -----
@@ -498,6 +501,10 @@ SRAM. LVT is the default flavour, and SLVT stays under 32% of cells.
 Size
 ----
 
-LANES defaults to 4. The first synthesis counts cells per unit, and LANES
-is then set to 2 or 4, whichever comes nearer 80,000 cells. The count and
-the choice are in runs/.
+The first synthesis counted 122,316 cells at LANES = 4 and 105,870 at
+LANES = 2, with the 32 macros besides. LANES is therefore 2, the value
+nearer the planned 80,000 cells. The block is still about a third above
+that estimate, mostly because each slice takes 14,900 cells against the
+plan's 11,000 or so, the drain's eight-word FIFO is 8,200 cells of flops,
+and each word assembler 5,700. Nothing was padded or cut to reach the
+figure. The counts per unit are in the synthesis run record.

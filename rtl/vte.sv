@@ -2,7 +2,7 @@
 module vte
   import vte_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   // CLOCKS AND RESETS
   input  logic         core_clk,
