@@ -13,10 +13,10 @@ module vte_skid #(
 );
 
   logic [1:0]       count;
-  logic [WIDTH-1:0] tail_data;
+  logic             write_slot;
+  logic             read_slot;
+  logic [WIDTH-1:0] entry [2];
   logic             take;
-  logic             head_load;
-  logic             tail_load;
 
   assign head_valid = (count != 2'd0);
   assign take = pop && head_valid;
@@ -33,22 +33,29 @@ module vte_skid #(
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= 2'd0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
     end else begin
       count <= count_next;
+      if (push) begin
+        write_slot <= !write_slot;
+      end
+      if (take) begin
+        read_slot <= !read_slot;
+      end
     end
   end
 
   // ENTRIES
-  assign head_load = (push && (count == 2'd0 || (count == 2'd1 && take))) || (take && count == 2'd2);
-  assign tail_load = push && ((count == 2'd1 && !take) || (count == 2'd2 && take));
-
+  // The free entry at write_slot loads the port data in every cycle, valid or
+  // not, so that the port's valid never reaches the data flops' enables and
+  // the 300 ps input budget covers only a wire and a mux.
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_data <= (count == 2'd2) ? tail_data : push_data;
-    end
-    if (tail_load) begin
-      tail_data <= push_data;
+    if (count != 2'd2) begin
+      entry[write_slot] <= push_data;
     end
   end
+
+  assign head_data = entry[read_slot];
 
 endmodule

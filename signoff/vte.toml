@@ -16,6 +16,18 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# SHIFT MODE PORTS
+# The hand-off sheet gives no port budgets for shift. The tester is taken to
+# launch and capture every pin within 2 ns of the 10 ns scan_clk edge.
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
 # MACROS
 
 [[macro]]
