@@ -1,0 +1,16 @@
+TOOL_VERSIONS += $(shell gatesyn --version 2>/dev/null | head -n 1)
+
+ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# SYNTHESIS
+# Writes build/synth/vte.v, its register record and stages for the
+# equivalence check, and build/synth/synth.log with the reports.
+$(BUILD)/synth/vte.v: $(BUILD)/synth/inputs.sha256
+	rm -rf $(BUILD)/synth/stages
+	gatesyn tools/synth.tcl $(BUILD)/synth $(ASAP7_LIB_DIR) $(THREADS) $(RTL) \
+		> $(BUILD)/synth/synth.log 2>&1 || { tail -n 30 $(BUILD)/synth/synth.log; exit 1; }
+	touch $@
+
+# PLACE AND ROUTE
+# The layout scripts in flow/ take OpenROAD's commands; the router runs them.
+PNR ?= laypnr -exit
