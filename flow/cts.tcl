@@ -1,0 +1,319 @@
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/corners.tcl
+
+read_corner_libraries
+read_db $results_dir/2_place.odb
+read_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+
+# Clock wires are estimated as M5, where the trunk and upper tree levels run.
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
+unset_dont_use {HB*}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+# PLACEMENT HELPERS
+proc put {inst x y} {
+  set dbu $::dbu
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {$y * $dbu >= [$box yMin] && $y * $dbu < [$box yMax]
+        && $x * $dbu >= [$box xMin] && $x * $dbu < [$box xMax]} {
+      set site [[$row getSite] getWidth]
+      set origin [expr {[$box xMin] + (int($x * $dbu - [$box xMin]) / $site) * $site}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $origin [$box yMin]
+      $inst setPlacementStatus PLACED
+      return
+    }
+  }
+  error "no row under ($x, $y) for [$inst getName]"
+}
+
+proc inst_xy {inst} {
+  set box [$inst getBBox]
+  return [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]]
+}
+
+# A new clock buffer at (x, y) fed from net, with its own output net; the
+# loads given move to that net.
+proc clock_buffer {net name master x y {loads {}}} {
+  set cell [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set out [odb::dbNet_create $::block $name]
+  $out setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $out
+  put $cell $x $y
+  return $cell
+}
+
+proc input_iterms {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc output_net {inst pin} {
+  return [[$inst findITerm $pin] getNet]
+}
+
+# CLOCK CELLS
+set core_mux [$block findInst u_clock_ctrl._079_]
+set fab_mux [$block findInst u_clock_ctrl._080_]
+set ring_mux [$block findInst u_clock_ctrl._081_]
+foreach {mux port} [list $core_mux core_clk $fab_mux fab_clk $ring_mux ring_clk] {
+  set fed 0
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm getInst] eq $mux} {
+      set fed 1
+    }
+  }
+  if {!$fed} {
+    error "[$mux getName] is not the root mux of $port"
+  }
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]
+      && [regexp {g_gate\\\[(\d+)\\\]} [$inst getName] -> index]} {
+    dict set gates $index $inst
+  }
+}
+if {[dict size $gates] != 13} {
+  error "found [dict size $gates] regional gates, expected 13"
+}
+
+set core_box [$block getCoreArea]
+set core_left [expr {[$core_box xMin] / double($dbu)}]
+set core_right [expr {[$core_box xMax] / double($dbu)}]
+set core_bottom [expr {[$core_box yMin] / double($dbu)}]
+set core_top [expr {[$core_box yMax] / double($dbu)}]
+set centre [expr {($core_left + $core_right) / 2}]
+set row_height 0.27
+
+# ROOT MUXES
+# Each functional clock passes its scan mux next to its own pin.
+proc pin_xy {name} {
+  set box [[$::block findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+lassign [pin_xy core_clk] core_pin_x core_pin_y
+lassign [pin_xy fab_clk] fab_pin_x fab_pin_y
+lassign [pin_xy ring_clk] ring_pin_x ring_pin_y
+put $core_mux $core_pin_x [expr {$core_top - 2 * $row_height}]
+put $fab_mux $fab_pin_x [expr {$core_bottom + 2 * $row_height}]
+put $ring_mux [expr {$core_left + 3.0}] $ring_pin_y
+
+# CORE_CLK TRUNK
+# Root buffer under the pin, one run south to the hub in the packer band, and
+# east and west branches to a tap in front of each regional gate. Each tap
+# later takes the delay that brings its region to the common insertion.
+set core_root_net [output_net $core_mux Y]
+set root [clock_buffer $core_root_net clk_core_root BUFx16f_ASAP7_75t_L \
+  $core_pin_x [expr {$core_top - 5 * $row_height}] [input_iterms $core_root_net]]
+set trunk_net [output_net $root Y]
+
+lassign [inst_xy [dict get $gates 4]] packer_x packer_y
+set hub_y [expr {$packer_y + 4 * $row_height}]
+set hub [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] clk_core_hub]
+set spine_net [odb::dbNet_create $block clk_core_spine]
+$spine_net setSigType CLOCK
+[$hub findITerm Y] connect $spine_net
+put $hub $centre $hub_y
+
+set west_x [expr {$core_left + ($centre - $core_left) / 2}]
+set east_x [expr {$centre + ($core_right - $centre) / 2}]
+set west [clock_buffer $spine_net clk_core_west BUFx12f_ASAP7_75t_L $west_x $hub_y]
+set east [clock_buffer $spine_net clk_core_east BUFx12f_ASAP7_75t_L $east_x $hub_y]
+set trunk_cells [list $core_mux $root $hub $west $east]
+
+# Ungated sinks and gate clock pins leave the root net for the taps.
+set free_loads {}
+foreach iterm [$trunk_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $hub} {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      $iterm disconnect
+    } else {
+      lappend free_loads $iterm
+    }
+  }
+}
+[$hub findITerm A] connect $trunk_net
+set taps {}
+set free_tap [clock_buffer $spine_net clk_core_tap_free BUFx8_ASAP7_75t_L $centre \
+  [expr {$hub_y - 2 * $row_height}] $free_loads]
+dict set taps free $free_tap
+
+dict for {index gate} $gates {
+  lassign [inst_xy $gate] gate_x gate_y
+  if {$index == 4} {
+    set feed $spine_net
+  } elseif {$gate_x < $centre} {
+    set feed [output_net $west Y]
+  } else {
+    set feed [output_net $east Y]
+  }
+  set tap [clock_buffer $feed clk_core_tap_$index BUFx8_ASAP7_75t_L \
+    [expr {$gate_x - 2.0}] [expr {$gate_y + $row_height}]]
+  [$gate findITerm CLK] connect [output_net $tap Y]
+  dict set taps $index $tap
+}
+lappend trunk_cells {*}[dict values $taps]
+global_connect
+
+# TRUNK RULE
+# Double width and spacing on the trunk nets, which run long on the upper layers.
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach net [list $core_root_net $trunk_net $spine_net [output_net $west Y] [output_net $east Y]] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+detailed_placement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+
+# LOCAL TREES
+# One tree below each regional gate, one for the ungated sinks, and the trees
+# of the other clocks behind their muxes. The trunk above stays as placed.
+set local_nets {}
+dict for {index gate} $gates {
+  lappend local_nets [[output_net $gate GCLK] getName]
+}
+lappend local_nets [[output_net $free_tap Y] getName]
+lappend local_nets [[output_net $fab_mux Y] getName] [[output_net $ring_mux Y] getName] scan_clk
+clock_tree_synthesis -clk_nets $local_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L -max_skew 20 -apply_ndr root_only
+estimate_parasitics -placement
+
+# SINKS
+# Clock pins of flops, latches and SRAMs, found by walking through the tree's
+# buffers, inverters and gates from a net.
+proc region_sinks {net} {
+  set sinks {}
+  set todo [list $net]
+  while {[llength $todo]} {
+    set todo [lassign $todo current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        lappend todo [output_net $inst Y]
+      } elseif {[string match ICG* $master]} {
+        lappend todo [output_net $inst GCLK]
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+# Falling-edge flops are measured from the falling edge of the clock.
+proc sink_latency {name period} {
+  set pin [get_pins $name]
+  if {[regexp {^(SDFL|DFFL)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    return [expr {[get_property $pin arrival_max_fall] - $period / 2.0}]
+  }
+  return [get_property $pin arrival_max_rise]
+}
+
+proc region_mean {sinks} {
+  set total 0.0
+  foreach sink $sinks {
+    set total [expr {$total + [sink_latency $sink 680.0]}]
+  }
+  return [expr {$total / [llength $sinks]}]
+}
+
+set region_sinks {}
+dict for {name tap} $taps {
+  dict set region_sinks $name [region_sinks [output_net $tap Y]]
+}
+
+# BALANCE
+# Delay cells go in front of a region's tap until its mean insertion is within
+# a few ps of the target. HB cells take the coarse steps and BUFx2 the fine ones.
+set target_insertion 350.0
+set delay_count 0
+for {set round 0} {$round < 40} {incr round} {
+  set changed 0
+  dict for {name tap} $taps {
+    set mean [region_mean [dict get $region_sinks $name]]
+    set short [expr {$target_insertion - $mean}]
+    if {$round == 0} {
+      puts [format "Region %-5s %5d sinks, mean insertion %.1f ps before balancing" \
+        $name [llength [dict get $region_sinks $name]] $mean]
+    }
+    if {$short > 30} {
+      set master HB4xp67_ASAP7_75t_L
+    } elseif {$short > 6} {
+      set master BUFx2_ASAP7_75t_L
+    } else {
+      continue
+    }
+    lassign [inst_xy $tap] tap_x tap_y
+    set feed [[$tap findITerm A] getNet]
+    set cell [clock_buffer $feed clk_core_delay_$delay_count $master $tap_x $tap_y [list [$tap findITerm A]]]
+    lappend trunk_cells $cell
+    incr delay_count
+    set changed 1
+  }
+  if {!$changed} {
+    break
+  }
+}
+dict for {name tap} $taps {
+  puts [format "Region %-5s mean insertion %.1f ps after balancing" $name [region_mean [dict get $region_sinks $name]]]
+}
+puts "Delay cells in the trunk: $delay_count"
+global_connect
+detailed_placement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+
+# TIMING REPAIR
+# The constraints are read again with the tree built, so that port budgets
+# follow the mean arrival at the registers.
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_clock_latency -clocks {core_clk fab_clk}
+
+repair_design
+repair_timing -setup -skip_last_gasp -setup_margin 0
+repair_timing -hold -hold_margin 10 -skip_last_gasp
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_latency -clocks {core_clk fab_clk}
+foreach corner $corner_names {
+  report_worst_slack -max -corner $corner
+  report_worst_slack -min -corner $corner
+}
+report_tns
+report_design_area
+
+write_db $results_dir/3_cts.odb
+write_def $results_dir/3_cts.def
