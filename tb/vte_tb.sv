@@ -1,0 +1,717 @@
+`timescale 1ns/1ps
+`include "vte_tb_pkg.svh"
+
+module vte_tb;
+  import vte_model_pkg::*;
+  import vte_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic core_clk = 0;
+  logic fab_clk = 0;
+  logic ring_clk = 0;
+  logic scan_clk = 0;
+  logic core_rst_n = 0;
+  logic fab_rst_n = 0;
+  logic ring_rst_n = 0;
+  realtime half_core = 0.34;
+
+  always #(half_core) core_clk = ~core_clk;
+  always #0.5 fab_clk = ~fab_clk;
+  always #2.5 ring_clk = ~ring_clk;
+
+  // PORTS
+  logic         trace_valid [CORES];
+  logic         trace_ready [CORES];
+  logic [63:0]  trace_tag   [CORES];
+  logic [7:0]   trace_vlen  [CORES];
+  logic [63:0]  trace_pred  [CORES];
+  logic [7:0]   trace_type  [CORES];
+  logic         addr_valid  [CORES];
+  logic         addr_ready  [CORES];
+  logic [383:0] addr_data   [CORES];
+  logic [3:0]   addr_count  [CORES];
+  logic         drain_valid;
+  logic         drain_ready = 0;
+  logic [255:0] drain_data;
+  logic         ring_in_valid = 0;
+  logic [7:0]   ring_in_data = 0;
+  logic         ring_out_valid;
+  logic [7:0]   ring_out_data;
+  logic [15:0]  scan_out;
+
+  `define VTE_CPU(n) \
+    .cpu``n``_trace_valid (trace_valid[n]), \
+    .cpu``n``_trace_ready (trace_ready[n]), \
+    .cpu``n``_trace_tag   (trace_tag[n]), \
+    .cpu``n``_trace_vlen  (trace_vlen[n]), \
+    .cpu``n``_trace_pred  (trace_pred[n]), \
+    .cpu``n``_trace_type  (trace_type[n]), \
+    .cpu``n``_addr_valid  (addr_valid[n]), \
+    .cpu``n``_addr_ready  (addr_ready[n]), \
+    .cpu``n``_addr_data   (addr_data[n]), \
+    .cpu``n``_addr_count  (addr_count[n]),
+
+  vte dut (
+    `VTE_CPU(0)
+    `VTE_CPU(1)
+    `VTE_CPU(2)
+    `VTE_CPU(3)
+    .core_clk       (core_clk),
+    .fab_clk        (fab_clk),
+    .ring_clk       (ring_clk),
+    .scan_clk       (scan_clk),
+    .core_rst_n     (core_rst_n),
+    .fab_rst_n      (fab_rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .scan_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (16'h0000),
+    .scan_out       (scan_out),
+    .drain_valid    (drain_valid),
+    .drain_ready    (drain_ready),
+    .drain_data     (drain_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // TRAFFIC SETTINGS
+  int trace_rate [CORES] = '{default: 0};  // percent of cycles with a new record
+  int addr_rate  [CORES] = '{default: 0};  // percent of cycles with a new beat
+  int trace_budget [CORES] = '{default: 1 << 30};
+  longint window_from = -1;
+  longint window_to = -1;
+  longint window_records = 0;
+  longint window_elements = 0;
+  int record_style = 0;       // 0 random, 1 full predicate
+  int beat_style = 0;         // 0 mixed, 1 strided gather of 8, 2 longest deltas
+  int drain_mode = 1;         // 0 stalled, 1 always ready, 2 random, 3 long stalls
+  int drain_percent = 50;
+  bit drain_override = 0;     // a test drives drain_ready itself
+  longint core_cycle = 0;
+  longint fab_cycle = 0;
+  longint ring_cycle = 0;
+  longint accepted_records = 0;
+  longint accepted_elements = 0;
+  logic [47:0] gather_address [CORES] = '{default: '0};
+  int gather_beat [CORES] = '{default: 0};
+  string test_name;
+
+  // CHECK SETTINGS
+  bit checks_on = 0;          // outputs are judged once reset has acted
+  bit forbid_intake = 0;      // no port may accept
+  int core_reset_edges = -1;  // core_clk edges since core_rst_n fell
+  int core_release_edges = -1;
+  int fab_reset_edges = -1;
+  int ring_reset_edges = -1;
+  bit expect_flush_marker = 0;  // the next drain word must be a loss marker with count 0
+  int flush_floor = -1;       // lowest written index allowed after a flush marker
+  bit drain_switch_pending = 0;  // a core reset: the next flush marker starts the new epoch
+  bit drain_held_word = 0;    // a word was presented when the core reset fell
+  logic [255:0] drain_held_data = '0;
+  int markers_with_loss = 0;
+  longint lost_total = 0;
+
+  // TRACES
+  bit ring_trace = 0;
+  bit word_trace = 0;
+  bit drain_trace = 0;
+
+  // BUFFER LOG
+  int log_next = 0;
+  int wptr_model = 0;
+  logic [255:0] written [64][$];
+  int written_word [64][$];   // buffer decoder word index of each written word
+  int name_key [string];
+  scoreboard buffer_sb;
+  scoreboard drain_sb;
+  int drain_epoch = 0;
+  int drain_pos = 0;
+  bit drain_search = 0;
+
+  function automatic int macro_key(string s);
+    int numbers [2];
+    int found;
+    int i;
+    int value;
+    int scale;
+    if (name_key.exists(s)) return name_key[s];
+    found = 0;
+    i = s.len() - 1;
+    while (i >= 0 && found < 2) begin
+      if (s[i] >= "0" && s[i] <= "9") begin
+        value = 0;
+        scale = 1;
+        while (i >= 0 && s[i] >= "0" && s[i] <= "9") begin
+          value += (s[i] - "0") * scale;
+          scale *= 10;
+          i--;
+        end
+        numbers[found] = value;
+        found++;
+      end else begin
+        i--;
+      end
+    end
+    if (found < 2 || numbers[1] > 7 || numbers[0] > 3) begin
+      fail($sformatf("macro instance name %s gives no bank and macro", s));
+      name_key[s] = 0;
+      return 0;
+    end
+    name_key[s] = numbers[1] * 4 + numbers[0];
+    return name_key[s];
+  endfunction
+
+  function automatic void process_log();
+    realtime t;
+    logic [255:0] data [8];
+    int row [8];
+    int have [8];
+    int key;
+    int bank;
+    int count;
+    int w;
+    while (log_next < vte_sram_log_pkg::writes.size() && vte_sram_log_pkg::writes[log_next].sim_time < $realtime) begin
+      t = vte_sram_log_pkg::writes[log_next].sim_time;
+      for (int b = 0; b < 8; b++) have[b] = 0;
+      while (log_next < vte_sram_log_pkg::writes.size() && vte_sram_log_pkg::writes[log_next].sim_time == t) begin
+        key = macro_key(vte_sram_log_pkg::writes[log_next].instance_name);
+        bank = key / 4;
+        if (have[bank] != 0 && row[bank] != vte_sram_log_pkg::writes[log_next].row)
+          fail($sformatf("bank %0d macros written at rows %0d and %0d in one edge", bank, row[bank],
+                         vte_sram_log_pkg::writes[log_next].row));
+        if ((have[bank] >> (key % 4)) & 1) fail($sformatf("bank %0d macro %0d written twice in one edge", bank, key % 4));
+        have[bank] |= 1 << (key % 4);
+        row[bank] = vte_sram_log_pkg::writes[log_next].row;
+        data[bank][64 * (key % 4) +: 64] = vte_sram_log_pkg::writes[log_next].data;
+        log_next++;
+      end
+      count = 0;
+      for (int b = 0; b < 8; b++) if (have[b] != 0) count++;
+      for (int k = 0; k < count; k++) begin
+        w = (wptr_model + k) % 2048;
+        bank = w % 8;
+        if (have[bank] != 4'hF) begin
+          fail($sformatf("word %0d: bank %0d written with macro mask %b, writes of one edge must fill consecutive banks",
+                         w, bank, have[bank]));
+          continue;
+        end
+        if (row[bank] != (w / 8) % 256) fail($sformatf("word %0d written at row %0d", w, row[bank]));
+        if ($isunknown(data[bank])) fail($sformatf("word %0d written with unknown bits: %h", w, data[bank]));
+        if (word_trace) $display("write %0.3f word %0d: %h", t, w, data[bank]);
+        written[input_epoch].push_back(data[bank]);
+        written_word[input_epoch].push_back(buffer_sb.decoder.words_in);
+        buffer_sb.decoder.push_word(data[bank], t);
+      end
+      wptr_model += count;
+      buffer_sb.poll();
+    end
+  endfunction
+
+  // CORE PORTS
+  function automatic record_t next_record();
+    record_t r;
+    r = random_record();
+    if (record_style == 1) begin
+      r.vlen = 8'd64;
+      r.pred = '1;
+    end
+    return r;
+  endfunction
+
+  function automatic beat_t next_beat(int c);
+    beat_t b;
+    logic [47:0] previous;
+    int style;
+    b.addr = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
+              $urandom, $urandom};
+    b.count = 4'($urandom);
+    case (beat_style)
+      1: begin
+        if (gather_beat[c] == 0) gather_address[c] = {16'($urandom), $urandom} & ~48'h7;
+        b.count = 4'd8;
+        for (int j = 0; j < 8; j++) begin
+          b.addr[48 * j +: 48] = gather_address[c];
+          gather_address[c] += 48'd8;
+        end
+        gather_beat[c] = (gather_beat[c] + 1) % 8;
+      end
+      2: begin
+        previous = gather_address[c];
+        for (int j = 0; j < 8; j++) begin
+          previous = random_address(previous, $urandom_range(0, 2) == 2 ? 4 : $urandom_range(0, 1));
+          b.addr[48 * j +: 48] = previous;
+        end
+        gather_address[c] = previous;
+      end
+      default: begin
+        previous = gather_address[c];
+        style = $urandom_range(0, 5);
+        for (int j = 0; j < 8; j++) begin
+          previous = random_address(previous, $urandom_range(0, 2) == 0 ? $urandom_range(0, 5) : style);
+          b.addr[48 * j +: 48] = previous;
+        end
+        gather_address[c] = previous;
+      end
+    endcase
+    return b;
+  endfunction
+
+  function automatic void accept_beat(int c, beat_t b);
+    beat_t stored;
+    stored = b;
+    stored.count = 4'(beat_elements(b.count));
+    for (int j = stored.count; j < 8; j++) stored.addr[48 * j +: 48] = '0;
+    acc_beat[c].push_back(stored);
+    acc_beat_start[c].push_back(elem_total[c]);
+    elem_total[c] += stored.count;
+    accepted_elements += stored.count;
+    if (core_cycle >= window_from && core_cycle < window_to) window_elements += stored.count;
+  endfunction
+
+  always @(posedge core_clk) begin
+    record_t r;
+    beat_t b;
+    core_cycle++;
+    if (checks_on && scan_out !== 16'h0000) fail($sformatf("scan_out is %h in functional mode", scan_out));
+    if (core_rst_n == 0) core_reset_edges++;
+    if (core_rst_n == 1 && core_release_edges >= 0) core_release_edges++;
+    for (int c = 0; c < CORES; c++) begin
+      if (checks_on && ($isunknown(trace_ready[c]) || $isunknown(addr_ready[c])))
+        fail($sformatf("core %0d ready is unknown", c));
+      if (trace_ready[c] === 1'b1 || addr_ready[c] === 1'b1)
+        if (core_reset_edges >= 4 || (core_release_edges >= 0 && core_release_edges <= 3))
+          fail($sformatf("core %0d ready high at edge %0d of core reset or %0d after release", c, core_reset_edges,
+                         core_release_edges));
+      if (forbid_intake && ((trace_valid[c] && trace_ready[c] === 1'b1) || (addr_valid[c] && addr_ready[c] === 1'b1)))
+        fail($sformatf("core %0d accepted a transfer while intake is closed", c));
+
+      // trace port
+      if (trace_valid[c] && trace_ready[c] === 1'b1) begin
+        r.tag = trace_tag[c];
+        r.vlen = trace_vlen[c];
+        r.pred = trace_pred[c];
+        r.rtype = trace_type[c];
+        acc_rec[c].push_back(r);
+        acc_rec_time[c].push_back($realtime);
+        accepted_records++;
+        if (core_cycle >= window_from && core_cycle < window_to) window_records++;
+        trace_valid[c] <= 0;
+      end
+      if (!trace_valid[c] || trace_ready[c] === 1'b1) begin
+        if (trace_budget[c] > 0 && $urandom_range(1, 100) <= trace_rate[c]) begin
+          trace_budget[c]--;
+          r = next_record();
+          trace_valid[c] <= 1;
+          trace_tag[c] <= r.tag;
+          trace_vlen[c] <= r.vlen;
+          trace_pred[c] <= r.pred;
+          trace_type[c] <= r.rtype;
+        end else begin
+          trace_valid[c] <= 0;
+        end
+      end
+
+      // address port
+      if (addr_valid[c] && addr_ready[c] === 1'b1) begin
+        b.addr = addr_data[c];
+        b.count = addr_count[c];
+        accept_beat(c, b);
+      end
+      if (!addr_valid[c] || addr_ready[c] === 1'b1) begin
+        if ($urandom_range(1, 100) <= addr_rate[c]) begin
+          b = next_beat(c);
+          addr_valid[c] <= 1;
+          addr_data[c] <= b.addr;
+          addr_count[c] <= b.count;
+        end else begin
+          addr_valid[c] <= 0;
+        end
+      end
+    end
+  end
+
+  always @(negedge core_clk) if (checks_on) process_log();
+
+  // DRAIN
+  int stall_left = 0;
+
+  function automatic void drain_accept(logic [255:0] word);
+    bit marker;
+    int found;
+    marker = word[15:8] == 8'd254;
+    // Old words may still leave the FIFO until the flush of a core reset takes effect.
+    if (drain_switch_pending) begin
+      if (drain_held_word) begin
+        drain_held_word = 0;
+        if (word != drain_held_data) fail("word presented at the core reset changed before it was taken");
+      end else if (marker && word[47:16] == 0) begin
+        if (drain_trace) $display("drain %0.3f: %h starts epoch %0d", $realtime, word, input_epoch);
+        drain_switch_pending = 0;
+        expect_flush_marker = 0;
+        drain_epoch = input_epoch + (core_rst_n == 0 ? 1 : 0);
+        drain_sb.start_epoch(drain_epoch);
+        drain_pos = 0;
+        drain_search = 0;
+        return;
+      end
+    end
+    if (expect_flush_marker) begin
+      expect_flush_marker = 0;
+      if (!marker || word[47:16] != 0) fail($sformatf("first drain word after a fab reset is %h, not a flush marker", word));
+    end
+    if (marker) begin
+      if (word[47:16] == 0) begin
+        drain_search = 1;
+      end else begin
+        drain_pos += word[47:16];
+        markers_with_loss++;
+        lost_total += word[47:16];
+      end
+    end else begin
+      if (drain_search) begin
+        found = -1;
+        for (int i = (flush_floor > drain_pos ? flush_floor : drain_pos); i < written[drain_epoch].size(); i++)
+          if (written[drain_epoch][i] == word) begin
+            found = i;
+            break;
+          end
+        if (found < 0) fail($sformatf("drain word %h after a flush is no word written since the flush", word));
+        else drain_pos = found;
+        drain_search = 0;
+        flush_floor = -1;
+      end else if (drain_pos >= written[drain_epoch].size() || written[drain_epoch][drain_pos] != word) begin
+        fail($sformatf("drain word %h differs from buffer word %0d of epoch %0d", word, drain_pos, drain_epoch));
+      end
+      if (drain_pos < written_word[drain_epoch].size())
+        drain_sb.word_map[drain_sb.decoder.words_in] = written_word[drain_epoch][drain_pos];
+      drain_pos++;
+    end
+    if (drain_trace) $display("drain %0.3f: %h", $realtime, word);
+    drain_sb.decoder.push_word(word, $realtime);
+    drain_sb.poll();
+  endfunction
+
+  always @(posedge fab_clk) begin
+    fab_cycle++;
+    if (fab_rst_n == 0) fab_reset_edges++;
+    if (checks_on) process_log();
+    if (checks_on && $isunknown(drain_valid)) fail("drain_valid unknown");
+    if (fab_reset_edges >= 4 && drain_valid === 1'b1) fail($sformatf("drain_valid high at edge %0d of fab reset", fab_reset_edges));
+    if (drain_held_word && drain_switch_pending && drain_valid === 1'b1 && drain_data != drain_held_data)
+      fail("drain_data changed during a core reset before drain_ready");
+    if (drain_held_word && drain_switch_pending && drain_valid !== 1'b1)
+      fail("drain_valid withdrawn during a core reset before drain_ready");
+    if (checks_on && drain_valid === 1'b1 && drain_ready) begin
+      if ($isunknown(drain_data)) fail("drain_data unknown");
+      else drain_accept(drain_data);
+    end
+    if (!drain_override) begin
+      case (drain_mode)
+        0: drain_ready <= 0;
+        1: drain_ready <= 1;
+        2: drain_ready <= $urandom_range(1, 100) <= drain_percent;
+        default: begin
+          if (stall_left > 0) begin
+            stall_left--;
+            drain_ready <= 0;
+          end else begin
+            drain_ready <= 1;
+            if ($urandom_range(0, 19) == 0) stall_left = $urandom_range(20, 400);
+          end
+        end
+      endcase
+    end
+  end
+
+  // RING
+  logic [7:0] ring_out_bytes [$];
+  longint ring_out_cycle [$];
+  longint ring_in_cycle [$];
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    if (ring_rst_n == 0) ring_reset_edges++;
+    if (checks_on && $isunknown(ring_out_valid)) fail("ring_out_valid unknown");
+    if (ring_reset_edges >= 4 && ring_out_valid === 1'b1) fail("ring_out_valid high during ring reset");
+    if (ring_trace && (ring_out_valid === 1'b1 || ring_in_valid))
+      $display("ring %0d: in %b %h out %b %h", ring_cycle, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data);
+    if (ring_out_valid === 1'b1) begin
+      ring_out_bytes.push_back(ring_out_data);
+      ring_out_cycle.push_back(ring_cycle);
+    end
+    if (ring_in_valid && ring_rst_n) ring_in_cycle.push_back(ring_cycle);
+  end
+
+  // Ring inputs change on the falling edge, clear of the node's sampling edge.
+  task automatic ring_byte(logic [7:0] value);
+    @(negedge ring_clk);
+    ring_in_valid = 1;
+    ring_in_data = value;
+    @(negedge ring_clk);
+    ring_in_valid = 0;
+  endtask
+
+  // One packet out, the next three bytes back, each one ring_clk cycle after its input byte.
+  task automatic ring_packet(logic [7:0] header, logic [7:0] address, logic [7:0] data, int gap,
+                             output logic [7:0] response [3]);
+    int start;
+    int waited;
+    start = ring_out_bytes.size();
+    ring_in_cycle = {};
+    @(negedge ring_clk);
+    ring_in_valid = 1;
+    ring_in_data = header;
+    for (int i = 0; i < gap; i++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 0;
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1;
+    ring_in_data = address;
+    @(negedge ring_clk);
+    ring_in_data = data;
+    @(negedge ring_clk);
+    ring_in_valid = 0;
+    waited = 0;
+    while (ring_out_bytes.size() < start + 3 && waited < 20) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (ring_out_bytes.size() < start + 3) begin
+      fail($sformatf("ring packet %h %h %h: %0d bytes came back", header, address, data, ring_out_bytes.size() - start));
+      response = '{8'hxx, 8'hxx, 8'hxx};
+      return;
+    end
+    for (int i = 0; i < 3; i++) begin
+      response[i] = ring_out_bytes[start + i];
+      if (i < ring_in_cycle.size() && ring_out_cycle[start + i] != ring_in_cycle[i] + 1)
+        fail($sformatf("ring byte %0d came out %0d cycles after it went in", i, ring_out_cycle[start + i] - ring_in_cycle[i]));
+    end
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [7:0] data, output logic [7:0] value);
+    logic [7:0] response [3];
+    ring_packet(8'h00, address, data, 0, response);
+    if (response[0] !== 8'h80 || response[1] !== address)
+      fail($sformatf("write %h to %h: response %h %h %h", data, address, response[0], response[1], response[2]));
+    value = response[2];
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [7:0] value);
+    logic [7:0] response [3];
+    ring_packet(8'h40, address, 8'h00, 0, response);
+    if (response[0] !== 8'h80 || response[1] !== address)
+      fail($sformatf("read of %h: response %h %h %h", address, response[0], response[1], response[2]));
+    value = response[2];
+  endtask
+
+  task automatic set_control(logic [7:0] value);
+    logic [7:0] got;
+    ring_write(8'h00, value, got);
+    if (got !== (value & 8'h03)) fail($sformatf("CONTROL write %h answered %h", value, got));
+  endtask
+
+  task automatic wait_status(logic [7:0] mask, logic [7:0] want, int limit);
+    logic [7:0] got;
+    for (int i = 0; i < limit; i++) begin
+      ring_read(8'h01, got);
+      if ((got & mask) === want) return;
+    end
+    fail($sformatf("STATUS never showed %h under mask %h (last %h)", want, mask, got));
+  endtask
+
+  // RESETS
+  task automatic core_reset(int cycles, realtime offset, bit on_fab = 0);
+    if (on_fab) @(posedge fab_clk);
+    else @(posedge core_clk);
+    #(offset);
+    core_rst_n = 0;
+    $display("core reset at %0.3f ns for %0d cycles", $realtime, cycles);
+    core_reset_edges = 0;
+    core_release_edges = -1;
+    drain_switch_pending = 1;
+    drain_held_word = drain_valid === 1'b1 && !(drain_ready === 1'b1);
+    drain_held_data = drain_data;
+    repeat (cycles) @(posedge core_clk);
+    #(offset);
+    core_rst_n = 1;
+    core_reset_edges = -1;
+    core_release_edges = 0;
+    process_log();
+    close_epoch();
+    buffer_sb.start_epoch(input_epoch);
+    wptr_model = 0;
+  endtask
+
+  task automatic fab_reset(int cycles, realtime offset);
+    @(posedge fab_clk);
+    #(offset);
+    fab_rst_n = 0;
+    $display("fab reset at %0.3f ns for %0d cycles", $realtime, cycles);
+    fab_reset_edges = 0;
+    repeat (cycles) @(posedge fab_clk);
+    #(offset);
+    fab_rst_n = 1;
+    fab_reset_edges = -1;
+    if (!drain_switch_pending) expect_flush_marker = 1;
+  endtask
+
+  task automatic ring_reset(int cycles);
+    @(posedge ring_clk);
+    #1;
+    ring_rst_n = 0;
+    $display("ring reset at %0.3f ns for %0d cycles", $realtime, cycles);
+    ring_reset_edges = 0;
+    repeat (cycles) @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1;
+    ring_reset_edges = -1;
+  endtask
+
+  // TEST HELPERS
+  task automatic traffic(int trace_percent, int addr_percent);
+    for (int c = 0; c < CORES; c++) begin
+      trace_rate[c] = trace_percent;
+      addr_rate[c] = addr_percent;
+    end
+  endtask
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  // Stop intake, let every word reach the drain and wait for quiet.
+  task automatic settle(int limit);
+    longint last_words;
+    int quiet;
+    traffic(0, 0);
+    cycles(4);
+    for (int c = 0; c < CORES; c++) begin
+      int waited;
+      waited = 0;
+      while ((trace_valid[c] || addr_valid[c]) && waited < 2000) begin
+        cycles(1);
+        waited++;
+      end
+    end
+    drain_override = 0;
+    drain_mode = 1;
+    quiet = 0;
+    last_words = -1;
+    for (int i = 0; i < limit && quiet < 60; i++) begin
+      cycles(10);
+      if (last_words == written[input_epoch].size() + drain_pos && drain_valid !== 1'b1) quiet++;
+      else quiet = 0;
+      last_words = written[input_epoch].size() + drain_pos;
+    end
+    process_log();
+    if (quiet < 60) fail("block never went quiet");
+  endtask
+
+  task automatic final_checks();
+    buffer_sb.poll();
+    drain_sb.poll();
+    buffer_sb.check_complete();
+    if (drain_epoch == input_epoch && !drain_switch_pending) begin
+      drain_sb.check_complete();
+      if (drain_pos != written[drain_epoch].size())
+        fail($sformatf("%0d words written, drain reached word %0d", written[drain_epoch].size(), drain_pos));
+    end else begin
+      fail("drain never reached the last epoch");
+    end
+  endtask
+
+  task automatic start_block();
+    trace_valid = '{default: 0};
+    addr_valid = '{default: 0};
+    trace_tag = '{default: 0};
+    trace_vlen = '{default: 0};
+    trace_pred = '{default: 0};
+    trace_type = '{default: 0};
+    addr_data = '{default: 0};
+    addr_count = '{default: 0};
+    core_rst_n = 0;
+    fab_rst_n = 0;
+    ring_rst_n = 0;
+    core_reset_edges = 0;
+    fab_reset_edges = 0;
+    ring_reset_edges = 0;
+    repeat (20) @(posedge ring_clk);
+    #0.1;
+    core_rst_n = 1;
+    fab_rst_n = 1;
+    ring_rst_n = 1;
+    core_reset_edges = -1;
+    fab_reset_edges = -1;
+    ring_reset_edges = -1;
+    core_release_edges = 0;
+    // Writes logged before the reset has acted are not judged.
+    log_next = vte_sram_log_pkg::writes.size();
+    checks_on = 1;
+    cycles(4);
+    repeat (4) @(posedge ring_clk);
+    ring_out_bytes = {};
+    ring_out_cycle = {};
+  endtask
+
+  task automatic wait_ready(int limit);
+    for (int i = 0; i < limit; i++) begin
+      cycles(1);
+      if (trace_ready[0] === 1'b1 || trace_valid[0] === 1'b0) begin
+        if (trace_ready[0] === 1'b1) return;
+      end
+    end
+  endtask
+
+  function automatic int latency_cycles(realtime t);
+    return int'(t / core_period + 0.5);
+  endfunction
+
+  `include "vte_tb_tests.svh"
+
+  // MAIN
+  initial begin
+    real period;
+    int seed;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      core_period = period;
+      half_core = period / 2.0;
+    end
+    clear_state();
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    ring_trace = $test$plusargs("ring_trace");
+    word_trace = $test$plusargs("word_trace");
+    drain_trace = $test$plusargs("drain_trace");
+    buffer_sb = new("buffer");
+    drain_sb = new("drain");
+    drain_sb.reference = buffer_sb;
+    drain_mode = 1;
+    if (self_test(600) != 0) fail("reference encoder and decoder disagree");
+    start_block();
+    run_test(test_name);
+    final_checks();
+    $display("summary: %0d records and %0d elements accepted, %0d words written, %0d words drained, %0d records decoded from the buffer and %0d from the drain, %0d loss markers, %0d cycles",
+             accepted_records, accepted_elements, written[input_epoch].size(), drain_pos, buffer_sb.records_decoded,
+             drain_sb.records_decoded, drain_sb.decoder.markers.size(), core_cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    real limit_us;
+    limit_us = 40.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    $display("ERROR: watchdog after %0.1f us in test %s", limit_us, test_name);
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
