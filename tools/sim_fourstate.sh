@@ -1,5 +1,4 @@
 #!/bin/bash
-# Runs the testbench in Poppy, four-state, once per test: tools/sim_fourstate.sh [TEST...]
 set -u
 cd "$(dirname "$0")/.."
 work=${POPPY_WORK:-build/poppy}
