@@ -155,6 +155,21 @@ module vte_core_slice
     end
   end
 
+  // The element selects take copies of part, one per lane and one for the
+  // previous address, so that no copy drives more than about a hundred mux
+  // inputs ahead of the lane subtractors.
+  logic [LANES:0][PART_W-1:0] part_copy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      part_copy <= '0;
+    end else if (advance && beat_valid) begin
+      for (int j = 0; j <= LANES; j++) begin
+        part_copy[j] <= item_last ? '0 : part + 1'b1;
+      end
+    end
+  end
+
   // SYNC DECISION
   // A sync is placed only at a beat start or with no beat, and the beat that
   // starts with it is coded from the zero state.
@@ -215,14 +230,14 @@ module vte_core_slice
   always_comb begin
     item_before = last_eff;
     for (int p = 1; p < PARTS; p++) begin
-      if (part == PART_W'(p)) begin
+      if (part_copy[LANES] == PART_W'(p)) begin
         item_before = beat_addr[(p * LANES - 1) * 48 +: 48];
       end
     end
     for (int j = 0; j < LANES; j++) begin
       lane_addr[j] = beat_addr[j * 48 +: 48];
       for (int p = 1; p < PARTS; p++) begin
-        if (part == PART_W'(p)) begin
+        if (part_copy[j] == PART_W'(p)) begin
           lane_addr[j] = beat_addr[(p * LANES + j) * 48 +: 48];
         end
       end
