@@ -96,6 +96,18 @@ if {[dict size $gates] != 13} {
   error "found [dict size $gates] regional gates, expected 13"
 }
 
+# GATE SIZES
+# Slice and packer gates drive the roots of large trees. Bank gates drive
+# their four SRAM clock pins directly, so they get a tree of their own no
+# deeper than the wire into the channel.
+dict for {index gate} $gates {
+  if {$index <= 4} {
+    $gate swapMaster [$db findMaster ICGx5_ASAP7_75t_L]
+  } else {
+    $gate swapMaster [$db findMaster ICGx3_ASAP7_75t_L]
+  }
+}
+
 set core_box [$block getCoreArea]
 set core_left [expr {[$core_box xMin] / double($dbu)}]
 set core_right [expr {[$core_box xMax] / double($dbu)}]
@@ -118,32 +130,27 @@ put $fab_mux $fab_pin_x [expr {$core_bottom + 2 * $row_height}]
 put $ring_mux [expr {$core_left + 3.0}] $ring_pin_y
 
 # CORE_CLK TRUNK
-# Root buffer under the pin, one run south to the hub in the packer band, and
-# east and west branches to a tap in front of each regional gate. Each tap
-# later takes the delay that brings its region to the common insertion.
+# Root buffer under the pin and one run south into the packer band, where the
+# packer gate, the ungated tap and the east and west branches hang on it. The
+# branches feed the slice gates directly and each bank gate through a tap.
+# Delay for balance goes in front of a gate or a tap.
 set core_root_net [output_net $core_mux Y]
-set root [clock_buffer $core_root_net clk_core_root BUFx16f_ASAP7_75t_L \
+set root [clock_buffer $core_root_net clk_core_root BUFx24_ASAP7_75t_L \
   $core_pin_x [expr {$core_top - 5 * $row_height}] [input_iterms $core_root_net]]
 set trunk_net [output_net $root Y]
 
 lassign [inst_xy [dict get $gates 4]] packer_x packer_y
-set hub_y [expr {$packer_y + 4 * $row_height}]
-set hub [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] clk_core_hub]
-set spine_net [odb::dbNet_create $block clk_core_spine]
-$spine_net setSigType CLOCK
-[$hub findITerm Y] connect $spine_net
-put $hub $centre $hub_y
-
+set branch_y [expr {$packer_y + 4 * $row_height}]
 set west_x [expr {$core_left + ($centre - $core_left) / 2}]
 set east_x [expr {$centre + ($core_right - $centre) / 2}]
-set west [clock_buffer $spine_net clk_core_west BUFx12f_ASAP7_75t_L $west_x $hub_y]
-set east [clock_buffer $spine_net clk_core_east BUFx12f_ASAP7_75t_L $east_x $hub_y]
-set trunk_cells [list $core_mux $root $hub $west $east]
+set west [clock_buffer $trunk_net clk_core_west BUFx16f_ASAP7_75t_L $west_x $branch_y]
+set east [clock_buffer $trunk_net clk_core_east BUFx16f_ASAP7_75t_L $east_x $branch_y]
+set trunk_cells [list $core_mux $root $west $east]
 
-# Ungated sinks and gate clock pins leave the root net for the taps.
+# Ungated sinks move to their own tap, gate clock pins to the branches.
 set free_loads {}
 foreach iterm [$trunk_net getITerms] {
-  if {[$iterm isInputSignal] && [$iterm getInst] ne $hub} {
+  if {[$iterm isInputSignal] && [$iterm getInst] ni [list $west $east]} {
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       $iterm disconnect
     } else {
@@ -151,33 +158,92 @@ foreach iterm [$trunk_net getITerms] {
     }
   }
 }
-[$hub findITerm A] connect $trunk_net
-set taps {}
-set free_tap [clock_buffer $spine_net clk_core_tap_free BUFx8_ASAP7_75t_L $centre \
-  [expr {$hub_y - 2 * $row_height}] $free_loads]
-dict set taps free $free_tap
+set free_tap [clock_buffer $trunk_net clk_core_tap_free BUFx12f_ASAP7_75t_L $centre \
+  [expr {$branch_y + 2 * $row_height}] $free_loads]
+lappend trunk_cells $free_tap
+set entries [dict create free [$free_tap findITerm A]]
 
 dict for {index gate} $gates {
   lassign [inst_xy $gate] gate_x gate_y
   if {$index == 4} {
-    set feed $spine_net
+    set feed $trunk_net
   } elseif {$gate_x < $centre} {
     set feed [output_net $west Y]
   } else {
     set feed [output_net $east Y]
   }
+  if {$index <= 4} {
+    [$gate findITerm CLK] connect $feed
+    dict set entries $index [$gate findITerm CLK]
+    continue
+  }
   set tap [clock_buffer $feed clk_core_tap_$index BUFx8_ASAP7_75t_L \
     [expr {$gate_x - 2.0}] [expr {$gate_y + $row_height}]]
   [$gate findITerm CLK] connect [output_net $tap Y]
-  dict set taps $index $tap
+  dict set entries $index [$tap findITerm A]
+  lappend trunk_cells $tap
 }
-lappend trunk_cells {*}[dict values $taps]
+
+# A bank gate drives its four SRAM clock pins through one strong buffer at
+# the mouth of the column; the ICG alone gave edges of over 150 ps.
+dict for {index gate} $gates {
+  if {$index > 4} {
+    lassign [inst_xy $gate] gate_x gate_y
+    set bank_net [output_net $gate GCLK]
+    lappend trunk_cells [clock_buffer $bank_net clk_core_bank_$index BUFx16f_ASAP7_75t_L \
+      [expr {$gate_x + 2.0}] $gate_y [input_iterms $bank_net]]
+  }
+}
+
+# SCAN_CLK
+# The scan clock runs from the west pin to the three muxes through repeaters.
+# The southern run stays in the packer band and drops to the fab_clk mux from
+# the mouth of a bank column, since the columns hold no cells.
+proc repeaters {net name points} {
+  set cells {}
+  set step 0
+  foreach point $points {
+    lassign $point x y
+    set cell [clock_buffer $net ${name}_[incr step] BUFx6f_ASAP7_75t_L $x $y]
+    set net [output_net $cell Y]
+    lappend cells $cell
+  }
+  return [list $net $cells]
+}
+set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_loads [input_iterms $scan_net]
+set scan_root [clock_buffer $scan_net clk_scan_root BUFx8_ASAP7_75t_L [expr {$core_left + 2.0}] \
+  [expr {$ring_pin_y + 2 * $row_height}]]
+set scan_root_net [output_net $scan_root Y]
+lassign [inst_xy $core_mux] core_mux_x core_mux_y
+lassign [inst_xy $fab_mux] fab_mux_x fab_mux_y
+set north_points {}
+foreach share {0.25 0.5 0.75} {
+  lappend north_points [list [expr {$core_left + ($core_mux_x - $core_left) * $share}] \
+    [expr {$ring_pin_y + ($core_mux_y - $ring_pin_y) * $share}]]
+}
+lassign [repeaters $scan_root_net clk_scan_north $north_points] north_net north_cells
+lassign [inst_xy [dict get $gates 7]] drop_x drop_y
+lassign [repeaters $scan_root_net clk_scan_south [list \
+  [list [expr {($core_left + $drop_x) / 2}] $drop_y] [list [expr {$drop_x + 4.0}] $drop_y]]] south_net south_cells
+lappend trunk_cells $scan_root {*}$north_cells {*}$south_cells
+foreach iterm $scan_loads {
+  set mux [$iterm getInst]
+  $iterm disconnect
+  if {$mux eq $core_mux} {
+    $iterm connect $north_net
+  } elseif {$mux eq $fab_mux} {
+    $iterm connect $south_net
+  } else {
+    $iterm connect $scan_root_net
+  }
+}
 global_connect
 
 # TRUNK RULE
 # Double width and spacing on the trunk nets, which run long on the upper layers.
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
-foreach net [list $core_root_net $trunk_net $spine_net [output_net $west Y] [output_net $east Y]] {
+foreach net [list $core_root_net $trunk_net [output_net $west Y] [output_net $east Y]] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
@@ -191,13 +257,15 @@ foreach inst $trunk_cells {
 # of the other clocks behind their muxes. The trunk above stays as placed.
 set local_nets {}
 dict for {index gate} $gates {
-  lappend local_nets [[output_net $gate GCLK] getName]
+  if {$index <= 4} {
+    lappend local_nets [[output_net $gate GCLK] getName]
+  }
 }
 lappend local_nets [[output_net $free_tap Y] getName]
-lappend local_nets [[output_net $fab_mux Y] getName] [[output_net $ring_mux Y] getName] scan_clk
+lappend local_nets [[output_net $fab_mux Y] getName] [[output_net $ring_mux Y] getName]
 clock_tree_synthesis -clk_nets $local_nets \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx12f_ASAP7_75t_L -max_skew 20 -apply_ndr root_only
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 -apply_ndr root_only
 estimate_parasitics -placement
 
 # SINKS
@@ -244,34 +312,36 @@ proc region_mean {sinks} {
 }
 
 set region_sinks {}
-dict for {name tap} $taps {
-  dict set region_sinks $name [region_sinks [output_net $tap Y]]
+dict for {name entry} $entries {
+  set cell [$entry getInst]
+  set out [expr {[string match ICG* [[$cell getMaster] getName]] ? "GCLK" : "Y"}]
+  dict set region_sinks $name [region_sinks [output_net $cell $out]]
 }
 
 # BALANCE
-# Delay cells go in front of a region's tap until its mean insertion is within
-# a few ps of the target. HB cells take the coarse steps and BUFx2 the fine ones.
+# Delay cells go in front of a region's entry until its mean insertion is within
+# a few ps of the target. An HB4 cell (about 70 ps) takes the coarse steps and
+# BUFx2 the fine ones.
 set target_insertion 350.0
 set delay_count 0
 for {set round 0} {$round < 40} {incr round} {
   set changed 0
-  dict for {name tap} $taps {
+  dict for {name entry} $entries {
     set mean [region_mean [dict get $region_sinks $name]]
     set short [expr {$target_insertion - $mean}]
     if {$round == 0} {
       puts [format "Region %-5s %5d sinks, mean insertion %.1f ps before balancing" \
         $name [llength [dict get $region_sinks $name]] $mean]
     }
-    if {$short > 30} {
+    if {$short > 75} {
       set master HB4xp67_ASAP7_75t_L
     } elseif {$short > 6} {
       set master BUFx2_ASAP7_75t_L
     } else {
       continue
     }
-    lassign [inst_xy $tap] tap_x tap_y
-    set feed [[$tap findITerm A] getNet]
-    set cell [clock_buffer $feed clk_core_delay_$delay_count $master $tap_x $tap_y [list [$tap findITerm A]]]
+    lassign [inst_xy [$entry getInst]] entry_x entry_y
+    set cell [clock_buffer [$entry getNet] clk_core_delay_$delay_count $master $entry_x $entry_y [list $entry]]
     lappend trunk_cells $cell
     incr delay_count
     set changed 1
@@ -280,9 +350,18 @@ for {set round 0} {$round < 40} {incr round} {
     break
   }
 }
-dict for {name tap} $taps {
+dict for {name entry} $entries {
   puts [format "Region %-5s mean insertion %.1f ps after balancing" $name [region_mean [dict get $region_sinks $name]]]
 }
+foreach pin [list [$core_mux getName]/Y clk_core_root/Y clk_core_west/Y clk_core_east/Y] {
+  puts [format "Trunk %-24s %.1f ps" $pin [get_property [get_pins $pin] arrival_max_rise]]
+}
+dict for {index gate} $gates {
+  set name [$gate getName]
+  puts [format "Gate %-2d clock %.1f ps, gated clock %.1f ps" $index \
+    [get_property [get_pins $name/CLK] arrival_max_rise] [get_property [get_pins $name/GCLK] arrival_max_rise]]
+}
+if {[info exists ::env(CTS_STOP_AFTER_BALANCE)]} { exit }
 puts "Delay cells in the trunk: $delay_count"
 global_connect
 detailed_placement
@@ -308,10 +387,8 @@ check_placement
 # REPORTS
 estimate_parasitics -placement
 report_clock_latency -clocks {core_clk fab_clk}
-foreach corner $corner_names {
-  report_worst_slack -max -corner $corner
-  report_worst_slack -min -corner $corner
-}
+report_worst_slack -max
+report_worst_slack -min
 report_tns
 report_design_area
 

@@ -1,10 +1,20 @@
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/scan_stitch.tcl
 
 read_libraries
 read_db $results_dir/1_floorplan.odb
 read_constraints
+set_dont_use [get_lib_cells $dont_use_cells]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_routing_layer
+
+proc report_timing_summary {stage} {
+  estimate_parasitics -placement
+  set wns [sta::worst_slack_cmd max]
+  set tns [sta::total_negative_slack_cmd max]
+  puts [format "Timing after %s: WNS %.1f ps, TNS %.0f ps" $stage \
+    [expr {[sta::time_sta_ui $wns]}] [expr {[sta::time_sta_ui $tns]}]]
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -31,6 +41,7 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 set bank_top [expr {$macro_top + $bank_band_margin}]
 set packer_top [expr {$bank_top + ($core_top - $bank_top) * $packer_share / ($packer_share + $slice_share)}]
@@ -91,24 +102,150 @@ if {[llength $gates] != 13} {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# A first pass gives the flops the places by which the chains are ordered.
+global_placement -density $place_density
+report_timing_summary "global placement"
+
+# SCAN CHAINS
+stitch_scan_chains $results_dir/scan_chains.txt
+
+global_placement -timing_driven -incremental -density $place_density
+report_timing_summary "timing-driven placement"
+
+# REPAIR
+# scan_en is held at 0 by case analysis in this mode, so -case_ports is needed
+# for it to get its buffer tree.
+buffer_ports
+repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+report_timing_summary "repair_design"
+
+repair_timing -setup -setup_margin $setup_margin
+report_timing_summary "repair_timing"
 
 # LEGALIZATION
 # The gates may sit on a tap, so they are legalized with the rest and then held.
-foreach inst $gates {
-  $inst setPlacementStatus PLACED
+proc legalize {gates} {
+  foreach inst $gates {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach inst $gates {
+    $inst setPlacementStatus FIRM
+  }
 }
-detailed_placement
-foreach inst $gates {
-  $inst setPlacementStatus FIRM
-}
+legalize $gates
+report_timing_summary "detailed placement"
+
+# Repair puts buffers on the long read-data wires straight across the bank
+# array, where there are no rows, and legalization moves them tens of microns
+# off. A second round starts from legal places.
+repair_timing -setup -setup_margin $setup_margin
+legalize $gates
 check_placement
 
 # REPORTS
-estimate_parasitics -placement
+report_timing_summary "second repair"
 report_design_area
-report_worst_slack -max
-report_tns
+
+# Flavours are counted over the standard cells, taps left out.
+set flavours {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} {
+    continue
+  }
+  regexp {_ASAP7_75t_(\w+)$} $master -> flavour
+  dict incr flavours $flavour
+}
+set cell_count [tcl::mathop::+ {*}[dict values $flavours]]
+dict for {flavour count} $flavours {
+  puts [format "Flavour %s: %d of %d cells (%.1f%%)" $flavour $count $cell_count [expr {100.0 * $count / $cell_count}]]
+}
+set slvt_share [expr {double([expr {[dict exists $flavours SL] ? [dict get $flavours SL] : 0}]) / $cell_count}]
+if {$slvt_share > $max_slvt_share} {
+  error [format "SLVT holds %.1f%% of cells, over the limit of %.0f%%" [expr {100 * $slvt_share}] [expr {100 * $max_slvt_share}]]
+}
+
+# Depth and size of the scan_en tree
+set scan_enable_buffers 0
+set scan_enable_depth 0
+set scan_enable_loads 0
+set level [list [$block findNet scan_en]]
+while {[llength $level]} {
+  incr scan_enable_depth
+  set next {}
+  foreach net $level {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        incr scan_enable_buffers
+        lappend next [[$inst findITerm Y] getNet]
+      } else {
+        incr scan_enable_loads
+      }
+    }
+  }
+  set level $next
+}
+puts "scan_en tree: $scan_enable_buffers buffers in [expr {$scan_enable_depth - 1}] levels to $scan_enable_loads pins"
+
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 \
+  > $results_dir/2_place_paths.rpt
+report_failing_paths -format tsv -bits -slack_max $rtl_path_slack -file $results_dir/2_place_failing.tsv
 
 write_db $results_dir/2_place.odb
 write_def $results_dir/2_place.def
+
+# CONGESTION
+# A trial global route after the database is written, read per band from the
+# gcell grid.
+global_route -allow_congestion
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set layers {}
+foreach layer [[$block getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2 && [$layer getRoutingLevel] <= 7} {
+    lappend layers $layer
+  }
+}
+set bands [list drain $core_bottom [expr {$core_bottom + $drain_band_height}] \
+  banks [expr {$macro_bottom - $bank_band_margin}] $bank_top \
+  packer $bank_top $packer_top slices $packer_top $core_top]
+foreach {band low high} $bands {
+  set usage 0.0
+  set capacity 0.0
+  set overflow 0.0
+  set full 0
+  set cells 0
+  for {set row 0} {$row < [llength $grid_y]} {incr row} {
+    set y [expr {[lindex $grid_y $row] / double($dbu)}]
+    if {$y < $low || $y >= $high} {
+      continue
+    }
+    for {set column 0} {$column < [llength $grid_x]} {incr column} {
+      set cell_usage 0.0
+      set cell_capacity 0.0
+      foreach layer $layers {
+        set used [$grid getUsage $layer $column $row]
+        set room [$grid getCapacity $layer $column $row]
+        set cell_usage [expr {$cell_usage + $used}]
+        set cell_capacity [expr {$cell_capacity + $room}]
+        if {$used > $room} {
+          set overflow [expr {$overflow + $used - $room}]
+        }
+      }
+      set usage [expr {$usage + $cell_usage}]
+      set capacity [expr {$capacity + $cell_capacity}]
+      if {$cell_capacity > 0 && $cell_usage > $cell_capacity} {
+        incr full
+      }
+      incr cells
+    }
+  }
+  puts [format "Congestion in the %s band (y %.1f to %.1f um): usage %.1f%% of capacity, overflow %.0f tracks, %d of %d gcells over capacity" \
+    $band $low $high [expr {$capacity > 0 ? 100 * $usage / $capacity : 0}] $overflow $full $cells]
+}

@@ -38,7 +38,7 @@ proc is_sync_first_stage {name} {
 proc inst_centre {inst} {
   set box [$inst getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {($box xMin + $box xMax) / 2.0 / $dbu}] [expr {($box yMin + $box yMax) / 2.0 / $dbu}]]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
 # Sorts {inst x y} north to south in bands of one serpentine step, running
@@ -52,9 +52,6 @@ proc serpentine {items step} {
     lappend banded [list $band $key $inst]
   }
   set order {}
-  foreach item [lsort -real -index 1 $banded] {
-    lappend sorted $item
-  }
   foreach item [lsort -integer -index 0 [lsort -real -index 1 $banded]] {
     lappend order [lindex $item 2]
   }

@@ -16,7 +16,7 @@ set sdc_file [file normalize [setting SDC_FILE $root_dir/constraints/func.sdc]]
 set results_dir [file normalize [setting PNR_DIR $root_dir/build/pnr]]
 file mkdir $results_dir
 
-set_thread_count [setting PNR_THREADS 3]
+set_thread_count [setting PNR_THREADS 4]
 
 # LIBRARIES
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -65,6 +65,16 @@ set pin_ver_layer M5
 
 # PLACEMENT
 set place_density [setting PLACE_DENSITY 0.68]
+# Weak cells, flops without a scan twin and the slower flavour stay out of repair.
+set dont_use_cells {
+  */*xp*_ASAP7_75t_* */*x1p*_ASAP7_75t_*
+  */DFF*_ASAP7_75t_* */*_ASAP7_75t_R
+}
+set slew_margin 10
+set cap_margin 10
+set setup_margin 0
+set max_slvt_share 0.32
+set rtl_path_slack -34
 
 proc read_libraries {} {
   read_lef $::tech_lef

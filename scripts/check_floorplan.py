@@ -268,61 +268,137 @@ def check_layers(layout, sizes, settings, results):
                    f"clocks {settings['min_clock_layer']}-{settings['max_routing_layer']}, supply pins on M9")
 
 
-def check_scan(layout, sizes, settings, results):
+SCAN_FLOP = re.compile(r"SDF([HL])")
+LOCKUP = re.compile(r"(DLL|DHL)x")
+REPEATER = re.compile(r"(BUF|INV|CKINV|HB)")
+SYNC_FIRST_STAGE = re.compile(r"_sync\.meta(\\?\[\d+\\?\])?\$")
+
+
+def read_chains(path):
+    chains = {}
+    with open(path) as handle:
+        header = handle.readline().split()
+        if header != ["chain", "position", "instance", "master", "tree"]:
+            raise ValueError(f"{path}: unexpected header {' '.join(header)}")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5 or not fields[0].isdigit() or not fields[1].isdigit():
+                raise ValueError(f"{path}:{number}: cannot parse {line.strip()!r}")
+            chains.setdefault(int(fields[0]), []).append((int(fields[1]), fields[2], fields[3], fields[4]))
+    for chain, entries in chains.items():
+        if [position for position, *_ in entries] != list(range(len(entries))):
+            raise ValueError(f"{path}: chain {chain} positions are not 0 to {len(entries) - 1} in order")
+    return chains
+
+
+def reaches(source, target, pin_net, terminals, components):
+    """Whether the net on pin source reaches pin target through repeaters."""
+    net = pin_net.get(source)
+    seen = set()
+    frontier = [net] if net else []
+    while frontier:
+        net = frontier.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for terminal in terminals.get(net, []):
+            if terminal == target:
+                return True
+            component, pin = terminal
+            if component != "PIN" and pin == "A" and REPEATER.match(components[component]["master"]):
+                if (component, "Y") in pin_net:
+                    frontier.append(pin_net[(component, "Y")])
+    return False
+
+
+def check_scan(layout, sizes, settings, results, chain_file):
     components = layout["components"]
     unswapped = [n for n, c in components.items() if c["master"].startswith("DFF")]
-    flops = {n for n, c in components.items() if c["master"].startswith("SDF")}
-    loads = {}
-    pin_net = {}
-    for net, terminals in layout["nets"].items():
-        for component, pin in terminals:
-            pin_net[(component, pin)] = net
-            loads.setdefault(net, []).append((component, pin))
-    connected_si = sum(1 for flop in flops if (flop, "SI") in pin_net)
     if unswapped:
         results.report("scan", False, f"{len(unswapped)} flops have no scan twin ({unswapped[0]})")
         return
-    if connected_si == 0:
-        results.report("scan", False, f"chains not yet stitched: none of {len(flops)} scan inputs is connected")
+    flops = {n for n, c in components.items() if SCAN_FLOP.match(c["master"])}
+    if chain_file is None or not os.path.exists(chain_file):
+        results.report("scan", False, f"no chain order file ({chain_file})")
+        return
+    try:
+        chains = read_chains(chain_file)
+    except (OSError, ValueError) as error:
+        results.report("scan", False, str(error))
         return
 
-    lengths = []
+    pin_net = {}
+    terminals = {}
+    for net, pins in layout["nets"].items():
+        for terminal in pins:
+            pin_net[terminal] = net
+            terminals.setdefault(net, []).append(terminal)
+
     problems = []
-    seen = set()
-    for chain in range(SCAN_CHAINS):
-        net = pin_net.get(("PIN", f"scan_in[{chain}]"))
-        flops_in_chain = []
-        while net is not None:
-            if ("PIN", f"scan_out[{chain}]") in loads[net]:
-                break
-            steps = [(c, p) for c, p in loads[net] if c != "PIN" and
-                     ((c in flops and p == "SI") or
-                      re.match(r"(BUF|INV|DLL|DHL)", components[c]["master"]) and p in ("A", "D"))]
-            if len(steps) != 1:
-                problems.append(f"chain {chain} has {len(steps)} ways on from net {net}")
-                net = None
-                break
-            component, _ = steps[0]
-            if component in seen:
-                problems.append(f"chain {chain} meets {component} again")
-                net = None
-                break
-            seen.add(component)
-            if component in flops:
-                flops_in_chain.append(component)
-            net = next((pin_net[(component, p)] for p in ("QN", "Q", "Y") if (component, p) in pin_net), None)
-        if net is None:
+    if sorted(chains) != list(range(SCAN_CHAINS)):
+        problems.append(f"{len(chains)} chains numbered {min(chains, default='-')} to {max(chains, default='-')}, "
+                        f"expected 0 to {SCAN_CHAINS - 1}")
+    lengths = {}
+    placed = {}
+    lockups = 0
+    for chain, entries in sorted(chains.items()):
+        edges = ""
+        previous = ("PIN", f"scan_in[{chain}]")
+        previous_flop = None
+        latch_since = None
+        for _, name, master, tree in entries:
+            component = components.get(name)
+            if component is None:
+                problems.append(f"chain {chain}: {name} is not in the layout")
+                previous = None
+                continue
+            flop = SCAN_FLOP.match(component["master"])
+            latch = LOCKUP.match(component["master"])
+            if not flop and not latch:
+                problems.append(f"chain {chain}: {name} is a {component['master']}, neither scan flop nor lockup latch")
+                continue
+            data_pin = "SI" if flop else "D"
+            if previous and not reaches(previous, (name, data_pin), pin_net, terminals, components):
+                problems.append(f"chain {chain}: {name}/{data_pin} is not driven from {'/'.join(previous)}")
+            output = "QN" if (name, "QN") in pin_net else "Q"
+            previous = (name, output)
+            if latch:
+                lockups += 1
+                latch_since = latch.group(1)
+                continue
+            edge = flop.group(1)
+            if previous_flop and previous_flop[1] != tree:
+                wanted = "DLL" if edge == "H" else "DHL"
+                if latch_since != wanted:
+                    problems.append(f"chain {chain}: {previous_flop[0]} to {name} crosses clock trees "
+                                    f"with {latch_since or 'no'} latch, expected {wanted}")
+            latch_since = None
+            edges += edge
+            placed.setdefault(name, []).append(chain)
+            previous_flop = (name, tree)
+        if previous and not reaches(previous, ("PIN", f"scan_out[{chain}]"), pin_net, terminals, components):
             problems.append(f"chain {chain} does not reach scan_out[{chain}]")
-        edges = ["L" if components[f]["master"].startswith("SDFL") else "H" for f in flops_in_chain]
-        if "".join(edges) != "".join(sorted(edges, key=lambda edge: edge != "L")):
+        if edges != "".join(sorted(edges, key=lambda edge: edge != "L")):
             problems.append(f"chain {chain} has a falling-edge flop behind a rising-edge one")
-        lengths.append(len(flops_in_chain))
-    if sum(lengths) != len(flops):
-        problems.append(f"chains hold {sum(lengths)} of {len(flops)} scan flops")
-    if lengths and max(lengths) - min(lengths) > 1:
-        problems.append(f"chain lengths {min(lengths)} to {max(lengths)}")
+        if "L" not in edges:
+            problems.append(f"chain {chain} has no falling-edge flop at its head")
+        if previous_flop and SYNC_FIRST_STAGE.search(previous_flop[0]):
+            problems.append(f"chain {chain} ends on the synchronizer stage {previous_flop[0]}")
+        lengths[chain] = len(edges)
+
+    twice = [name for name, where in placed.items() if len(where) > 1]
+    missing = flops - set(placed)
+    if twice:
+        problems.append(f"{len(twice)} flops in more than one chain ({twice[0]})")
+    if missing:
+        problems.append(f"{len(missing)} of {len(flops)} scan flops in no chain ({sorted(missing)[0]})")
+    if lengths and max(lengths.values()) - min(lengths.values()) > 1:
+        problems.append(f"chain lengths {min(lengths.values())} to {max(lengths.values())}")
     results.report("scan", not problems,
-                   "; ".join(problems[:5]) if problems else f"{SCAN_CHAINS} chains of {min(lengths)} to {max(lengths)} flops")
+                   "; ".join(problems[:5]) + (f" (and {len(problems) - 5} more)" if len(problems) > 5 else "")
+                   if problems else
+                   f"{len(chains)} chains of {min(lengths.values())} to {max(lengths.values())} flops, "
+                   f"{lockups} lockup latches, {len(flops)} scan flops")
 
 
 def main():
@@ -332,6 +408,7 @@ def main():
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef"))
     parser.add_argument("--only", default=",".join(CHECKS), help="comma-separated checks: " + " ".join(CHECKS))
     parser.add_argument("--utilization-tolerance", type=float, default=0.05)
+    parser.add_argument("--scan-chains", help="chain order file; default scan_chains.txt beside the DEF")
     args = parser.parse_args()
 
     results = Results()
@@ -349,6 +426,9 @@ def main():
     for name in args.only.split(","):
         if name not in CHECKS:
             results.report(name, False, "no such check")
+        elif name == "scan":
+            chain_file = args.scan_chains or os.path.join(os.path.dirname(args.def_file), "scan_chains.txt")
+            check_scan(layout, sizes, settings, results, chain_file)
         elif name == "utilization":
             check_utilization(layout, sizes, settings, results, args.utilization_tolerance)
         else:
