@@ -29,7 +29,7 @@ folder.
      - 38,660
      - synth-lanes
    * - synthesis, LANES = 2
-     - this commit
+     - 53acff2
      - synthesis
      - -24 (estimate)
      - n/a
@@ -38,3 +38,23 @@ folder.
      - n/a
      - 36,664
      - synth-lanes
+   * - placement, no repair
+     - 4386803
+     - placement
+     - -442
+     - -143.9
+     - not run
+     - n/a
+     - n/a
+     - 38,660
+     - place-repair
+   * - placement with repair and scan
+     - 63c9a8e
+     - placement
+     - -20.9
+     - -0.13
+     - not run
+     - 0 (trial)
+     - n/a
+     - 39,628
+     - place-repair
