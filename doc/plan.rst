@@ -414,6 +414,11 @@ all regional gates are open during a core_clk reset.
    * - ring_rst_n
      - 8 ring_clk cycles
 
+At power-up all three resets are asserted together, and core_rst_n and
+fab_rst_n are released no earlier than ring_rst_n. The core_clk side learns
+its CONTROL copy from the ring node, so before the ring side has been reset
+the copy handshake holds unknown values.
+
 The core_clk figure covers three synchronizer edges, one edge for the gate
 enables to reach 1, two gated edges in reset, and margin for the FIFO flush
 request to reach fab_clk. The FIFO flush handshake itself completes after

@@ -160,18 +160,16 @@ module vte_ring_node (
     end
   end
 
-  // A copy in flight is left to finish through a reset so the other side
-  // never samples the held data while it changes. The reset branch is the
-  // else arm so that an unknown request bit at power-up is cleared.
+  // A ring reset clears the request and the held data at the same edge. If
+  // that toggles the request, the core side takes the reset value of CONTROL
+  // two synchronizer edges later, with the data long settled.
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst || !copy_idle) begin
-      if (copy_start) begin
-        copy_data_q <= control_q;
-        copy_request_q <= !copy_request_q;
-      end
-    end else begin
+    if (ring_rst) begin
       copy_data_q <= 2'd0;
       copy_request_q <= 1'b0;
+    end else if (copy_start) begin
+      copy_data_q <= control_q;
+      copy_request_q <= !copy_request_q;
     end
   end
 
@@ -221,14 +219,12 @@ module vte_ring_node (
   assign status_idle = status_request_q == status_acknowledge_sync;
 
   always_ff @(posedge clk_free) begin
-    if (!rst || !status_idle) begin
-      if (status_idle) begin
-        status_data_q <= {lost_seen, cfg_valid, halted, lost_count, wptr, rptr};
-        status_request_q <= !status_request_q;
-      end
-    end else begin
+    if (rst) begin
       status_data_q <= '0;
       status_request_q <= 1'b0;
+    end else if (status_idle) begin
+      status_data_q <= {lost_seen, cfg_valid, halted, lost_count, wptr, rptr};
+      status_request_q <= !status_request_q;
     end
   end
 

@@ -11,8 +11,19 @@ mkdir -p "$(dirname "$copy")"
 
 # Cell names change from run to run, so the cell is found by its pins: the
 # first ring node AND2 with ring_in_valid on pin B.
-perl -0pe 's/^(\s*)AND2x2_ASAP7_75t_L (\\u_ring_node\.\S+\s+\(\s*\.Y\([^)]*\),\s*\.A\([^)]*\),\s*\.B\(ring_in_valid\))/$1OR2x2_ASAP7_75t_L $2/m' \
-  "$netlist" > "$copy"
+python3 - "$netlist" "$copy" <<'EDIT'
+import re
+import sys
+
+lines = open(sys.argv[1]).read().split("\n")
+head = re.compile(r"^(\s*)AND2x2_ASAP7_75t_L (\\u_ring_node\.\S+\s+\()\s*$")
+for index, line in enumerate(lines):
+    match = head.match(line)
+    if match and any(".B(ring_in_valid)" in pin for pin in lines[index + 1:index + 4]):
+        lines[index] = f"{match.group(1)}OR2x2_ASAP7_75t_L {match.group(2)}"
+        break
+open(sys.argv[2], "w").write("\n".join(lines))
+EDIT
 cmp -s "$netlist" "$copy" && { echo "CASE FAIL: no ring node AND2 on ring_in_valid in $netlist"; exit 2; }
 diff "$netlist" "$copy"
 
@@ -22,4 +33,4 @@ if [ $status -eq 0 ]; then
   echo "CASE FAIL: the equivalence check passed a changed gate"
   exit 1
 fi
-echo "CASE PASS: the equivalence check failed as expected (exit $status)"
+echo "CASE PASS: the equivalence check failed as expected (make exit $status)"
