@@ -61,7 +61,11 @@ gatesyn ref --top vte "${lib_args[@]}" "${ref_options[@]}" --threads "$threads" 
 
 # JOB
 # Four clocks, so the pulse rule is off and crossings between them are not
-# judged by this check.
+# judged by this check. Synthesis rebuilt the skid buffers' slot registers
+# (no register of the netlist pairs with them), so both sides start from the
+# three resets held for 16 ticks, the longest minimum length. The skid
+# entries have no reset, so registers that no reset sets may take any value
+# that serves after it (the pass line names this).
 lib_list=$(cd "$work" && ls in/*.lib | sed "s/.*/'&'/" | paste -sd, -)
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -75,6 +79,9 @@ golden_x: free
 coarse_cells: true
 clock: ['core_clk', 'fab_clk', 'ring_clk', 'scan_clk']
 control_rule: off
+reset: {core_rst_n: 0, fab_rst_n: 0, ring_rst_n: 0}
+reset_cycles: 16
+unset_registers: chosen_after_reset
 hints: ['in/stages']
 report_json: 'report.json'
 log_file: 'eqcheck.log'

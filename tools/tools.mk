@@ -14,3 +14,14 @@ $(BUILD)/synth/vte.v: $(BUILD)/synth/inputs.sha256
 # PLACE AND ROUTE
 # The layout scripts in flow/ take OpenROAD's commands; the router runs them.
 PNR ?= laypnr -exit
+
+# EQUIVALENCE
+# tools/equiv.sh writes the reference and the job, and runs the check in a
+# resolved folder beside its inputs. Override the netlist to check a copy.
+EQUIV_NETLIST ?= $(BUILD)/synth/vte.v
+EQUIV_STAGES ?= $(BUILD)/synth/stages
+EQUIV_DIR ?= $(BUILD)/equiv
+EQUIV_CHECK = tools/equiv.sh $(EQUIV_NETLIST) $(EQUIV_STAGES) $(EQUIV_DIR) $(ASAP7_LIB_DIR) $(THREADS) $(RTL)
+
+# RESET X SIMULATION
+RESET_X = THREADS=$(THREADS) WORK=$(BUILD)/reset_x tools/reset_x.sh
