@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/synth/vte.v"
 def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+gds = "build/pnr/vte.gds"
 
 # MODES
 
