@@ -36,6 +36,7 @@ package vte_model_pkg;
     bit          resync;     // first sync after a loss
     realtime     time_last;  // arrival time of the word holding the item's last bit
     int          word_last;  // input index of that word
+    int          core_word;  // the core's own count of the word in which the item starts
   } event_t;
 
   typedef struct {
@@ -479,15 +480,17 @@ package vte_model_pkg;
         if (first_start[core][0] < 0) first_start[core][0] = position[core];
         if (item.fault != "") fault(core, item.fault);
         last_word = (position[core] + item.length - 1) / PAYLOAD_BITS;
-        accept_item(core, item, arrival[core][last_word], index[core][last_word]);
+        accept_item(core, item, arrival[core][last_word], index[core][last_word],
+                    words_of_core[core] - payload[core].size());
         position[core] += item.length;
       end
     endfunction
 
-    function void accept_item(int core, item_t item, realtime t, int word);
+    function void accept_item(int core, item_t item, realtime t, int word, int core_word);
       event_t e;
       e.time_last = t;
       e.word_last = word;
+      e.core_word = core_word;
       e.resync = 0;
       e.record = '0;
       e.beat = '0;

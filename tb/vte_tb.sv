@@ -80,11 +80,12 @@ module vte_tb;
   int trace_rate [CORES] = '{default: 0};  // percent of cycles with a new record
   int addr_rate  [CORES] = '{default: 0};  // percent of cycles with a new beat
   int trace_budget [CORES] = '{default: 1 << 30};
+  int addr_budget  [CORES] = '{default: 1 << 30};
   longint window_from = -1;
   longint window_to = -1;
   longint window_records = 0;
   longint window_elements = 0;
-  int record_style = 0;       // 0 random, 1 full predicate
+  int record_style = 0;       // 0 random, 1 full predicate, 2 mask coder sweep
   int beat_style = 0;         // 0 mixed, 1 strided gather of 8, 2 longest deltas
   int drain_mode = 1;         // 0 stalled, 1 always ready, 2 random, 3 long stalls
   int drain_percent = 50;
@@ -112,6 +113,10 @@ module vte_tb;
   logic [255:0] drain_held_data = '0;
   int markers_with_loss = 0;
   longint lost_total = 0;
+  int ports_idle = 0;         // core_clk edges with every valid low
+  bit slices_quiet = 0;       // ports idle for 30 edges and every transfer in the buffer
+  bit wake_check = 0;         // intake is open: a sleeping slice must wake in one cycle
+  logic [1:0] wake_port [CORES] = '{default: 2'b00};
 
   // TRACES
   bit ring_trace = 0;
@@ -210,12 +215,93 @@ module vte_tb;
   endfunction
 
   // CORE PORTS
-  function automatic record_t next_record();
+  int sweep_step [CORES] = '{default: 0};
+  int sweep_length [CORES] = '{default: 0};
+
+  // Sets count distinct run boundaries in bits low to high of edges.
+  function automatic void place_edges(ref logic [63:0] edges, input int low, input int high, input int count);
+    int bit_index;
+    if (low < 1) low = 1;
+    if (count > high - low + 1) count = high - low + 1;
+    for (int placed = 0; placed < count && high >= low; ) begin
+      bit_index = $urandom_range(low, high);
+      if (!edges[bit_index]) begin
+        edges[bit_index] = 1'b1;
+        placed++;
+      end
+    end
+  endfunction
+
+  // Predicates for the mask coder, with the active length and run boundaries placed
+  // group by group. The steps walk every group with every boundary count in it and
+  // every count of boundaries ahead of it, and then every vector length with 1 to 10
+  // runs spread over the whole predicate or clustered in one place.
+  function automatic record_t sweep_record(int c);
+    record_t r;
+    logic [63:0] edges;
+    int step;
+    int group;
+    int in_group;
+    int ahead;
+    int behind;
+    int n;
+    int runs;
+    int top;
+    int window;
+    r = random_record();
+    r.pred = {$urandom, $urandom};
+    edges = '0;
+    step = sweep_step[c];
+    sweep_step[c] = (sweep_step[c] + 1) % 352;
+    if (step < 288) begin
+      group = step / 36;
+      step = step % 36;
+      in_group = 0;
+      while (step >= 8 - in_group) begin
+        step -= 8 - in_group;
+        in_group++;
+      end
+      ahead = step;
+      if (ahead > 8 * group - 1) ahead = (group == 0) ? 0 : 8 * group - 1;
+      behind = $urandom_range(0, 7 - in_group - ahead);
+      if (in_group == 0 && behind == 0 && group < 7) behind = 1;
+      if (group == 7) behind = 0;
+      place_edges(edges, 1, 8 * group - 1, ahead);
+      place_edges(edges, 8 * group, 8 * group + 7, in_group);
+      place_edges(edges, 8 * group + 8, 63, behind);
+      top = 0;
+      for (int i = 0; i < 64; i++) if (edges[i]) top = i;
+      n = ($urandom_range(0, 1) == 0) ? 64 : $urandom_range(top + 1, 64);
+    end else begin
+      n = sweep_length[c] + 1;
+      sweep_length[c] = (sweep_length[c] + 1) % 64;
+      runs = $urandom_range(1, 10);
+      if (runs > n) runs = n;
+      if (runs - 1 <= 7 && $urandom_range(0, 1) == 0) begin
+        window = $urandom_range(1, n - 1 > 0 ? n - 1 : 1);
+        place_edges(edges, window - 7 > 1 ? window - 7 : 1, window, runs - 1);
+        for (int i = 0; i < 64; i++) if (i < n && edges[i]) runs--;
+        place_edges(edges, 1, n - 1, runs - 1);
+      end else begin
+        place_edges(edges, 1, n - 1, runs - 1);
+      end
+    end
+    for (int i = 0; i < 64; i++) begin
+      if (i >= n) break;
+      r.pred[i] = (i == 0) ? r.pred[0] : r.pred[i - 1] ^ edges[i];
+    end
+    r.vlen = (n == 64 && $urandom_range(0, 3) == 0) ? 8'($urandom_range(65, 255)) : 8'(n % 64);
+    return r;
+  endfunction
+
+  function automatic record_t next_record(int c);
     record_t r;
     r = random_record();
     if (record_style == 1) begin
       r.vlen = 8'd64;
       r.pred = '1;
+    end else if (record_style == 2 || $urandom_range(0, 1) == 0) begin
+      r = sweep_record(c);
     end
     return r;
   endfunction
@@ -270,10 +356,45 @@ module vte_tb;
     if (core_cycle >= window_from && core_cycle < window_to) window_elements += stored.count;
   endfunction
 
+  function automatic bit all_in_buffer();
+    for (int c = 0; c < CORES; c++)
+      if (buffer_sb.rec_index[c] != acc_rec[c].size() || buffer_sb.beat_index[c] != acc_beat[c].size()) return 0;
+    return 1;
+  endfunction
+
   always @(posedge core_clk) begin
     record_t r;
     beat_t b;
+    bit quiet_before;
+    bit any_valid;
     core_cycle++;
+
+    // SLEEPING SLICES
+    // A slice loads ready from the same condition as its gate enable, so an empty
+    // slice with idle ports holds ready low and raises it one cycle after valid.
+    quiet_before = slices_quiet;
+    any_valid = 0;
+    for (int c = 0; c < CORES; c++) any_valid |= trace_valid[c] || addr_valid[c];
+    if (any_valid || core_rst_n == 0) ports_idle = 0;
+    else ports_idle++;
+    slices_quiet = checks_on && ports_idle >= 30 && all_in_buffer();
+    for (int c = 0; c < CORES; c++) begin
+      if (slices_quiet && (trace_ready[c] === 1'b1 || addr_ready[c] === 1'b1))
+        fail($sformatf("core %0d ready high (trace %b, address %b) after %0d idle cycles with nothing in flight", c,
+                       trace_ready[c], addr_ready[c], ports_idle));
+      if (wake_check && wake_port[c] != 2'b00) begin
+        if ((wake_port[c][0] && trace_ready[c] !== 1'b1) || (wake_port[c][1] && addr_ready[c] !== 1'b1))
+          fail($sformatf("core %0d ready (trace %b, address %b) not high one cycle after valid rose on a sleeping slice",
+                         c, trace_ready[c], addr_ready[c]));
+        wake_port[c] = 2'b00;
+      end
+      if (wake_check && quiet_before && (trace_valid[c] || addr_valid[c])) begin
+        if (trace_ready[c] === 1'b1 || addr_ready[c] === 1'b1)
+          fail($sformatf("core %0d ready high as valid rises on a sleeping slice", c));
+        wake_port[c] = {addr_valid[c], trace_valid[c]};
+      end
+    end
+
     if (checks_on && scan_out !== 16'h0000) fail($sformatf("scan_out is %h in functional mode", scan_out));
     if (core_rst_n == 0) core_reset_edges++;
     if (core_rst_n == 1 && core_release_edges >= 0) core_release_edges++;
@@ -302,7 +423,7 @@ module vte_tb;
       if (!trace_valid[c] || trace_ready[c] === 1'b1) begin
         if (trace_budget[c] > 0 && $urandom_range(1, 100) <= trace_rate[c]) begin
           trace_budget[c]--;
-          r = next_record();
+          r = next_record(c);
           trace_valid[c] <= 1;
           trace_tag[c] <= r.tag;
           trace_vlen[c] <= r.vlen;
@@ -320,7 +441,8 @@ module vte_tb;
         accept_beat(c, b);
       end
       if (!addr_valid[c] || addr_ready[c] === 1'b1) begin
-        if ($urandom_range(1, 100) <= addr_rate[c]) begin
+        if (addr_budget[c] > 0 && $urandom_range(1, 100) <= addr_rate[c]) begin
+          addr_budget[c]--;
           b = next_beat(c);
           addr_valid[c] <= 1;
           addr_data[c] <= b.addr;

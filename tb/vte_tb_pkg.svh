@@ -72,6 +72,7 @@ package vte_tb_pkg;
     int sync_beat [longint];
     scoreboard reference;           // the buffer's scoreboard, for the drain's resync
     longint word_map [int];         // decoder word index to the reference's word index
+    int sync_word[CORES];           // core word in which the last sync item started, -1 for none
 
     function new(string name);
       this.name = name;
@@ -88,6 +89,7 @@ package vte_tb_pkg;
       decoder.restart();
       for (int c = 0; c < CORES; c++) begin
         decoder.events[c] = {};
+        sync_word[c] = -1;
         rec_index[c] = rec_base[e][c];
         beat_index[c] = beat_base[e][c];
       end
@@ -106,10 +108,36 @@ package vte_tb_pkg;
         end
     endfunction
 
+    // Sync items start between 9 and 17 of the core's words apart, so that 8 to 16
+    // words lie between. The first sync after a loss starts a new count.
+    function void check_sync_spacing(int c, event_t e);
+      int gap;
+      if (e.kind == EVENT_SYNC && e.resync) begin
+        sync_word[c] = e.core_word;
+        return;
+      end
+      if (sync_word[c] < 0) begin
+        if (e.kind == EVENT_SYNC) sync_word[c] = e.core_word;
+        return;
+      end
+      gap = e.core_word - sync_word[c];
+      if (e.kind == EVENT_SYNC) begin
+        if (gap < 9 || gap > 17)
+          fail($sformatf("%s core %0d: sync item in core word %0d, %0d words after the sync item of word %0d", name, c,
+                         e.core_word, gap - 1, sync_word[c]));
+        sync_word[c] = e.core_word;
+      end else if (gap > 17) begin
+        fail($sformatf("%s core %0d: item in core word %0d, no sync item since core word %0d", name, c, e.core_word,
+                       sync_word[c]));
+        sync_word[c] = -1;
+      end
+    endfunction
+
     function void check_event(int c, event_t e);
       record_t expected;
       int r;
       int b;
+      check_sync_spacing(c, e);
       case (e.kind)
         EVENT_RECORD: begin
           if (rec_index[c] >= rec_end(epoch, c)) begin

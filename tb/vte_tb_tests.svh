@@ -37,6 +37,14 @@ task automatic lone_record(int c, int gap);
   trace_budget[c] = 1 << 30;
 endtask
 
+task automatic lone_beat(int c, int gap);
+  addr_budget[c] = 1;
+  addr_rate[c] = 100;
+  cycles(gap);
+  addr_rate[c] = 0;
+  addr_budget[c] = 1 << 30;
+endtask
+
 task automatic read_pointer(logic [7:0] low_address, output int value);
   logic [7:0] low;
   logic [7:0] high;
@@ -90,13 +98,19 @@ endtask
 task automatic test_latency();
   int worst;
   drain_mode = 1;
+  wake_check = 1;
   cycles(200);
   cycles(40);
   for (int i = 0; i < 48; i++) begin
     record_style = i % 2;
-    lone_record($urandom_range(0, CORES - 1), 30);
+    lone_record($urandom_range(0, CORES - 1), 40);
+  end
+  for (int c = 0; c < CORES; c++) begin
+    lone_beat(c, 40);
+    lone_record(c, 40);
   end
   settle(1000);
+  wake_check = 0;
   worst = latency_cycles(buffer_sb.latency_max);
   $display("FIGURE record_latency_cycles %0d", worst);
   if (worst > 12) fail($sformatf("record latency %0d cycles, above the limit of 12", worst));
@@ -111,6 +125,12 @@ task automatic test_gathers();
   cycles(200);
   traffic(30, 60);
   cycles(1500);
+
+  // records and long-delta gathers together on every core, the assemblers near their stall level
+  record_style = 2;
+  traffic(100, 100);
+  cycles(400);
+  record_style = 0;
   beat_style = 0;
   traffic(60, 60);
   cycles(1000);
@@ -288,6 +308,13 @@ task automatic test_ring();
     expect_write(a, 8'h5A, 8'h00);
     expect_read(a, 8'h00);
   end
+
+  // every unmapped address, high bits included, so that none aliases a register
+  for (int a = 8'h0B; a < 256; a++) begin
+    expect_read(8'(a), 8'h00);
+    expect_write(8'(a), 8'h5A, 8'h00);
+  end
+  expect_read(8'h00, 8'h00);
   expect_write(8'h0A, 8'h12, 8'h56);
   expect_read(8'h0A, 8'h56);
   expect_write(8'h02, 8'hFF, 8'h00);
