@@ -30,7 +30,7 @@ top-level testbench.
      - high
      - Every item starts with a tag, and every address item carries its
        element count and whether it ends its beat.
-     - bench run gather_random (beat counts 1 to 8), decoded by the model
+     - bench run gathers (beat counts 1 to 8), decoded by the model
    * - R3
      - After a wrap or a loss the oldest words hold deltas whose base was
        overwritten, and nothing in the drained stream marks the loss.
@@ -38,14 +38,14 @@ top-level testbench.
      - A sync item at least every 16 words of a core clears the stride
        state and carries record and element counts. The header carries a
        6-bit sequence number, and the drain inserts a loss marker.
-     - bench runs wrap and reset_fab
+     - bench runs wrap and reset_fab_ring
    * - R4
      - The 16-bit header could not hold core, payload count and offset.
      - medium
      - A pad tag ends a partial word. The header holds core, sequence and
        first-item offset. The literal symbol carries a 3-bit group count,
        so a worst-case four-lane item is 217 bits.
-     - bench run gather_random with maximum-length deltas
+     - bench run gathers with maximum-length deltas
    * - R5
      - A LANES value chosen by cell count alone (3, 5 or 6) misses one
        address per lane per cycle.
@@ -66,7 +66,7 @@ top-level testbench.
      - high
      - Gate enable registers reset to 1, and the minimum reset length
        counts the gated edges.
-     - bench runs reset_core and reset_all from a random start
+     - bench runs reset_core and reset_sweep (gate-level runs from random starts in sign-off)
    * - R8
      - A rising-edge flop ahead of a falling-edge flop in a scan chain
        loses a bit.
@@ -129,14 +129,14 @@ top-level testbench.
      - The fab reset request passes an ungated synchronizer into the
        packer gate's enable and is held until the core side has cleared
        its pointers and acknowledged.
-     - bench run reset_fab with the block idle
+     - bench run reset_fab_ring (fab reset with the packer idle)
    * - S5
      - After a core_clk reset alone the core side ran in wrap mode while
        CONTROL read stop mode, and the opposite after a ring reset.
      - medium
      - CONTROL is sent again after either reset, and core ports keep
        ready low until the copy has arrived.
-     - bench runs reset_core and reset_ring
+     - bench runs reset_core and reset_fab_ring
    * - S6
      - A core_clk reset alone withdrew a word that the drain presented
        and the mesh stop had not taken.
