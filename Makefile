@@ -54,6 +54,9 @@ FORCE:
 # Floorplan with scan flops, taps and supply grid, then placement. Pictures use
 # OpenROAD, which reads the DEF (it can't read the router's database).
 PNR_DIR := $(BUILD)/pnr
+export NETLIST := $(abspath $(BUILD)/synth/vte.v)
+export SDC_FILE := $(abspath constraints/func.sdc)
+export PNR_DIR
 FLOORPLAN_INPUTS := $(BUILD)/synth/vte.v constraints/func.sdc flow/settings.tcl flow/floorplan.tcl \
 	flow/scan_swap.tcl flow/pdn.tcl
 
@@ -76,7 +79,7 @@ $(PNR_DIR)/place.sha256: $(PNR_DIR)/1_floorplan.def FORCE
 $(PNR_DIR)/2_place.def: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/place.sha256
 	$(PNR) flow/place.tcl > $(PNR_DIR)/2_place.log 2>&1 || { tail -n 30 $(PNR_DIR)/2_place.log; exit 1; }
 
-$(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/2_place.def
+$(PNR_DIR)/scan_chains.txt $(PNR_DIR)/2_place.odb: $(PNR_DIR)/2_place.def
 
 $(PNR_DIR)/layout.png: $(PNR_DIR)/2_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
@@ -89,7 +92,7 @@ check-floorplan: $(PNR_DIR)/2_place.def $(PNR_DIR)/scan_chains.txt
 # These stages start from the placed database as it stands, and each reads
 # only the database of the stage before it.
 PNR_THREADS ?= 4
-ROUTE_INPUTS := flow/settings.tcl flow/corners.tcl flow/route.tcl
+ROUTE_INPUTS := flow/settings.tcl flow/corners.tcl flow/clock_tree.tcl flow/route.tcl
 
 .PHONY: cts route gds clock-report
 
@@ -98,7 +101,7 @@ route: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/vte.gds
 clock-report: $(PNR_DIR)/clock_report.txt
 
-$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/2_place.odb flow/settings.tcl flow/corners.tcl flow/cts.tcl
+$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/2_place.odb flow/settings.tcl flow/corners.tcl flow/clock_tree.tcl flow/cts.tcl
 	PNR_THREADS=$(PNR_THREADS) $(PNR) flow/cts.tcl > $(PNR_DIR)/3_cts.log 2>&1 \
 		|| { tail -n 30 $(PNR_DIR)/3_cts.log; exit 1; }
 
@@ -119,16 +122,19 @@ $(PNR_DIR)/vte.gds: $(PNR_DIR)/final.odb scripts/merge_gds.py
 		|| { tail -n 30 $(PNR_DIR)/gds.log; exit 1; }
 
 # The clock report reads the routed DEF and its parasitics in OpenROAD, one
-# session for each corner, and fails on any missed target.
+# session for each corner. Both corners always run, and a missed target at
+# either fails the target, with the report left as clock_report.txt.new.
 $(PNR_DIR)/clock_report.txt: $(PNR_DIR)/final.odb scripts/clock_report.tcl
-	@rm -f $@
+	@rm -f $@ $@.new
+	@status=0; \
 	for corner in ss ff; do \
 		CLOCK_CORNER=$$corner CLOCK_DEF=$(PNR_DIR)/final.def CLOCK_SPEF=$(PNR_DIR)/final.spef \
 		openroad -no_init -exit -threads $(PNR_THREADS) scripts/clock_report.tcl >> $@.new 2>&1 \
-			|| { cat $@.new; exit 1; }; \
-	done
+			|| { echo "clock report failed at $$corner"; status=1; }; \
+	done; \
+	grep -E '^(PASS|FAIL)|^Clock report|^region|^(bank[0-9]|slice[0-9]|packer|ungated|all) ' $@.new; \
+	if [ $$status -ne 0 ]; then exit 1; fi
 	mv $@.new $@
-	grep -E 'PASS|FAIL' $@
 
 # EQUIVALENCE AND RESET X CHECKS
 # Both the RTL and the netlist runs of the reset X bench always run, and
@@ -143,3 +149,57 @@ reset-x: $(BUILD)/synth/vte.v
 	$(RESET_X) rtl || status=1; \
 	$(RESET_X) netlist $(BUILD)/synth/vte.v || status=1; \
 	exit $$status
+
+# FLOW CHECKS
+# The final database is read once more with its parasitics at both corners,
+# and every figure that misses must stand in the pending list.
+.PHONY: final-checks flow-check
+
+final-checks: $(PNR_DIR)/final_checks.log
+
+$(PNR_DIR)/final_checks.log: $(PNR_DIR)/final.odb flow/final_checks.tcl
+	PNR_THREADS=$(PNR_THREADS) $(PNR) flow/final_checks.tcl > $@.new 2>&1 || { tail -n 30 $@.new; exit 1; }
+	mv $@.new $@
+
+flow-check: $(PNR_DIR)/final_checks.log scripts/check_flow.py signoff/pending
+	python3 scripts/check_flow.py $< --pending signoff/pending
+
+# SIGN-OFF
+# ci is the test command: the sign-off command's lock, design, bench and
+# mutant checks, the floorplan and scan rules on the placed design, the early
+# sign-off of the placed DEF, the flow through detailed routing with its
+# checks, and equivalence of the routed netlist.
+.PHONY: ci bench-check early-check signoff
+
+bench-check:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
+
+early-check: $(PNR_DIR)/2_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff-early-place
+
+ci: bench-check check-floorplan early-check flow-check equiv
+
+signoff: gds clock-report reset-x scan-shift equiv flow-check
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/vte
+
+# SCAN SHIFT
+# Shifts a random pattern through all chains of a netlist in shift mode and
+# checks each scan_out against the chain length and polarity traced in it.
+# By default the placed netlist is written from the placed database as it
+# stands, and the layout is never rebuilt from here. SCAN_NETLIST selects
+# another netlist (the routed one, say), and SCAN_CHAINS the order it was
+# stitched with.
+SCAN_PLACED_NETLIST := $(BUILD)/scan_shift/2_place.v
+SCAN_NETLIST ?= $(SCAN_PLACED_NETLIST)
+SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+
+.PHONY: scan-shift
+
+scan-shift:
+ifeq ($(SCAN_NETLIST),$(SCAN_PLACED_NETLIST))
+	@test -e $(PNR_DIR)/2_place.odb || { echo "SCAN FAIL: no $(PNR_DIR)/2_place.odb"; exit 1; }
+	@mkdir -p $(dir $(SCAN_PLACED_NETLIST))
+	NETLIST_DB=$(PNR_DIR)/2_place.odb NETLIST_OUT=$(SCAN_PLACED_NETLIST) $(PNR) flow/write_netlist.tcl \
+		> $(BUILD)/scan_shift/2_place_netlist.log 2>&1 || { tail -n 30 $(BUILD)/scan_shift/2_place_netlist.log; exit 1; }
+endif
+	SCAN_CHAINS=$(SCAN_CHAINS) $(SCAN_SHIFT) $(SCAN_NETLIST)

@@ -16,85 +16,33 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
-# PLACEMENT HELPERS
-proc put {inst x y} {
-  set dbu $::dbu
-  foreach row [$::block getRows] {
-    set box [$row getBBox]
-    if {$y * $dbu >= [$box yMin] && $y * $dbu < [$box yMax]
-        && $x * $dbu >= [$box xMin] && $x * $dbu < [$box xMax]} {
-      set site [[$row getSite] getWidth]
-      set origin [expr {[$box xMin] + (int($x * $dbu - [$box xMin]) / $site) * $site}]
-      $inst setOrient [$row getOrient]
-      $inst setLocation $origin [$box yMin]
-      $inst setPlacementStatus PLACED
-      return
-    }
-  }
-  error "no row under ($x, $y) for [$inst getName]"
-}
-
-proc inst_xy {inst} {
-  set box [$inst getBBox]
-  return [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]]
-}
-
-# A new clock buffer at (x, y) fed from net, with its own output net; the
-# loads given move to that net.
-proc clock_buffer {net name master x y {loads {}}} {
-  set cell [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  set out [odb::dbNet_create $::block $name]
-  $out setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $out
-  }
-  [$cell findITerm A] connect $net
-  [$cell findITerm Y] connect $out
-  put $cell $x $y
-  return $cell
-}
-
-proc input_iterms {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc output_net {inst pin} {
-  return [[$inst findITerm $pin] getNet]
-}
+source $flow_dir/clock_tree.tcl
 
 # CLOCK CELLS
-set core_mux [$block findInst u_clock_ctrl._079_]
-set fab_mux [$block findInst u_clock_ctrl._080_]
-set ring_mux [$block findInst u_clock_ctrl._081_]
-foreach {mux port} [list $core_mux core_clk $fab_mux fab_clk $ring_mux ring_clk] {
-  set fed 0
-  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    if {[$iterm getInst] eq $mux} {
-      set fed 1
+# Each clock port feeds its scan mux, the one cell on its net that also
+# takes scan_clk.
+proc root_mux {port} {
+  set scan_insts {}
+  foreach iterm [[[$::block findBTerm scan_clk] getNet] getITerms] {
+    lappend scan_insts [[$iterm getInst] getName]
+  }
+  set muxes {}
+  foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getName] in $scan_insts && $inst ni $muxes} {
+      lappend muxes $inst
     }
   }
-  if {!$fed} {
-    error "[$mux getName] is not the root mux of $port"
+  if {[llength $muxes] != 1} {
+    error "$port feeds [llength $muxes] cells that also take scan_clk, expected its one root mux"
   }
+  return [lindex $muxes 0]
 }
+set core_mux [root_mux core_clk]
+set fab_mux [root_mux fab_clk]
+set ring_mux [root_mux ring_clk]
 
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]
-      && [regexp {g_gate\\\[(\d+)\\\]} [$inst getName] -> index]} {
-    dict set gates $index $inst
-  }
-}
-if {[dict size $gates] != 13} {
-  error "found [dict size $gates] regional gates, expected 13"
-}
+set gates [regional_gates]
 
 # GATE SIZES
 # Slice and packer gates drive the roots of large trees. Bank gates drive
@@ -268,86 +216,20 @@ clock_tree_synthesis -clk_nets $local_nets \
   -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 -apply_ndr root_only
 estimate_parasitics -placement
 
-# SINKS
-# Clock pins of flops, latches and SRAMs, found by walking through the tree's
-# buffers, inverters and gates from a net.
-proc region_sinks {net} {
-  set sinks {}
-  set todo [list $net]
-  while {[llength $todo]} {
-    set todo [lassign $todo current]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-        lappend todo [output_net $inst Y]
-      } elseif {[string match ICG* $master]} {
-        lappend todo [output_net $inst GCLK]
-      } else {
-        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $sinks
-}
-
-# Falling-edge flops are measured from the falling edge of the clock.
-proc sink_latency {name period} {
-  set pin [get_pins $name]
-  if {[regexp {^(SDFL|DFFL)} [get_property [get_cells -of_objects $pin] ref_name]]} {
-    return [expr {[get_property $pin arrival_max_fall] - $period / 2.0}]
-  }
-  return [get_property $pin arrival_max_rise]
-}
-
-proc region_mean {sinks} {
-  set total 0.0
-  foreach sink $sinks {
-    set total [expr {$total + [sink_latency $sink 680.0]}]
-  }
-  return [expr {$total / [llength $sinks]}]
-}
-
-set region_sinks {}
-dict for {name entry} $entries {
-  set cell [$entry getInst]
-  set out [expr {[string match ICG* [[$cell getMaster] getName]] ? "GCLK" : "Y"}]
-  dict set region_sinks $name [region_sinks [output_net $cell $out]]
-}
-
 # BALANCE
-# Delay cells go in front of a region's entry until its mean insertion is within
-# a few ps of the target. An HB4 cell (about 70 ps) takes the coarse steps and
-# BUFx2 the fine ones.
+# A coarse balance on placement estimates. These miss the extracted insertion
+# by up to 40 ps, so the final stage trims each region on its extracted wires.
+set region_sinks [entry_sinks $entries]
 set target_insertion 350.0
 set delay_count 0
 for {set round 0} {$round < 40} {incr round} {
-  set changed 0
-  dict for {name entry} $entries {
-    set mean [region_mean [dict get $region_sinks $name]]
-    set short [expr {$target_insertion - $mean}]
-    if {$round == 0} {
-      puts [format "Region %-5s %5d sinks, mean insertion %.1f ps before balancing" \
-        $name [llength [dict get $region_sinks $name]] $mean]
-    }
-    if {$short > 75} {
-      set master HB4xp67_ASAP7_75t_L
-    } elseif {$short > 6} {
-      set master BUFx2_ASAP7_75t_L
-    } else {
-      continue
-    }
-    lassign [inst_xy [$entry getInst]] entry_x entry_y
-    set cell [clock_buffer [$entry getNet] clk_core_delay_$delay_count $master $entry_x $entry_y [list $entry]]
-    lappend trunk_cells $cell
-    incr delay_count
-    set changed 1
-  }
-  if {!$changed} {
+  if {![balance_step $entries $region_sinks $target_insertion 6.0 [expr {$round == 0}]]} {
     break
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match clk_core_delay_* [$inst getName]]} {
+    lappend trunk_cells $inst
   }
 }
 dict for {name entry} $entries {
@@ -362,7 +244,7 @@ dict for {index gate} $gates {
     [get_property [get_pins $name/CLK] arrival_max_rise] [get_property [get_pins $name/GCLK] arrival_max_rise]]
 }
 if {[info exists ::env(CTS_STOP_AFTER_BALANCE)]} { exit }
-puts "Delay cells in the trunk: $delay_count"
+puts "Delay cells in the trunk: [llength [lsearch -all -glob [lmap inst $trunk_cells {$inst getName}] clk_core_delay_*]]"
 global_connect
 detailed_placement
 foreach inst $trunk_cells {

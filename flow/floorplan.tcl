@@ -59,7 +59,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 set core_left $core_margin
 set core_bottom $core_margin
 set core_top [expr {$core_margin + $core_height}]
-set bank_band_height [expr {2 * $macro_height + 2 * $bank_band_margin}]
+set bank_band_height [expr {2 * $macro_height + $macro_gap + 2 * $bank_band_margin}]
 set bank_bottom [expr {$core_bottom + $drain_band_height}]
 set bank_top [expr {$bank_bottom + $bank_band_height}]
 set rest [expr {$core_top - $bank_top}]
@@ -76,7 +76,9 @@ puts [format "Bands: drain %.1f, banks %.1f, packer %.1f, slices %.1f um" \
 # 64m+63..64m: m = 0 and 1 in the lower row, 2 and 3 in the upper, even m in the
 # west. West macros are mirrored so that every pin faces the column's channel.
 # Macros sit on the M4 track pitch in y, and each column's west edge on a site
-# pair.
+# pair. The upper macros stand off the lower ones by a gap: the lower macros'
+# top pins lie within 0.4 um of their edge, and an abutting macro's M4
+# obstruction left them reachable only through it.
 set array_left [snap [expr {$core_left + $array_margin}] 0.108]
 set found 0
 foreach inst [$block getInsts] {
@@ -94,7 +96,7 @@ foreach inst [$block getInsts] {
     set x [expr {$column_left + $column_width - $macro_width}]
     set orientation R0
   }
-  set y [expr {$bank_bottom + $bank_band_margin + ($macro / 2) * $macro_height}]
+  set y [expr {$bank_bottom + $bank_band_margin + ($macro / 2) * ($macro_height + $macro_gap)}]
   place_inst -name [$inst getName] -location [list $x [snap $y 0.048]] \
     -orientation $orientation -status FIRM
   incr found

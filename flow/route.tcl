@@ -56,9 +56,11 @@ if {$stage eq "global"} {
 
   estimate_parasitics -global_routing
   report_slack "Slack at global route, before repair"
+  # Extracted wires left the fast corner's hold 17 ps under the global
+  # route's estimate, so hold is repaired with a margin beyond that.
   repair_design
   repair_timing -setup -skip_last_gasp
-  repair_timing -hold -hold_margin 10 -skip_last_gasp
+  repair_timing -hold -hold_margin 20 -skip_last_gasp
 
   # Repair moved and added cells, so their routes are redone.
   file delete $congestion_report
@@ -91,8 +93,10 @@ if {$stage eq "detail"} {
   write_db $results_dir/5_route.odb
 }
 
-# FILL AND HAND-OFF
-# The database and DEF are written before extraction.
+# FILL, CLOCK TRIM AND HAND-OFF
+# The regions' mean insertion is trimmed on the extracted wires at the slow
+# corner. Trimming swaps flavours only, so the parasitics written before it
+# stay valid, and the database and DEF are written after it.
 if {$stage eq "final"} {
   set fillers {}
   foreach flavor {L R SL} {
@@ -104,18 +108,39 @@ if {$stage eq "final"} {
   global_connect
   check_placement
 
+  # Extraction fills the database only, so timing reads the written
+  # parasitics back at each corner.
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $results_dir/final.spef
+  foreach corner $corner_names {
+    read_spef -corner $corner $results_dir/final.spef
+  }
+
+  source $flow_dir/clock_tree.tcl
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set entries [region_entries]
+  set region_sinks [entry_sinks $entries]
+  dict for {name entry} $entries {
+    trim_region $name $entry [dict get $region_sinks $name] 350.0 4.0
+  }
+
   write_db $results_dir/final.odb
   write_def $results_dir/final.def
   write_verilog $results_dir/final.v
 
-  extract_parasitics -ext_model_file $rc_rules
-  write_spef $results_dir/final.spef
   foreach corner $corner_names {
     puts "Corner $corner"
     report_checks -path_delay max -corner $corner -format end -group_path_count 1
     report_checks -path_delay min -corner $corner -format end -group_path_count 1
   }
   report_slack "Slack after routing, extracted"
+  foreach corner $corner_names {
+    puts [format "Corner %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner \
+      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+  }
   report_clock_latency -clocks {core_clk fab_clk}
   report_design_area
 }

@@ -42,6 +42,7 @@ set target_utilization 0.62
 set core_margin 1.08          ;# core to die on every side
 set macro_width 16.72
 set macro_height 42.0
+set macro_gap 1.2             ;# lower to upper macro of a column, for pin access
 set channel_width 10.0        ;# pin channel in the middle of each bank column
 set array_margin 1.0          ;# array to core edge, east and west
 set bank_band_margin 1.2      ;# rows kept clear above and below the macros

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 source $flow_dir/corners.tcl
 
 set failures 0
+set clock_nets {}
 proc verdict {pass text} {
   if {$pass} {
     puts "PASS $text"
@@ -80,6 +81,7 @@ proc clock_sinks {net} {
       continue
     }
     dict set seen [$current getName] 1
+    lappend ::clock_nets $current
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -233,6 +235,28 @@ verdict [expr {$share >= 0.85}] [format "core_clk flops behind regional gates %.
 set fab_values {}
 foreach iterm [clock_sinks [port_net fab_clk]] {
   lappend fab_values [insertion $iterm 1000.0]
+}
+
+# PARASITICS
+# A clock net that the parasitics leave out is timed without its wire. The
+# reader only warns of it, for instance where a net shares a cell's name.
+if {$spef ne "estimate"} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set unannotated {}
+  foreach word [split [sta::redirect_string_end]] {
+    dict set unannotated $word 1
+  }
+  set bare 0
+  foreach net $::clock_nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]
+          && [dict exists $unannotated "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
+        incr bare
+      }
+    }
+  }
+  verdict [expr {$bare == 0}] "clock nets without parasitics: $bare of [llength $::clock_nets]"
 }
 lassign [stats $fab_values] low mean high
 puts [format "fab_clk: %d sinks, insertion %.1f to %.1f ps, mean %.1f ps" [llength $fab_values] $low $high $mean]
