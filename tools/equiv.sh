@@ -23,7 +23,7 @@ cp -r "$stages" "$work/in/stages"
 cp "$netlist" "$work/in/net.v"
 
 libs=()
-for flavour in LVT SLVT; do
+for flavour in LVT RVT SLVT; do
   for family in INVBUF_${flavour}_SS_nldm_220122.lib.gz SIMPLE_${flavour}_SS_nldm_211120.lib.gz \
                 AO_${flavour}_SS_nldm_211120.lib.gz OA_${flavour}_SS_nldm_211120.lib.gz \
                 SEQ_${flavour}_SS_nldm_220123.lib; do
@@ -47,7 +47,7 @@ constants=""
 if grep -qE '^\s*SDF[HL]x[0-9]+_ASAP7' "$work/in/net.v"; then
   ref_options+=(--remove-port scan_out)
   constants="constants: {scan_en: 0}"
-  perl -0pi -e 's/(module vte\([^)]*?),\s*scan_out\)/$1)/; s/^(\s*)output(\s*\[15:0\]\s*scan_out;)/$1wire$2/m' "$work/in/net.v"
+  perl -0pi -e 's/(module vte\s*\([^)]*?),\s*scan_out\)/$1)/; s/^(\s*)output(\s*\[15:0\]\s*scan_out;)/$1wire$2/m' "$work/in/net.v"
   grep -qE '^\s*wire\s*\[15:0\]\s*scan_out;' "$work/in/net.v" \
     || { echo "EQUIV FAIL: scan_out not removed from the netlist copy"; exit 5; }
 fi
