@@ -7,11 +7,24 @@ import sys
 import klayout.db as db
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
-CELL_GDS = [os.path.join(PLATFORM, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds") for flavor in ("L", "R", "SL")]
+FLAVORS = ("L", "R", "SL")
+CELL_GDS = [os.path.join(PLATFORM, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds") for flavor in FLAVORS]
+CELL_LEF = [os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{flavor}_1x_220121a.lef") for flavor in FLAVORS]
 TECH_LEF = os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef")
 MACRO_LEF = os.path.join(PLATFORM, "lef", "fakeram_256x64.lef")
 # The SRAM macro ships no layout; its cell stays empty in the GDS.
 EMPTY_ALLOWED = ("fakeram_256x64",)
+
+
+def lef_macros(paths):
+    names = set()
+    for path in paths:
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    names.add(words[1])
+    return names
 
 
 def main():
@@ -28,7 +41,10 @@ def main():
     options = tech.load_layout_options
     # LEF paths in the technology file count from the DEF's folder, so they
     # are given here in full; without them the vias are lost with a warning.
-    options.lefdef_config.lef_files = [TECH_LEF, MACRO_LEF]
+    # The cell LEFs give each master its size. Without them the reader makes
+    # zero-size dummy macros and every flipped or rotated instance lands one
+    # cell width or height off its DEF place, again with a warning only.
+    options.lefdef_config.lef_files = [TECH_LEF] + CELL_LEF + [MACRO_LEF]
     options.lefdef_config.macro_resolution_mode = 2
 
     layout = db.Layout()
@@ -38,6 +54,12 @@ def main():
         sys.exit(f"no top cell {args.top} in {args.def_file}")
 
     used = {layout.cell(index).name for index in top.called_cells()}
+    known = lef_macros(CELL_LEF + [MACRO_LEF])
+    masters = {layout.cell(inst.cell_index).name for inst in top.each_inst()
+               if inst.property(1) is not None}
+    unknown = sorted(masters - known)
+    if unknown:
+        sys.exit(f"masters missing from the LEFs: {' '.join(unknown[:20])}")
     merge = db.LoadLayoutOptions()
     merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.AddToCell
     for path in CELL_GDS:
