@@ -94,10 +94,11 @@ check-floorplan: $(PNR_DIR)/2_place.def $(PNR_DIR)/scan_chains.txt
 PNR_THREADS ?= 4
 ROUTE_INPUTS := flow/settings.tcl flow/corners.tcl flow/clock_tree.tcl flow/route.tcl
 
-.PHONY: cts route gds clock-report
+.PHONY: cts route eco gds clock-report
 
 cts: $(PNR_DIR)/3_cts.odb
-route: $(PNR_DIR)/final.odb
+route: $(PNR_DIR)/6_final.odb
+eco: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/vte.gds
 clock-report: $(PNR_DIR)/clock_report.txt
 
@@ -113,9 +114,21 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_global.odb $(ROUTE_INPUTS)
 	ROUTE_STAGE=detail PNR_THREADS=$(PNR_THREADS) $(PNR) flow/route.tcl > $(PNR_DIR)/5_route.log 2>&1 \
 		|| { tail -n 30 $(PNR_DIR)/5_route.log; exit 1; }
 
-$(PNR_DIR)/final.odb: $(PNR_DIR)/5_route.odb $(ROUTE_INPUTS)
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_route.odb $(ROUTE_INPUTS)
 	ROUTE_STAGE=final PNR_THREADS=$(PNR_THREADS) $(PNR) flow/route.tcl > $(PNR_DIR)/6_final.log 2>&1 \
 		|| { tail -n 30 $(PNR_DIR)/6_final.log; exit 1; }
+
+# ECO
+# Timing is repaired on the routed database with its extracted parasitics,
+# and the touched nets are routed again. The stage writes the final database,
+# DEF, netlist and parasitics that the later targets read.
+ECO_INPUTS := flow/settings.tcl flow/corners.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/6_final.odb $(ECO_INPUTS)
+	PNR_THREADS=$(PNR_THREADS) SHIFT_SDC_FILE=$(abspath constraints/shift.sdc) $(PNR) flow/eco.tcl \
+		> $(PNR_DIR)/7_eco.log 2>&1 || { tail -n 30 $(PNR_DIR)/7_eco.log; exit 1; }
+
+$(PNR_DIR)/final.def $(PNR_DIR)/final.spef $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
 
 $(PNR_DIR)/vte.gds: $(PNR_DIR)/final.odb scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(PNR_DIR)/final.def --out $@ > $(PNR_DIR)/gds.log 2>&1 \
@@ -177,10 +190,12 @@ bench-check:
 early-check: $(PNR_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff-early-place
 
-ci: bench-check check-floorplan early-check flow-check equiv
+ci: bench-check check-floorplan early-check flow-check
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/final.v
 
-signoff: gds clock-report reset-x scan-shift equiv flow-check
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/vte
+signoff: gds clock-report reset-x scan-shift flow-check
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/final.v
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/vte
 
 # SCAN SHIFT
 # Shifts a random pattern through all chains of a netlist in shift mode and

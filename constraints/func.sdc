@@ -75,6 +75,17 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 2200 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
+# SCAN PORTS
+# In func the chains are still wired to scan_in and scan_out, though nothing
+# samples them. They get the core ports' budget against core_clk, so the
+# chain ends stay short and every port keeps a constraint.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core_outside -max 300 $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
+set_output_delay {*}$core_outside -max 310 $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
+
 # RESETS
 # Each reset pin is asynchronous and enters only its own two-flop
 # synchronizer. A bound of one period of that domain keeps the wire short.

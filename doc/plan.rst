@@ -486,7 +486,9 @@ floorplan, and chains are stitched by location after a first global
 placement. Falling-edge flops stand at the head of each chain, ahead of all
 rising-edge flops. A lockup latch goes wherever a chain passes between
 clock trees. No chain ends on a synchronizer's first stage. In the RTL the
-scan outputs are tied low.
+scan outputs are tied low. Once the chains are stitched, each scan output
+carries the last flop of its chain in mode func too, so its value there is
+not specified, only that it is never unknown after reset.
 
 Floorplan
 ---------

@@ -58,3 +58,23 @@ folder.
      - n/a
      - 39,628
      - place-repair
+   * - first routed layout, first full sign-off
+     - 2c6b62a
+     - GDS, sign-off
+     - -49 (sign-off)
+     - -7.0 (sign-off)
+     - -182 (shift), -3 (func, FF)
+     - 0
+     - 16
+     - 39,628 (placed)
+     - route-first
+   * - clock balance on extraction, macro gap
+     - 3f17a30
+     - detailed route
+     - -39.8
+     - -1.67
+     - +9.9 (FF)
+     - 0
+     - 0
+     - not read
+     - route-first

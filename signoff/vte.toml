@@ -1,10 +1,13 @@
 include = "signoff/vte.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/vte.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/vte.gds"
+synth = "$build/synth/vte.v"
+def = "$build/pnr/final.def"
+gds = "$build/pnr/vte.gds"
 
 # MODES
 
@@ -15,6 +18,17 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# SCAN PORTS IN FUNC
+# Nothing samples the chains in func; they carry the core ports' budget.
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.310]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
 
 # SHIFT MODE PORTS
 # The hand-off sheet gives no port budgets for shift. The tester is taken to
@@ -41,6 +55,56 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added after the floorplan"
+
+# LOCKUP LATCHES
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold a chain's bit where it passes between clock trees; they are transparent in func, where scan_en is 0 and nothing reads them"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clock_ctrl.u_core_rst_sync.meta"]
+reason = "asynchronous reset pin, synchronized on both edges before it reaches any logic"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_clock_ctrl.u_fab_rst_sync.meta"]
+reason = "asynchronous reset pin, synchronized on both edges before it reaches any logic"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_clock_ctrl.u_ring_rst_sync.meta"]
+reason = "asynchronous reset pin, synchronized on both edges before it reaches any logic"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_drain.core_acknowledge_q", "u_drain.core_request_q", "u_drain.fab_request_q", "u_drain.read_gray_q", "u_drain.write_gray_q", "u_ring_node.copy_ask_q", "u_ring_node.copy_request_q", "u_ring_node.copy_seen_q", "u_ring_node.status_request_q", "u_ring_node.status_seen_q"]
+reason = "Gray-coded FIFO pointers, the FIFO flush handshake, and the toggle requests and acknowledges of the CONTROL and status copies, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_drain.memory"]
+to = ["u_drain.drain_data"]
+reason = "FIFO words, read only once the synchronized Gray write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.copy_data_q"]
+to = ["u_ring_node.cfg_halt", "u_ring_node.cfg_stop"]
+reason = "CONTROL copy held stable from its request toggle until the acknowledge returns; taken when the synchronized request changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.status_data_q"]
+to = ["u_ring_node.status_q"]
+reason = "status copy held stable from its request toggle until the acknowledge returns; taken when the synchronized request changes"
 
 # POWER
 
