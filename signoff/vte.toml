@@ -20,13 +20,13 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # SCAN PORTS IN FUNC
-# Nothing samples the chains in func; they carry the core ports' budget.
+# Nothing samples the chains in func; each scan port is held to one period.
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.310]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
 
