@@ -77,13 +77,14 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # SCAN PORTS
 # In func the chains are still wired to scan_in and scan_out, though nothing
-# samples them. Each port keeps a constraint of one core_clk period, so the
-# wire from a chain end to its pin stays repaired.
+# samples them. Each port keeps a constraint of one core_clk period less a
+# 50 ps allowance outside, so the wire from a chain end to its pin stays
+# repaired.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_outside -max 0 $scan_inputs
+set_input_delay {*}$core_outside -max 50 $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 0 $scan_outputs
+set_output_delay {*}$core_outside -max 50 $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
 
 # RESETS

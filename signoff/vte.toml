@@ -20,13 +20,14 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # SCAN PORTS IN FUNC
-# Nothing samples the chains in func; each scan port is held to one period.
+# Nothing samples the chains in func; each scan port is held to one period
+# less a 50 ps allowance outside the block.
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.050]
+output_ns = [0.0, 0.050]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
 
