@@ -505,6 +505,15 @@ route on M1 to M7, and M8 and M9 carry the supply grid, fed through M9
 block pins. Static IR drop is held to 3% per rail with 1.5 mW for each
 SRAM. LVT is the default flavour, and SLVT stays under 32% of cells.
 
+The two macros of a column stand 1.2 um apart, since the lower macro's top
+pins lie within 0.4 um of its edge and need room for the router.
+
+RTL is frozen at commit b74b315. At that RTL the floorplan script sizes the
+core from the bank array's width and 62% utilization of the scan netlist's
+cells, taps and macros. The placed design measures 62.9% (cells and taps
+17,165 um2, macros 22,472 um2, core 62,971 um2). The core is 350.19 x
+179.82 um and the die 352.35 x 181.98 um, 64,121 um2, an aspect of 1.94.
+
 Size
 ----
 
