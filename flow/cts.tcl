@@ -77,6 +77,39 @@ put $core_mux $core_pin_x [expr {$core_top - 2 * $row_height}]
 put $fab_mux $fab_pin_x [expr {$core_bottom + 2 * $row_height}]
 put $ring_mux [expr {$core_left + 3.0}] $ring_pin_y
 
+# PORT BUFFERS
+# A clock buffer stands between each clock port and its mux, so that no port
+# drives logic directly. Buffer and mux take the fast flavour to win back
+# most of the stage's delay ahead of the balanced trunk.
+proc port_buffer {port x y} {
+  set net [[$::block findBTerm $port] getNet]
+  return [clock_buffer $net clk_${port}_port BUFx4f_ASAP7_75t_SL $x $y [input_iterms $net]]
+}
+foreach mux [list $core_mux $fab_mux $ring_mux] {
+  $mux swapMaster [$db findMaster OA222x2_ASAP7_75t_SL]
+}
+set port_cells [list \
+  [port_buffer core_clk [expr {$core_pin_x - 1.0}] [expr {$core_top - 0.5 * $row_height}]] \
+  [port_buffer fab_clk [expr {$fab_pin_x - 1.0}] [expr {$core_bottom + 0.5 * $row_height}]] \
+  [port_buffer ring_clk [expr {$core_left + 1.0}] [expr {$ring_pin_y - 2 * $row_height}]]]
+
+# MUX SELECTS
+# The select nets run from the mode logic in the middle of the die to muxes
+# at three edges. Each select pin gets its own buffer beside the mux, so that
+# repair sees one long two-pin net to buffer instead of a shared branch.
+set select_cells {}
+foreach mux [list $core_mux $fab_mux $ring_mux] {
+  lassign [inst_xy $mux] mux_x mux_y
+  foreach pin {A1 B1} {
+    set iterm [$mux findITerm $pin]
+    set net [$iterm getNet]
+    set name [string map {. _} "[$mux getName]_select_$pin"]
+    set cell [clock_buffer $net $name BUFx4f_ASAP7_75t_L [expr {$mux_x + 2.0}] $mux_y [list $iterm]]
+    [output_net $cell Y] setSigType SIGNAL
+    lappend select_cells $cell
+  }
+}
+
 # CORE_CLK TRUNK
 # Root buffer under the pin and one run south into the packer band, where the
 # packer gate, the ungated tap and the east and west branches hang on it. The
@@ -93,7 +126,7 @@ set west_x [expr {$core_left + ($centre - $core_left) / 2}]
 set east_x [expr {$centre + ($core_right - $centre) / 2}]
 set west [clock_buffer $trunk_net clk_core_west BUFx16f_ASAP7_75t_L $west_x $branch_y]
 set east [clock_buffer $trunk_net clk_core_east BUFx16f_ASAP7_75t_L $east_x $branch_y]
-set trunk_cells [list $core_mux $root $west $east]
+set trunk_cells [list $core_mux $root $west $east {*}$port_cells]
 
 # Ungated sinks move to their own tap, gate clock pins to the branches.
 set free_loads {}

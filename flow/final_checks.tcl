@@ -71,9 +71,10 @@ foreach net [$block getNets] {
 }
 figure unrouted_nets $unrouted
 
+# The ECO stage routes last, and its report covers the whole design.
 set drc_count 0
-if {[file exists $results_dir/5_route_drc.rpt]} {
-  set drc_count [regexp -all -line {^violation type} [read [open $results_dir/5_route_drc.rpt]]]
+if {[file exists $results_dir/7_eco_drc.rpt]} {
+  set drc_count [regexp -all -line {^\s*violation type} [read [open $results_dir/7_eco_drc.rpt]]]
 } else {
   figure drc_report_missing 1
 }

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/corners.tcl
 
 # STAGE
-# global: 3_cts to 4_global, detail: 4_global to 5_route, final: 5_route to final.
+# global: 3_cts to 4_global, detail: 4_global to 5_route, final: 5_route to 6_final.
 set stage [setting ROUTE_STAGE global]
 set stage_inputs {global 3_cts detail 4_global final 5_route}
 if {![dict exists $stage_inputs $stage]} {
@@ -56,11 +56,12 @@ if {$stage eq "global"} {
 
   estimate_parasitics -global_routing
   report_slack "Slack at global route, before repair"
-  # Extracted wires left the fast corner's hold 17 ps under the global
-  # route's estimate, so hold is repaired with a margin beyond that.
+  # Hold takes a margin for the extracted wires, which read up to 17 ps under
+  # this estimate at the fast corner. The ECO stage repairs what is left on
+  # the extracted parasitics, so the margin covers only part of that.
   repair_design
   repair_timing -setup -skip_last_gasp
-  repair_timing -hold -hold_margin 20 -skip_last_gasp
+  repair_timing -hold -hold_margin 10 -skip_last_gasp
 
   # Repair moved and added cells, so their routes are redone.
   file delete $congestion_report
@@ -96,7 +97,8 @@ if {$stage eq "detail"} {
 # FILL, CLOCK TRIM AND HAND-OFF
 # The regions' mean insertion is trimmed on the extracted wires at the slow
 # corner. Trimming swaps flavours only, so the parasitics written before it
-# stay valid, and the database and DEF are written after it.
+# stay valid, and the database and DEF are written after it. The ECO stage
+# takes these as its input and writes the final views.
 if {$stage eq "final"} {
   set fillers {}
   foreach flavor {L R SL} {
@@ -111,9 +113,9 @@ if {$stage eq "final"} {
   # Extraction fills the database only, so timing reads the written
   # parasitics back at each corner.
   extract_parasitics -ext_model_file $rc_rules
-  write_spef $results_dir/final.spef
+  write_spef $results_dir/6_final.spef
   foreach corner $corner_names {
-    read_spef -corner $corner $results_dir/final.spef
+    read_spef -corner $corner $results_dir/6_final.spef
   }
 
   source $flow_dir/clock_tree.tcl
@@ -126,9 +128,9 @@ if {$stage eq "final"} {
     trim_region $name $entry [dict get $region_sinks $name] 350.0 4.0
   }
 
-  write_db $results_dir/final.odb
-  write_def $results_dir/final.def
-  write_verilog $results_dir/final.v
+  write_db $results_dir/6_final.odb
+  write_def $results_dir/6_final.def
+  write_verilog $results_dir/6_final.v
 
   foreach corner $corner_names {
     puts "Corner $corner"
