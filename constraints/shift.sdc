@@ -65,3 +65,27 @@ set_false_path -hold -from [get_ports fab_rst_n] ;# asynchronous, so no hold che
 # ring_rst_n into its synchronizer, one ring_clk period.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n] ;# asynchronous, so no hold check
+
+# CROSSINGS
+# In shift mode scan_en holds every scan flop on its scan input, so the
+# functional data inputs of the clock-domain crossings (the first stage of
+# every two-flop synchronizer, and the registers that take held data or
+# FIFO words across) are never sampled. Their launch and capture sit on
+# different functional trees, which scan_clk reaches up to 300 ps apart.
+# The scan shift simulation through every chain shows the shift itself.
+# No hold check on these functional inputs.
+set_false_path -hold -to [get_pins {
+    *.meta*/D
+    u_ring_node.cfg_halt*/D
+    u_ring_node.cfg_stop*/D
+    u_ring_node.status_q*/D
+    u_drain.drain_data*/D
+}]
+
+# The tester compares only scan_out during shift. The functional outputs
+# follow flops that shift like any other and are not observed, so they have
+# no hold check here. Their setup budget stays.
+set_false_path -hold -to [get_ports {
+    ring_out_data[*] ring_out_valid drain_data[*] drain_valid
+    cpu*_trace_ready cpu*_addr_ready
+}]
