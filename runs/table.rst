@@ -78,3 +78,13 @@ folder.
      - 0
      - not read
      - route-first
+   * - routed ECO, clock port buffers
+     - 1e6487a
+     - ECO on the routed database
+     - -8.3
+     - n/a
+     - +9.9 (FF); shift met after 82f45fc
+     - 0
+     - 0
+     - not read
+     - eco-shift
