@@ -25,3 +25,6 @@ EQUIV_CHECK = tools/equiv.sh $(EQUIV_NETLIST) $(EQUIV_STAGES) $(EQUIV_DIR) $(ASA
 
 # RESET X SIMULATION
 RESET_X = THREADS=$(THREADS) WORK=$(BUILD)/reset_x tools/reset_x.sh
+
+# SCAN SHIFT SIMULATION
+SCAN_SHIFT = THREADS=$(THREADS) WORK=$(BUILD)/scan_shift tools/scan_shift.sh
