@@ -81,11 +81,3 @@ set_false_path -hold -to [get_pins {
     u_ring_node.status_q*/D
     u_drain.drain_data*/D
 }]
-
-# The tester compares only scan_out during shift. The functional outputs
-# follow flops that shift like any other and are not observed, so they have
-# no hold check here. Their setup budget stays.
-set_false_path -hold -to [get_ports {
-    ring_out_data[*] ring_out_valid drain_data[*] drain_valid
-    cpu*_trace_ready cpu*_addr_ready
-}]
