@@ -8,71 +8,82 @@ register ring configures the block. It is one flat ASAP7 level, `vte`, with
 core_clk at 680 ps behind 13 regional clock gates, signed off in modes `func`
 and `shift`.
 
-![Placed and routed layout](doc/layout.png)
+![Routed layout, clean build of commit 3f17a30, supply grid hidden](doc/layout.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, and the review of the plan is doc/design_review.rst.
 
-**Status: not signed off.** The last full sign-off run ends in SIGNOFF FAIL;
-its misses are listed in signoff/pending and below. RTL is frozen at commit
-b74b315 (see doc/plan.rst, Size and Resets).
+**Status: not signed off.** The last full sign-off run (build/signoff-full3)
+fails on three small items, listed in signoff/pending and below. RTL is
+frozen at commit b74b315.
 
 ## Targets and results
 
-Figures come from the clean build of commit 3f17a30 (build/alt2) and its
-full sign-off run (build/signoff-full2), unless the row names another run.
-The bench figures come from commit 949c250.
+Layout figures come from a clean build of the flow of commit 1e6487a with
+the constraints of commit 0d4a27a (build/alt3), and from its full sign-off
+run with the constraints of commit 82f45fc (build/signoff-full3), unless
+the row names another run. The bench figures
+come from commit 949c250 and were repeated by every later bench run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | records per cycle, four cores | at least 4.0 | 4.000 | bench run workload |
 | addresses per lane per cycle, four cores gathering | at least 1.0 | 1.000 | bench run workload |
 | record latency without contention | at most 12 cycles | 10 | bench run latency |
-| setup, func, SS | 0 ps | -28.9 ps (77 endpoints) | sign-off slack |
-| hold, func, SS and FF | 0 ps | met | sign-off slack |
-| setup and hold, shift | 0 ps | setup met; hold -289 ps | sign-off slack |
-| core_clk insertion at every sink, SRAM pins included, SS | 320 to 380 ps | 332.1 to 367.1 ps, mean 348.5 | make clock-report |
-| core_clk skew, SS and FF | at most 60 ps | 35.0 and 33.0 ps | make clock-report |
-| fab_clk insertion and skew, SS | at most 380 ps, 60 ps | 226.4 ps, 22.1 ps | make clock-report |
+| setup, func and shift, SS | 0 ps | met | sign-off slack |
+| hold, func, SS, TT and FF | 0 ps | met | sign-off slack |
+| hold, shift, FF | 0 ps | -2.1 ps on 12 core-port inputs | sign-off slack |
+| core_clk insertion at every sink, SRAM pins included, SS | 320 to 380 ps | met, mean 346.7 ps | make clock-report (alt3) |
+| core_clk skew, SS and FF | at most 60 ps | 38.7 and 36.0 ps | make clock-report (alt3) |
+| fab_clk insertion and skew | at most 380 ps, 60 ps | met at both corners | make clock-report (alt3) |
 | core_clk flops behind regional gates | at least 85% | 99.5% | make clock-report |
-| SLVT share of cells | at most 32% | 14.3% | make clock-report |
+| SLVT share of cells | at most 32% | 14.3% | make clock-report (alt2) |
 | utilization at placement | 62% | 62.9% | make check-floorplan |
 | die | near 2:1 | 352.35 x 181.98 um (64,121 um2); core 350.19 x 179.82 um | floorplan |
-| router DRC, overflow | 0 | 0, 0 | flow |
+| static IR drop per rail | at most 3% | 0.46% (VDD and VSS, 120 mW at TT) | sign-off ir |
+| slew | at most 320 ps | 3 pins over at SS (worst 510 ps) | sign-off electrical |
+| router DRC, overflow | 0 | 0, 0 | flow, sign-off routing |
 | DRC and LVS | clean | pass | sign-off drc, lvs |
-| equivalence, routed netlist to RTL | proved | proved (23 s) | make equiv, sign-off equiv and rtl |
-| static IR drop | at most 3% | not measured (workload failed on the netlist) | sign-off ir |
-| scan chains | 16, equal within one flop | 16 of 1,284 or 1,285, shift simulation passes | make scan-shift (placed netlist of commit 7148965) |
+| equivalence, routed netlist to RTL | proved | proved | make equiv, sign-off equiv and rtl |
+| gate-level runs of the bench | pass | pass on the synthesized and final netlists | sign-off gatesim |
+| clock-domain crossings | each listed | one synchronizer first stage also feeds a lockup latch | sign-off crossings |
+| scan chains | 16, equal within one flop | 16 of 1,284 or 1,285 flops, shift simulation passes | make scan-shift (placed netlist of commit 7148965) |
 | four-state reset, control outputs known | no X | pass on RTL and netlist | make reset-x (commit b74b315) |
 | cells | about 80,000 | 105,870 standard cells, 32 macros (LANES = 2) | synthesis |
+
+doc/trunk.rst gives the clock per region as built.
 
 ## Closed and open
 
 Closed:
 
 * Specification, interface notes, design review table (R1 to R12 and the
-  six cases S1 to S6 of the second reading).
+  six cases S1 to S6 of the second reading), each case with its test.
 * RTL of every unit at full size, LANES = 2 from the first cell count.
 * Reference model and self-checking testbench: twelve runs pass, the three
   locked goals are met, coverage passes, mutants 29 of 30 and 20 of 20
   caught (the survivor changes a bit that no reachable state sets).
-* Flow from synthesis to GDS with scan stitching, a clock trunk to 13
-  regional gates, routing and a GDS merge; core_clk, fab_clk, gating and
-  SLVT targets met on the routed layout with extracted parasitics.
-* Equivalence of the routed netlist, DRC and LVS in sign-off.
+* Flow from synthesis to GDS: floorplan from the data flow, supply grid to
+  M9, scan swap and stitching, a clock trunk to 13 regional gates balanced
+  on the extracted layout, routing, a scripted ECO on the routed database
+  and the GDS merge. Clock, gating, SLVT, utilization and IR targets met.
+* Sign-off passes lock, design, bench, coverage, mutants, gatesim, size,
+  equiv, rtl, structure, placement, macros, grid, routing, parasitics,
+  corners, power, ir, drc and lvs.
 
 Open (each in signoff/pending with its figure):
 
-* Setup at SS in func, -28.9 ps in sign-off, in the lane and assembler
-  paths. A scripted ECO stage on the routed database is being added.
-* Hold in shift mode (-289 ps): hold is repaired in func only.
-* Clock ports drive their scan muxes with no buffer, and three slews on the
-  mux select nets exceed 320 ps.
-* Gate-level runs, power and IR drop on the final netlist: the last full run
-  failed them on a bench check of scan_out that did not hold for a stitched
-  netlist; the check is corrected and not yet rerun there.
-* Crossings and lockup latches are now listed in the configuration and not
-  yet rerun.
+* Hold in shift mode at FF, -2.1 ps on 12 core-port input paths: the flow
+  repairs hold in func only. The run read shift constraints that also cut
+  output-port hold; the committed ones keep it, and an earlier layout read
+  -171 ps there.
+* Three slews above 320 ps, at a repair buffer and a clock mux select.
+* One crossing: the scan stitcher put a tree boundary right after a
+  synchronizer's first stage, so that stage also feeds a lockup latch.
+* Hand-off views not yet built by the Makefile: the block's LEF and its
+  Liberty per corner. GDS, netlist, SPEF and SDC exist.
+* The flow's own setup reading after the ECO is -8.3 ps at SS, where
+  sign-off's extraction of the same layout meets setup.
 * The locked planned size (160,000 cells) is twice the hand-off sheet's
   80,000; listed as cells_limit.
 
