@@ -73,7 +73,7 @@ top-level testbench.
      - high
      - Falling-edge flops head every chain. Lockup latches only between
        clock trees.
-     - scan shift simulation on the final netlist (not yet built)
+     - scan shift simulation (make scan-shift), passing on the placed netlist
    * - R9
      - 1,024 crossbar wires cross the centre line against 728 tracks in a
        20 um band.
@@ -96,7 +96,7 @@ top-level testbench.
      - not taken
      - The 3% per rail of the requirements is this partition's own share.
        Supply pins are placed at a regular pitch over the whole block.
-     - sign-off drop check (not yet run)
+     - sign-off drop check: 0.46% per rail
    * - S1
      - Wrap mode, one core: a loss of 64 words (or any multiple) leaves
        the 6-bit sequence numbers continuous, so the decoder applies

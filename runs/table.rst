@@ -88,3 +88,13 @@ folder.
      - 0
      - not read
      - eco-shift
+   * - third full sign-off
+     - 1e6487a (flow), 82f45fc (constraints)
+     - sign-off
+     - met (sign-off)
+     - 0
+     - -2.1 (shift, FF)
+     - 0
+     - 0
+     - not read
+     - signoff-full3
