@@ -163,6 +163,23 @@ proc stitch_scan_chains {chain_file} {
       }
     }
 
+    # A synchronizer's first stage must not stand right before a change of
+    # tree, where its output would also feed a lockup latch: it trades places
+    # with the flop of the same tree and edge ahead of it.
+    for {set index 1} {$index < [llength $order] - 1} {incr index} {
+      set flop [lindex $order $index]
+      set next [lindex $order [expr {$index + 1}]]
+      set before [lindex $order [expr {$index - 1}]]
+      if {[is_sync_first_stage [$flop getName]]
+          && [dict get $tree_of $next] ne [dict get $tree_of $flop]
+          && [dict get $tree_of $before] eq [dict get $tree_of $flop]
+          && ![is_sync_first_stage [$before getName]]
+          && [string index [[$before getMaster] getName] 3] eq [string index [[$flop getMaster] getName] 3]} {
+        set order [lreplace $order [expr {$index - 1}] $index $flop $before]
+        puts "Scan: [$flop getName] moved ahead of [$before getName], off the tree boundary"
+      }
+    }
+
     # A synchronizer's first stage must not drive scan_out: the nearest other
     # flop of the same edge takes the last place.
     set last [expr {[llength $order] - 1}]
