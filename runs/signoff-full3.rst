@@ -51,3 +51,9 @@ so the next run will time them (an earlier layout read -171 ps there).
 
 Not run here: the flow's own scan shift simulation and reset simulation on
 this layout's netlist (both pass on earlier netlists, see the README).
+
+After this run commit e5eba4f keeps synchronizer first stages off scan tree
+boundaries. A clean build with it (build/alt5) passes sign-off's crossings
+and structure checks (``--only crossings,structure``) and the scan shift
+simulation on all 16 chains; the flow reads setup at SS -36 ps there, and
+that layout has not had a full sign-off.

@@ -98,3 +98,13 @@ folder.
      - 0
      - not read
      - signoff-full3
+   * - stitcher fix, crossings and structure only
+     - e5eba4f
+     - ECO, sign-off crossings and structure
+     - -36 (flow)
+     - n/a
+     - +8.0 (FF, flow)
+     - 0
+     - 0
+     - not read
+     - signoff-full3

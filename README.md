@@ -46,7 +46,7 @@ come from commit 949c250 and were repeated by every later bench run.
 | DRC and LVS | clean | pass | sign-off drc, lvs |
 | equivalence, routed netlist to RTL | proved | proved | make equiv, sign-off equiv and rtl |
 | gate-level runs of the bench | pass | pass on the synthesized and final netlists | sign-off gatesim |
-| clock-domain crossings | each listed | pass after the stitcher fix (build/alt5, commit of this change); the full run found one first stage feeding a lockup latch | sign-off crossings |
+| clock-domain crossings | each listed | pass after the stitcher fix (build/alt5, commit e5eba4f); the full run found one first stage feeding a lockup latch | sign-off crossings |
 | scan chains | 16, equal within one flop | 16 of 1,284 or 1,285 flops, shift simulation passes | make scan-shift (placed netlist of commit 7148965) |
 | four-state reset, control outputs known | no X | pass on RTL and netlist | make reset-x (commit b74b315) |
 | cells | about 80,000 | 105,870 standard cells, 32 macros (LANES = 2) | synthesis |
