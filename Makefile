@@ -193,7 +193,7 @@ early-check: $(PNR_DIR)/2_place.def
 ci: bench-check check-floorplan early-check flow-check
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/final.v
 
-signoff: gds clock-report reset-x scan-shift flow-check
+signoff: handoff clock-report reset-x scan-shift flow-check
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/vte
 
@@ -218,3 +218,24 @@ ifeq ($(SCAN_NETLIST),$(SCAN_PLACED_NETLIST))
 		> $(BUILD)/scan_shift/2_place_netlist.log 2>&1 || { tail -n 30 $(BUILD)/scan_shift/2_place_netlist.log; exit 1; }
 endif
 	SCAN_CHAINS=$(SCAN_CHAINS) $(SCAN_SHIFT) $(SCAN_NETLIST)
+
+# HAND-OFF VIEWS
+# The LEF abstract and one Liberty model per corner, each corner in a session
+# of its own, then every view that chip integration takes in one folder.
+HANDOFF_DIR := $(BUILD)/handoff
+VIEW_CORNERS := SS TT FF
+
+.PHONY: views handoff
+
+views: $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/views/vte_$(shell echo $(corner) | tr A-Z a-z).lib)
+
+$(PNR_DIR)/views/vte_%.lib: $(PNR_DIR)/final.odb flow/views.tcl constraints/func.sdc
+	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) PNR_THREADS=$(PNR_THREADS) $(PNR) flow/views.tcl > $(PNR_DIR)/views_$*.log 2>&1 \
+		|| { tail -n 30 $(PNR_DIR)/views_$*.log; exit 1; }
+
+handoff: views gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $(PNR_DIR)/vte.gds $(PNR_DIR)/views/vte.lef $(PNR_DIR)/views/vte_*.lib $(HANDOFF_DIR)/
+	cp $(PNR_DIR)/final.v $(HANDOFF_DIR)/vte.v
+	cp $(PNR_DIR)/final.spef $(HANDOFF_DIR)/vte.spef
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/

@@ -67,6 +67,9 @@ Closed:
   M9, scan swap and stitching, a clock trunk to 13 regional gates balanced
   on the extracted layout, routing, a scripted ECO on the routed database
   and the GDS merge. Clock, gating, SLVT, utilization and IR targets met.
+* Hand-off views from the Makefile (`make handoff`), built once on the
+  layout of commit e5eba4f (build/alt5); they have not been read back by a
+  level above.
 * Sign-off passes lock, design, bench, coverage, mutants, gatesim, size,
   equiv, rtl, structure, placement, macros, grid, routing, parasitics,
   corners, power, ir, drc and lvs.
@@ -81,8 +84,6 @@ Open (each in signoff/pending with its figure):
 * The stitcher now keeps synchronizer first stages off tree boundaries;
   crossings and structure pass on a layout built with it (build/alt5), which
   has not had a full sign-off.
-* Hand-off views not yet built by the Makefile: the block's LEF and its
-  Liberty per corner. GDS, netlist, SPEF and SDC exist.
 * The flow's own setup reading after the ECO is -8.3 ps at SS, where
   sign-off's extraction of the same layout meets setup.
 * The locked planned size (160,000 cells) is twice the hand-off sheet's
@@ -105,6 +106,7 @@ Verilator, Python 3 and GNU make. The ASAP7 platform is read from
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow stages; each is redone when its inputs' content changes |
 | `make clock-report` | core_clk and fab_clk insertion and skew per region, gated share, SLVT share, at both corners |
 | `make scan-shift`, `make reset-x`, `make equiv` | scan shift simulation, four-state reset simulation, equivalence |
+| `make handoff` | the hand-off views in build/handoff: GDS, LEF abstract, Liberty at SS, TT and FF (one session a corner), netlist, SPEF, and the SDC of both modes |
 | `make signoff` | everything above, then the full `signoff run signoff/vte.toml` |
 
 build/ holds every result and is never committed. runs/ keeps the table of
