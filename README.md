@@ -14,7 +14,11 @@ The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, and the review of the plan is doc/design_review.rst.
 
 **Status: not signed off.** The last full sign-off run (build/signoff-full3)
-fails on three small items, listed in signoff/pending and below. RTL is
+fails on the items listed in signoff/pending and below. Its timing audit
+(the checks clocks, sdc, constrained, exceptions, goals, record and faults)
+had not finished after more than an hour when this README was written, so
+those checks have no verdict from a full run; the early sign-off of the
+placed layout, run in CI, passes sdc, constrained and exceptions. RTL is
 frozen at commit b74b315.
 
 ## Targets and results
@@ -84,8 +88,10 @@ Open (each in signoff/pending with its figure):
 * The stitcher now keeps synchronizer first stages off tree boundaries;
   crossings and structure pass on a layout built with it (build/alt5), which
   has not had a full sign-off.
-* The flow's own setup reading after the ECO is -8.3 ps at SS, where
-  sign-off's extraction of the same layout meets setup.
+* The flow's own setup reading after the ECO is -8 to -36 ps at SS on three
+  clean builds, where sign-off's extraction of the build/alt3 layout meets
+  setup. A second ECO round was not tried.
+* No runs/signoff.csv yet, since no full run has finished with --record.
 * The locked planned size (160,000 cells) is twice the hand-off sheet's
   80,000; listed as cells_limit.
 
