@@ -1,5 +1,8 @@
 include = "signoff/vte.limits.toml"
 design = "design.json"
+# The timing audit of this 120,000-instance layout ran past an hour at the
+# default patience.
+patience = 8
 
 [vars]
 build = "build"
