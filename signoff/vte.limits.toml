@@ -88,3 +88,10 @@ min = 1.0
 [[goal]]
 figure = "bench_record_latency_cycles"
 max = 12
+
+# OUTLINE
+# Frozen at RTL freeze: 352.35 x 181.98 um, the die that 62% utilization gives.
+
+[[goal]]
+figure = "die_area_um2"
+max = 64200
