@@ -14,6 +14,7 @@ $(BUILD)/synth/vte.v: $(BUILD)/synth/inputs.sha256
 # PLACE AND ROUTE
 # The layout scripts in flow/ take OpenROAD's commands; the router runs them.
 PNR ?= laypnr -exit
+export PNR_HOOKS := $(abspath tools/pnr_hooks.tcl)
 
 # EQUIVALENCE
 # tools/equiv.sh writes the reference and the job, and runs the check in a
