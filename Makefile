@@ -70,7 +70,7 @@ $(PNR_DIR)/1_floorplan.def: $(FLOORPLAN_INPUTS)
 	@mkdir -p $(PNR_DIR)
 	$(PNR) flow/floorplan.tcl > $(PNR_DIR)/1_floorplan.log 2>&1 || { tail -n 30 $(PNR_DIR)/1_floorplan.log; exit 1; }
 
-PLACE_INPUTS := constraints/func.sdc flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_INPUTS := constraints/func.sdc flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(PNR_HOOKS)
 
 $(PNR_DIR)/place.sha256: $(PNR_DIR)/1_floorplan.def FORCE
 	$(call stamp,$(PLACE_INPUTS) $(PNR_DIR)/1_floorplan.def)
@@ -92,7 +92,7 @@ check-floorplan: $(PNR_DIR)/2_place.def $(PNR_DIR)/scan_chains.txt
 # These stages start from the placed database as it stands, and each reads
 # only the database of the stage before it.
 PNR_THREADS ?= 4
-ROUTE_INPUTS := flow/settings.tcl flow/corners.tcl flow/clock_tree.tcl flow/route.tcl
+ROUTE_INPUTS := flow/settings.tcl flow/corners.tcl flow/clock_tree.tcl flow/route.tcl $(PNR_HOOKS)
 
 .PHONY: cts route eco gds clock-report
 
@@ -102,7 +102,7 @@ eco: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/vte.gds
 clock-report: $(PNR_DIR)/clock_report.txt
 
-$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/2_place.odb flow/settings.tcl flow/corners.tcl flow/clock_tree.tcl flow/cts.tcl
+$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/2_place.odb flow/settings.tcl flow/corners.tcl flow/clock_tree.tcl flow/cts.tcl $(PNR_HOOKS)
 	PNR_THREADS=$(PNR_THREADS) $(PNR) flow/cts.tcl > $(PNR_DIR)/3_cts.log 2>&1 \
 		|| { tail -n 30 $(PNR_DIR)/3_cts.log; exit 1; }
 
@@ -120,13 +120,23 @@ $(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_route.odb $(ROUTE_INPUTS)
 
 # ECO
 # Timing is repaired on the routed database with its extracted parasitics,
-# and the touched nets are routed again. The stage writes the final database,
-# DEF, netlist and parasitics that the later targets read.
-ECO_INPUTS := flow/settings.tcl flow/corners.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc
+# one mode in each step (two rounds in func), and the touched nets are
+# routed again. The shift step writes the final database, DEF, netlist and
+# parasitics that the later targets read.
+ECO_INPUTS := flow/settings.tcl flow/corners.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc \
+	$(PNR_HOOKS)
 
-$(PNR_DIR)/final.odb: $(PNR_DIR)/6_final.odb $(ECO_INPUTS)
-	PNR_THREADS=$(PNR_THREADS) SHIFT_SDC_FILE=$(abspath constraints/shift.sdc) $(PNR) flow/eco.tcl \
-		> $(PNR_DIR)/7_eco.log 2>&1 || { tail -n 30 $(PNR_DIR)/7_eco.log; exit 1; }
+$(PNR_DIR)/7_eco_func.odb: $(PNR_DIR)/6_final.odb $(ECO_INPUTS)
+	ECO_STEP=func PNR_THREADS=$(PNR_THREADS) $(PNR) flow/eco.tcl \
+		> $(PNR_DIR)/7_eco_func.log 2>&1 || { tail -n 30 $(PNR_DIR)/7_eco_func.log; exit 1; }
+
+$(PNR_DIR)/7_eco_func2.odb: $(PNR_DIR)/7_eco_func.odb $(ECO_INPUTS)
+	ECO_STEP=func2 PNR_THREADS=$(PNR_THREADS) $(PNR) flow/eco.tcl \
+		> $(PNR_DIR)/7_eco_func2.log 2>&1 || { tail -n 30 $(PNR_DIR)/7_eco_func2.log; exit 1; }
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/7_eco_func2.odb $(ECO_INPUTS)
+	ECO_STEP=shift PNR_THREADS=$(PNR_THREADS) SHIFT_SDC_FILE=$(abspath constraints/shift.sdc) $(PNR) flow/eco.tcl \
+		> $(PNR_DIR)/7_eco_shift.log 2>&1 || { tail -n 30 $(PNR_DIR)/7_eco_shift.log; exit 1; }
 
 $(PNR_DIR)/final.def $(PNR_DIR)/final.spef $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
 

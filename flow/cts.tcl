@@ -294,7 +294,8 @@ estimate_parasitics -placement
 report_clock_latency -clocks {core_clk fab_clk}
 
 repair_design
-repair_timing -setup -skip_last_gasp -setup_margin 0
+hook repair
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 repair_timing -hold -hold_margin 10 -skip_last_gasp
 detailed_placement
 check_placement

@@ -13,14 +13,18 @@ proc snap {value step} {
 }
 
 # OUTLINE
-# The array of eight bank columns sets the width. The height gives the target
-# utilization for the cells (counted as their scan twins), taps and macros.
-# Columns repeat on a pitch of whole site pairs, so the channel comes out
-# slightly wider than asked.
+# The die is frozen at the figures of RTL freeze, so that a new netlist or an
+# ECO can't move it. The cells (counted as their scan twins), taps and macros
+# must still fill the core to the target utilization within its tolerance.
 set site_width 0.054
 set row_height 0.27
 set column_width [expr {ceil((2 * $macro_width + $channel_width) / 0.108) * 0.108}]
-set core_width [snap [expr {8 * $column_width + 2 * $array_margin}] $site_width]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set array_width [expr {8 * $column_width}]
+if {$array_width + 2 * $array_margin > $core_width + $site_width} {
+  error [format "bank array %.2f um does not fit the frozen core width %.2f um" $array_width $core_width]
+}
 
 set cell_area 0.0
 set macro_area 0.0
@@ -39,16 +43,15 @@ foreach inst [$block getInsts] {
 }
 set tap [[ord::get_db] findMaster $tap_master]
 set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
-set core_height [expr {($macro_area + $cell_area) / ($target_utilization * $core_width)}]
 set rows [expr {$core_height / $row_height}]
 set tap_count [expr {$rows * ($core_width / $tap_distance + 2)}]
-set core_height [expr {($macro_area + $cell_area + $tap_count * $tap_area) / ($target_utilization * $core_width)}]
-set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
-
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+set utilization [expr {($macro_area + $cell_area + $tap_count * $tap_area) / ($core_width * $core_height)}]
+puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
+if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+  error [format "utilization %.1f%% is outside %.0f%% +- %.0f points in the frozen core" \
+    [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

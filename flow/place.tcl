@@ -119,6 +119,7 @@ buffer_ports
 repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
 report_timing_summary "repair_design"
 
+hook repair
 repair_timing -setup -setup_margin $setup_margin
 report_timing_summary "repair_timing"
 

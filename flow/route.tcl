@@ -60,7 +60,8 @@ if {$stage eq "global"} {
   # this estimate at the fast corner. The ECO stage repairs what is left on
   # the extracted parasitics, so the margin covers only part of that.
   repair_design
-  repair_timing -setup -skip_last_gasp
+  hook repair
+  repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
   repair_timing -hold -hold_margin 10 -skip_last_gasp
 
   # Repair moved and added cells, so their routes are redone.
@@ -124,8 +125,16 @@ if {$stage eq "final"} {
   set dbu [$block getDbUnitsPerMicron]
   set entries [region_entries]
   set region_sinks [entry_sinks $entries]
+  # SRAM clock pins are trimmed 10 ps later than the flops. Address and write
+  # data reach them in half a cycle from falling-edge flops, while the read
+  # data leaving them has a whole cycle.
   dict for {name entry} $entries {
-    trim_region $name $entry [dict get $region_sinks $name] 350.0 4.0
+    set sinks [dict get $region_sinks $name]
+    set target 350.0
+    if {[llength [lsearch -all -glob $sinks *.u_macro/clk]] == [llength $sinks]} {
+      set target 360.0
+    }
+    trim_region $name $entry $sinks $target 4.0
   }
 
   write_db $results_dir/6_final.odb

@@ -18,6 +18,19 @@ file mkdir $results_dir
 
 set_thread_count [setting PNR_THREADS 4]
 
+# TOOL HOOKS
+# PNR_HOOKS names a file of procs hook_NAME that add the router's own
+# settings at named steps. A step with no such proc runs as written.
+set hooks_file [setting PNR_HOOKS ""]
+if {$hooks_file ne ""} {
+  source $hooks_file
+}
+proc hook {name} {
+  if {[info procs ::hook_$name] ne ""} {
+    ::hook_$name
+  }
+}
+
 # LIBRARIES
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
@@ -38,8 +51,11 @@ lappend corner_libs $platform_dir/lib/NLDM/$macro_master.lib
 
 # FLOORPLAN
 set site asap7sc7p5t
-set target_utilization 0.62
+set die_width 352.35          ;# outline frozen at RTL freeze
+set die_height 181.98
 set core_margin 1.08          ;# core to die on every side
+set target_utilization 0.62
+set utilization_tolerance 0.05
 set macro_width 16.72
 set macro_height 42.0
 set macro_gap 1.2             ;# lower to upper macro of a column, for pin access
@@ -73,7 +89,7 @@ set dont_use_cells {
 }
 set slew_margin 10
 set cap_margin 10
-set setup_margin 0
+set setup_margin 10          ;# ps, the routed wires and legalisation take some
 set max_slvt_share 0.32
 set rtl_path_slack -34
 

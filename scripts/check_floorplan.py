@@ -5,7 +5,7 @@ import os
 import re
 import sys
 
-CHECKS = ["placement", "utilization", "macros", "channels", "pins", "layers", "scan"]
+CHECKS = ["placement", "outline", "utilization", "macros", "channels", "pins", "layers", "scan"]
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SCAN_CHAINS = 16
 
@@ -123,6 +123,15 @@ def check_placement(layout, sizes, settings, results):
     results.report("placement", not unknown and not unplaced,
                    f"{len(layout['components'])} instances, {len(unplaced)} unplaced"
                    + (f", masters without LEF: {' '.join(unknown[:5])}" if unknown else ""))
+
+
+def check_outline(layout, sizes, settings, results):
+    left, bottom, right, top = layout["die"]
+    width, height = right - left, top - bottom
+    frozen = float(settings["die_width"]), float(settings["die_height"])
+    results.report("outline", abs(width - frozen[0]) < 0.001 and abs(height - frozen[1]) < 0.001,
+                   f"die {width:.2f} x {height:.2f} um ({width * height:.0f} um2); "
+                   f"frozen {frozen[0]:.2f} x {frozen[1]:.2f} um")
 
 
 def check_utilization(layout, sizes, settings, results, tolerance):
@@ -407,7 +416,8 @@ def main():
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl"))
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef"))
     parser.add_argument("--only", default=",".join(CHECKS), help="comma-separated checks: " + " ".join(CHECKS))
-    parser.add_argument("--utilization-tolerance", type=float, default=0.05)
+    parser.add_argument("--utilization-tolerance", type=float,
+                        help="points either side of the target; default from the settings")
     parser.add_argument("--scan-chains", help="chain order file; default scan_chains.txt beside the DEF")
     args = parser.parse_args()
 
@@ -430,7 +440,10 @@ def main():
             chain_file = args.scan_chains or os.path.join(os.path.dirname(args.def_file), "scan_chains.txt")
             check_scan(layout, sizes, settings, results, chain_file)
         elif name == "utilization":
-            check_utilization(layout, sizes, settings, results, args.utilization_tolerance)
+            tolerance = args.utilization_tolerance
+            if tolerance is None:
+                tolerance = float(settings["utilization_tolerance"])
+            check_utilization(layout, sizes, settings, results, tolerance)
         else:
             globals()[f"check_{name}"](layout, sizes, settings, results)
     print(f"{results.passed} passed, {results.failed} failed")
