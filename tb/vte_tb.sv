@@ -110,6 +110,8 @@ module vte_tb;
   int flush_floor = -1;       // lowest written index allowed after a flush marker
   bit drain_switch_pending = 0;  // a core reset: the next flush marker starts the new epoch
   bit drain_held_word = 0;    // a word was presented when the core reset fell
+  bit switch_search = 0;      // a fab flush may follow the core flush, so the new epoch may start at any word
+  bit early_marker_old = 0;   // a marker taken during a core reset ends an earlier flush, not this one
   logic [255:0] drain_held_data = '0;
   int markers_with_loss = 0;
   longint lost_total = 0;
@@ -126,8 +128,8 @@ module vte_tb;
   // BUFFER LOG
   int log_next = 0;
   int wptr_model = 0;
-  logic [255:0] written [64][$];
-  int written_word [64][$];   // buffer decoder word index of each written word
+  logic [255:0] written [EPOCHS][$];
+  int written_word [EPOCHS][$];   // buffer decoder word index of each written word
   int name_key [string];
   scoreboard buffer_sb;
   scoreboard drain_sb;
@@ -368,6 +370,7 @@ module vte_tb;
     bit quiet_before;
     bit any_valid;
     core_cycle++;
+    sweep_checks_core();
 
     // SLEEPING SLICES
     // A slice loads ready from the same condition as its gate enable, so an empty
@@ -471,13 +474,13 @@ module vte_tb;
         if (word != drain_held_data) fail("word presented at the core reset changed before it was taken");
       end else if (marker && word[47:16] == 0) begin
         if (drain_trace) $display("drain %0.3f: %h starts epoch %0d", $realtime, word, input_epoch);
-        drain_switch_pending = 0;
+        drain_switch_pending = early_marker_old && core_rst_n == 0;
         expect_flush_marker = 0;
-        drain_epoch = input_epoch + (core_rst_n == 0 ? 1 : 0);
+        drain_epoch = input_epoch + (core_rst_n == 0 && !early_marker_old ? 1 : 0);
         drain_sb.start_epoch(drain_epoch);
         drain_pos = 0;
         drain_search = 0;
-        return;
+        if (!switch_search && !drain_switch_pending) return;
       end
     end
     if (expect_flush_marker) begin
@@ -518,6 +521,7 @@ module vte_tb;
 
   always @(posedge fab_clk) begin
     fab_cycle++;
+    sweep_checks_fab();
     if (fab_rst_n == 0) fab_reset_edges++;
     if (checks_on) process_log();
     if (checks_on && $isunknown(drain_valid)) fail("drain_valid unknown");
@@ -555,6 +559,7 @@ module vte_tb;
 
   always @(posedge ring_clk) begin
     ring_cycle++;
+    sweep_checks_ring();
     if (ring_rst_n == 0) ring_reset_edges++;
     if (checks_on && $isunknown(ring_out_valid)) fail("ring_out_valid unknown");
     if (ring_reset_edges >= 4 && ring_out_valid === 1'b1) fail("ring_out_valid high during ring reset");
@@ -566,6 +571,53 @@ module vte_tb;
     end
     if (ring_in_valid && ring_rst_n) ring_in_cycle.push_back(ring_cycle);
   end
+
+  // HANDSHAKE SWEEP CHECKS
+  bit ready_hold_low = 0;     // every ready must stay low
+  bit outputs_known = 0;      // data outputs are judged whenever their valid is high
+  int zero_markers = 0;       // zero-count loss markers taken from the drain
+  int words_taken = 0;        // other drain words taken
+  bit floor_pending = 0;      // the next buffer word taken must have an index of this epoch within the floor
+  int floor_low = 0;
+  int floor_high = -1;        // -1 for no upper bound
+  int floor_checks = 0;
+  int floor_index = 0;
+
+  function automatic void sweep_checks_core();
+    if (ready_hold_low)
+      for (int c = 0; c < CORES; c++)
+        if (trace_ready[c] !== 1'b0 || addr_ready[c] !== 1'b0)
+          fail($sformatf("core %0d ready (trace %b, address %b) while CONTROL holds halt", c, trace_ready[c],
+                         addr_ready[c]));
+  endfunction
+
+  function automatic void sweep_checks_fab();
+    if (outputs_known && drain_valid === 1'b1 && $isunknown(drain_data))
+      fail($sformatf("drain_data has unknown bits while presented: %h", drain_data));
+    if (!checks_on || drain_valid !== 1'b1 || drain_ready !== 1'b1 || $isunknown(drain_data)) return;
+    if (drain_data[15:8] == 8'd254) begin
+      if (drain_data[47:16] == 0) zero_markers++;
+      return;
+    end
+    words_taken++;
+    if (!floor_pending) return;
+    floor_pending = 0;
+    floor_checks++;
+    floor_index = -1;
+    for (int i = 0; i < written[input_epoch].size(); i++)
+      if (written[input_epoch][i] == drain_data) begin
+        floor_index = i;
+        break;
+      end
+    if (floor_index < floor_low || (floor_high >= 0 && floor_index > floor_high))
+      fail($sformatf("first word after the flush is buffer word %0d, expected %0d to %0d", floor_index, floor_low,
+                     floor_high));
+  endfunction
+
+  function automatic void sweep_checks_ring();
+    if (outputs_known && ring_out_valid === 1'b1 && $isunknown(ring_out_data))
+      fail($sformatf("ring_out_data is %b while valid", ring_out_data));
+  endfunction
 
   // Ring inputs change on the falling edge, clear of the node's sampling edge.
   task automatic ring_byte(logic [7:0] value);

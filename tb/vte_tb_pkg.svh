@@ -2,6 +2,7 @@ package vte_tb_pkg;
   import vte_model_pkg::*;
 
   // SHARED STATE
+  localparam int EPOCHS = 512;          // core resets a run may hold
   int errors;
   realtime core_period = 0.68;
   record_t acc_rec[CORES][$];
@@ -10,9 +11,9 @@ package vte_tb_pkg;
   longint acc_beat_start[CORES][$];     // elements of the beat's epoch before it
   longint elem_total[CORES];
   int input_epoch;
-  int rec_base[64][CORES];
-  int beat_base[64][CORES];
-  longint elem_end[64][CORES];
+  int rec_base[EPOCHS][CORES];
+  int beat_base[EPOCHS][CORES];
+  longint elem_end[EPOCHS][CORES];
 
   // Clears what a random start may have filled.
   function automatic void clear_state();
@@ -20,7 +21,7 @@ package vte_tb_pkg;
     input_epoch = 0;
     for (int c = 0; c < CORES; c++) begin
       elem_total[c] = 0;
-      for (int e = 0; e < 64; e++) begin
+      for (int e = 0; e < EPOCHS; e++) begin
         rec_base[e][c] = 0;
         beat_base[e][c] = 0;
         elem_end[e][c] = 0;
@@ -47,6 +48,10 @@ package vte_tb_pkg;
   endfunction
 
   function automatic void close_epoch();
+    if (input_epoch + 1 >= EPOCHS) begin
+      fail($sformatf("more than %0d core resets in one run", EPOCHS - 1));
+      return;
+    end
     for (int c = 0; c < CORES; c++) elem_end[input_epoch][c] = elem_total[c];
     input_epoch++;
     for (int c = 0; c < CORES; c++) begin

@@ -532,6 +532,649 @@ task automatic test_mixed();
   settle(6000);
 endtask
 
+// RESET HANDSHAKE SWEEPS
+// Each sweep takes its window from a start that the ports show (a ring write, a reset
+// edge, a record taken, a drain word taken) to the edge at which the handshake's result
+// shows at the ports, plus a margin, and asserts one reset at every edge of it.
+
+real ring_period = 5.0;
+real fab_period = 1.0;
+int sweep_cases = 0;
+int floor_cases = 0;
+
+task automatic ring_send(logic [7:0] header, logic [7:0] address, logic [7:0] data);
+  @(negedge ring_clk);
+  ring_in_valid = 1;
+  ring_in_data = header;
+  @(negedge ring_clk);
+  ring_in_data = address;
+  @(negedge ring_clk);
+  ring_in_data = data;
+  @(posedge ring_clk);
+endtask
+
+task automatic ring_quiet();
+  @(negedge ring_clk);
+  ring_in_valid = 0;
+endtask
+
+task automatic check_response(int start, logic [7:0] address, logic [7:0] want);
+  for (int i = 0; i < 6 && ring_out_bytes.size() < start + 3; i++) @(posedge ring_clk);
+  if (ring_out_bytes.size() < start + 3)
+    fail($sformatf("write of %h to %h: %0d response bytes", want, address, ring_out_bytes.size() - start));
+  else if (ring_out_bytes[start] !== 8'h80 || ring_out_bytes[start + 1] !== address || ring_out_bytes[start + 2] !== want)
+    fail($sformatf("write of %h to %h answered %h %h %h", want, address, ring_out_bytes[start],
+                   ring_out_bytes[start + 1], ring_out_bytes[start + 2]));
+endtask
+
+task automatic wait_register(logic [7:0] address, logic [7:0] want, int limit);
+  logic [7:0] got;
+  for (int i = 0; i < limit; i++) begin
+    ring_read(address, got);
+    if (got === want) return;
+  end
+  fail($sformatf("register %h never read %h (last %h)", address, want, got));
+endtask
+
+function automatic bit trace_open();
+  for (int c = 0; c < CORES; c++)
+    if (trace_ready[c] === 1'b1) return 1;
+  return 0;
+endfunction
+
+function automatic int edges_since(realtime start, real period);
+  return int'($ceil(($realtime - start) / period));
+endfunction
+
+// Each asserts its reset at the given edge of its clock after the current time.
+task automatic core_reset_at(int edge_index);
+  #0.01;
+  repeat (edge_index - 1) @(posedge core_clk);
+  core_reset(16, 0.1);
+endtask
+
+task automatic fab_reset_at(int edge_index);
+  #0.01;
+  repeat (edge_index - 1) @(posedge fab_clk);
+  fab_reset(16, 0.1);
+endtask
+
+task automatic ring_reset_at(int edge_index);
+  #0.01;
+  repeat (edge_index - 1) @(posedge ring_clk);
+  ring_reset(8);
+endtask
+
+// Offers one record on core c and returns at the edge that takes it.
+task automatic offer_lone(int c);
+  longint earlier;
+  int waited;
+  earlier = accepted_records;
+  trace_budget[c] = 1;
+  trace_rate[c] = 100;
+  waited = 0;
+  while (accepted_records == earlier && waited < 400) begin
+    @(posedge core_clk);
+    #0.01;
+    waited++;
+  end
+  trace_rate[c] = 0;
+  trace_budget[c] = 1 << 30;
+  if (accepted_records == earlier) fail($sformatf("core %0d took no record", c));
+endtask
+
+// Waits until the drain has taken nothing for 60 core_clk edges.
+task automatic drain_quiet();
+  int last;
+  int quiet;
+  quiet = 0;
+  last = words_taken;
+  for (int i = 0; i < 2000 && quiet < 60; i++) begin
+    cycles(1);
+    if (words_taken == last && drain_valid !== 1'b1) quiet++;
+    else quiet = 0;
+    last = words_taken;
+  end
+  if (quiet < 60) fail("drain never went quiet");
+endtask
+
+task automatic wait_marker(int earlier, int limit);
+  for (int i = 0; i < limit && zero_markers == earlier; i++) @(posedge fab_clk);
+  if (zero_markers == earlier) fail("no loss marker after the flush");
+endtask
+
+// Stalls the drain and fills the buffer beyond what the FIFO and the output stage hold.
+task automatic fill_stalled(int words);
+  int target;
+  drain_override = 1;
+  @(negedge fab_clk);
+  drain_ready = 0;
+  target = written[input_epoch].size() + words;
+  traffic(100, 0);
+  for (int i = 0; i < 200 && written[input_epoch].size() < target; i++) cycles(1);
+  traffic(0, 0);
+  cycles(25);
+  if (drain_valid !== 1'b1) fail("no word presented behind the stalled drain");
+endtask
+
+task automatic release_stall();
+  drain_override = 0;
+  drain_mode = 1;
+endtask
+
+// Takes exactly one word from the stalled drain and returns at the edge that takes it.
+task automatic take_one();
+  @(negedge fab_clk);
+  drain_ready = 1;
+  @(posedge fab_clk);
+  #0.01;
+endtask
+
+// MEASURED WINDOWS
+
+// From the edge that takes a CONTROL write until a second write, sent right behind it,
+// shows at the core ports. The second copy starts only once the first is acknowledged,
+// so the span holds the first copy's request and acknowledge.
+task automatic measure_copy(output int core_edges, output int ring_edges);
+  realtime start;
+  int waited;
+  traffic(100, 0);
+  cycles(30);
+  ring_send(8'h00, 8'h00, 8'h02);
+  start = $realtime;
+  ring_send(8'h00, 8'h00, 8'h00);
+  ring_quiet();
+  waited = 0;
+  while (trace_open() && waited < 300) begin
+    @(posedge core_clk);
+    waited++;
+  end
+  while (!trace_open() && waited < 600) begin
+    @(posedge core_clk);
+    waited++;
+  end
+  if (waited >= 600) fail("CONTROL writes of halt and then run never showed at the ports");
+  core_edges = edges_since(start, core_period);
+  ring_edges = edges_since(start, ring_period);
+  traffic(0, 0);
+  $display("window: CONTROL copy and acknowledge within %0d core_clk or %0d ring_clk edges of the write", core_edges,
+           ring_edges);
+endtask
+
+// From a core reset's release until its CONTROL copy has opened intake and its flush
+// marker has left the drain.
+task automatic measure_restart(output int core_edges);
+  int markers;
+  traffic(100, 0);
+  cycles(30);
+  markers = zero_markers;
+  core_reset(16, 0.1);
+  core_edges = 0;
+  while ((!trace_open() || zero_markers == markers) && core_edges < 600) begin
+    @(posedge core_clk);
+    core_edges++;
+  end
+  if (core_edges >= 600) fail("intake or the flush marker never came after a core reset");
+  traffic(0, 0);
+  $display("window: CONTROL copy and flush marker within %0d core_clk edges of a core reset's release", core_edges);
+endtask
+
+// From a reset's assertion until its flush marker has left the drain, in edges of clock.
+task automatic measure_flush(bit from_fab, output int core_edges, output int fab_edges);
+  realtime start;
+  int markers;
+  markers = zero_markers;
+  fork
+    if (from_fab) fab_reset(16, 0.1);
+    else core_reset(16, 0.1);
+    begin
+      if (from_fab) @(negedge fab_rst_n);
+      else @(negedge core_rst_n);
+      start = $realtime;
+      while (zero_markers == markers && $realtime - start < 400.0) @(posedge core_clk);
+    end
+  join
+  if (zero_markers == markers) fail("no flush marker after a reset");
+  core_edges = edges_since(start, core_period);
+  fab_edges = edges_since(start, fab_period);
+  if (from_fab) $display("window: fab reset to its flush marker within %0d core_clk or %0d fab_clk edges", core_edges,
+                         fab_edges);
+  else $display("window: core reset to its flush marker within %0d core_clk or %0d fab_clk edges", core_edges,
+                fab_edges);
+endtask
+
+// From the edge that takes a lone record until its word is taken from the drain.
+task automatic measure_lone(output int core_edges, output int fab_edges);
+  realtime start;
+  int taken;
+  drain_quiet();
+  taken = words_taken;
+  offer_lone(0);
+  start = $realtime - 0.01;
+  while (words_taken == taken && $realtime - start < 400.0) @(posedge core_clk);
+  if (words_taken == taken) fail("lone record never reached the drain");
+  core_edges = edges_since(start, core_period);
+  fab_edges = edges_since(start, fab_period);
+  $display("window: lone record to its drain word within %0d core_clk or %0d fab_clk edges", core_edges, fab_edges);
+endtask
+
+// From the edge that takes a lone record until WPTR reads its word on the ring.
+task automatic measure_status(output int ring_edges);
+  realtime start;
+  logic [7:0] got;
+  drain_quiet();
+  offer_lone(0);
+  start = $realtime - 0.01;
+  for (int i = 0; i < 20; i++) begin
+    ring_read(8'h06, got);
+    if (got === 8'(wptr_model)) break;
+  end
+  if (got !== 8'(wptr_model)) fail("WPTR never showed a lone record's word");
+  ring_edges = edges_since(start, ring_period);
+  $display("window: lone record to WPTR on the ring within %0d ring_clk edges", ring_edges);
+endtask
+
+// CORE_RST_N
+
+// CONTROL written to halt or run, and the core reset at an edge of its copy or acknowledge.
+task automatic copy_case_core(int edge_index, logic [7:0] value);
+  int start;
+  repeat (4) @(posedge ring_clk);
+  start = ring_out_bytes.size();
+  ring_send(8'h00, 8'h00, value);
+  ready_hold_low = 0;
+  fork
+    ring_quiet();
+    core_reset_at(edge_index);
+  join
+  // Every copy taken after the release carries the value written.
+  if (value[1]) begin
+    ready_hold_low = 1;
+    wait_status(8'hFF, 8'h03, 8);
+    wait_register(8'h06, 8'(wptr_model), 8);
+  end else begin
+    wait_intake(600);
+  end
+  check_response(start, 8'h00, value & 8'h03);
+  sweep_cases++;
+endtask
+
+// A second core reset at an edge of the first one's CONTROL request, status copy and
+// flush. Afterwards a lone record is taken, which needs the copy, and WPTR shows its word.
+task automatic restart_case_core(int edge_index);
+  int markers;
+  cycles(10);
+  core_reset(16, 0.1);
+  core_reset_at(edge_index);
+  markers = zero_markers;
+  offer_lone(edge_index % CORES);
+  wait_marker(markers, 400);
+  cycles(20);
+  wait_register(8'h06, 8'(wptr_model), 8);
+  sweep_cases++;
+endtask
+
+// A core reset at an edge of the flush that a fab reset started, behind a stalled drain.
+task automatic fab_flush_case_core(int edge_index, int settle_edges);
+  int markers;
+  fill_stalled(12);
+  fork
+    fab_reset(16, 0.1);
+    begin
+      @(negedge fab_rst_n);
+      core_reset_at(edge_index);
+    end
+    begin
+      // fab_rst_n clears a presented word, which a core reset alone would keep.
+      @(negedge core_rst_n);
+      #0.01;
+      if (fab_rst_n == 0) drain_held_word = 0;
+    end
+  join
+  cycles(settle_edges);
+  expect_flush_marker = 1;
+  markers = zero_markers;
+  release_stall();
+  wait_marker(markers, 400);
+  offer_lone(edge_index % CORES);
+  sweep_cases++;
+endtask
+
+// A core reset at an edge of a lone word's way into and out of the FIFO.
+task automatic lone_case_core(int edge_index);
+  int markers;
+  cycles(30);
+  markers = zero_markers;
+  offer_lone(edge_index % CORES);
+  core_reset_at(edge_index);
+  wait_marker(markers, 400);
+  sweep_cases++;
+endtask
+
+// A core reset at an edge after one word is taken from a full FIFO.
+task automatic read_case_core(int edge_index, int settle_edges);
+  int markers;
+  fill_stalled(12);
+  markers = zero_markers;
+  take_one();
+  fork
+    begin
+      @(negedge fab_clk);
+      drain_ready = 0;
+    end
+    core_reset_at(edge_index);
+  join
+  cycles(settle_edges);
+  release_stall();
+  wait_marker(markers, 400);
+  sweep_cases++;
+endtask
+
+task automatic test_reset_handshake_core();
+  int window;
+  int ring_window;
+  int restart_window;
+  int flush_settle;
+  int fab_window;
+  int first;
+  outputs_known = 1;
+  drain_mode = 1;
+  record_style = 0;
+  beat_style = 0;
+  wait_status(8'h02, 8'h02, 20);
+  cycles(100);
+
+  measure_copy(window, ring_window);
+  window += 8;
+  traffic(20, 10);
+  first = sweep_cases;
+  for (int i = 1; i <= window; i++) begin
+    copy_case_core(i, 8'h02);
+    copy_case_core(i, 8'h00);
+  end
+  $display("sweep: core reset at core_clk edges 1 to %0d after a CONTROL write of halt and of run, %0d cases", window,
+           sweep_cases - first);
+
+  // The copy that the core side asks for is acknowledged within one copy window of its arrival.
+  measure_restart(restart_window);
+  flush_settle = restart_window + 8;
+  restart_window += window;
+  traffic(0, 0);
+  first = sweep_cases;
+  early_marker_old = 1;
+  for (int i = 1; i <= restart_window; i++) restart_case_core(i);
+  early_marker_old = 0;
+  $display("sweep: second core reset at core_clk edges 1 to %0d after a core reset's release, %0d cases",
+           restart_window, sweep_cases - first);
+
+  traffic(0, 0);
+  cycles(100);
+  measure_flush(1, window, fab_window);
+  window += 8;
+  first = sweep_cases;
+  for (int i = 1; i <= window; i++) fab_flush_case_core(i, flush_settle);
+  $display("sweep: core reset at core_clk edges 1 to %0d after fab_rst_n falls, drain stalled, %0d cases", window,
+           sweep_cases - first);
+
+  measure_lone(window, fab_window);
+  window += 4;
+  first = sweep_cases;
+  for (int i = 1; i <= window; i++) lone_case_core(i);
+  $display("sweep: core reset at core_clk edges 1 to %0d after a lone record is taken, %0d cases", window,
+           sweep_cases - first);
+
+  first = sweep_cases;
+  for (int i = 1; i <= window; i++) read_case_core(i, flush_settle);
+  $display("sweep: core reset at core_clk edges 1 to %0d after one word is taken from a full FIFO, %0d cases", window,
+           sweep_cases - first);
+
+  traffic(20, 10);
+  cycles(300);
+  settle(6000);
+  $display("reset handshake sweeps: %0d cases", sweep_cases);
+endtask
+
+// FAB_RST_N
+
+// A fab reset at an edge of the flush that a core reset started, behind a stalled drain.
+task automatic core_flush_case_fab(int edge_index, int settle_edges);
+  int markers;
+  fill_stalled(12);
+  // A fab flush after the core flush loses words of the new epoch.
+  switch_search = 1;
+  fork
+    core_reset(16, 0.1);
+    begin
+      @(negedge core_rst_n);
+      fab_reset_at(edge_index);
+    end
+    begin
+      @(negedge fab_rst_n);
+      drain_held_word = 0;
+    end
+  join
+  cycles(settle_edges);
+  expect_flush_marker = 1;
+  markers = zero_markers;
+  release_stall();
+  wait_marker(markers, 400);
+  offer_lone(edge_index % CORES);
+  switch_search = 0;
+  sweep_cases++;
+endtask
+
+// A second fab reset at an edge of the first one's flush. The words in the FIFO at the
+// first reset never come out.
+task automatic refab_case(int edge_index, int settle_edges);
+  int markers;
+  fill_stalled(12);
+  floor_low = drain_pos + 9;
+  floor_high = -1;
+  fab_reset(16, 0.1);
+  fab_reset_at(edge_index);
+  cycles(settle_edges);
+  markers = zero_markers;
+  floor_pending = 1;
+  floor_cases++;
+  release_stall();
+  wait_marker(markers, 400);
+  sweep_cases++;
+endtask
+
+// A fab reset at an edge of a lone word's way into and out of the FIFO.
+task automatic lone_case_fab(int edge_index);
+  int markers;
+  cycles(30);
+  markers = zero_markers;
+  offer_lone(edge_index % CORES);
+  fab_reset_at(edge_index);
+  wait_marker(markers, 400);
+  sweep_cases++;
+endtask
+
+// A fab reset at an edge after one word is taken from a full FIFO. The presented word
+// and the seven behind it are lost, and the refill too if it was under way.
+task automatic read_case_fab(int edge_index, int settle_edges);
+  int markers;
+  fill_stalled(12);
+  take_one();
+  floor_low = drain_pos + 8;
+  floor_high = drain_pos + 9;
+  fork
+    begin
+      @(negedge fab_clk);
+      drain_ready = 0;
+    end
+    fab_reset_at(edge_index);
+  join
+  cycles(settle_edges);
+  markers = zero_markers;
+  floor_pending = 1;
+  floor_cases++;
+  release_stall();
+  wait_marker(markers, 400);
+  sweep_cases++;
+endtask
+
+task automatic test_reset_handshake_fab();
+  int window;
+  int core_window;
+  int restart_window;
+  int first;
+  outputs_known = 1;
+  drain_mode = 1;
+  record_style = 0;
+  beat_style = 0;
+  wait_status(8'h02, 8'h02, 20);
+  cycles(100);
+
+  measure_restart(restart_window);
+  restart_window += 8;
+  cycles(100);
+  measure_flush(0, core_window, window);
+  window += 6;
+  first = sweep_cases;
+  for (int i = 1; i <= window; i++) core_flush_case_fab(i, restart_window);
+  $display("sweep: fab reset at fab_clk edges 1 to %0d after core_rst_n falls, drain stalled, %0d cases", window,
+           sweep_cases - first);
+
+  cycles(100);
+  measure_flush(1, core_window, window);
+  window = window - 16 + 6;
+  first = sweep_cases;
+  for (int i = 1; i <= window; i++) refab_case(i, restart_window);
+  $display("sweep: second fab reset at fab_clk edges 1 to %0d after a fab reset's release, drain stalled, %0d cases",
+           window, sweep_cases - first);
+
+  measure_lone(core_window, window);
+  window += 3;
+  first = sweep_cases;
+  for (int i = 1; i <= window; i++) lone_case_fab(i);
+  $display("sweep: fab reset at fab_clk edges 1 to %0d after a lone record is taken, %0d cases", window,
+           sweep_cases - first);
+
+  first = sweep_cases;
+  for (int i = 1; i <= window; i++) read_case_fab(i, restart_window);
+  $display("sweep: fab reset at fab_clk edges 1 to %0d after one word is taken from a full FIFO, %0d cases", window,
+           sweep_cases - first);
+
+  traffic(20, 10);
+  cycles(300);
+  settle(6000);
+  if (floor_checks != floor_cases)
+    fail($sformatf("%0d of %0d cases took a word to check against the flush floor", floor_checks, floor_cases));
+  $display("reset handshake sweeps: %0d cases", sweep_cases);
+endtask
+
+// RING_RST_N
+
+// CONTROL written, and the ring reset at an edge of its copy or acknowledge. CONTROL
+// returns to run in wrap mode and the core side follows.
+task automatic copy_case_ring(int edge_index, bit from_halt);
+  if (from_halt) begin
+    set_control(8'h02);
+    wait_status(8'h01, 8'h01, 8);
+  end
+  repeat (4) @(posedge ring_clk);
+  ring_send(8'h00, 8'h00, from_halt ? 8'h03 : 8'h02);
+  fork
+    ring_quiet();
+    ring_reset_at(edge_index);
+  join
+  repeat (2) @(posedge ring_clk);
+  expect_read(8'h00, 8'h00);
+  wait_intake(600);
+  wait_status(8'hFF, 8'h02, 8);
+  sweep_cases++;
+endtask
+
+// A ring reset at an edge of the CONTROL copy that the core side asks for after its own
+// reset, with halt set earlier.
+task automatic ask_case_ring(int edge_index);
+  set_control(8'h02);
+  wait_status(8'h01, 8'h01, 8);
+  fork
+    core_reset(16, 0.1);
+    begin
+      @(negedge core_rst_n);
+      ring_reset_at(edge_index);
+    end
+  join
+  repeat (2) @(posedge ring_clk);
+  expect_read(8'h00, 8'h00);
+  wait_intake(600);
+  wait_status(8'hFF, 8'h02, 8);
+  sweep_cases++;
+endtask
+
+// A ring reset at an edge of the status copy that carries a lone word's write pointer.
+// STATUS and WPTR return to their reset values and then follow the core side.
+task automatic status_case_ring(int edge_index);
+  logic [7:0] earlier;
+  logic [7:0] got;
+  cycles(30);
+  earlier = 8'(wptr_model);
+  offer_lone(edge_index % CORES);
+  ring_reset_at(edge_index);
+  repeat (2) @(posedge ring_clk);
+  for (int i = 0; i < 8; i++) begin
+    ring_read(8'h06, got);
+    if (got === 8'(wptr_model)) break;
+    if (got !== 8'h00 && got !== earlier)
+      fail($sformatf("WPTR reads %h after a ring reset, neither 0 nor the pointer %h or %h", got, earlier,
+                     8'(wptr_model)));
+  end
+  if (got !== 8'(wptr_model)) fail($sformatf("WPTR reads %h after a ring reset, pointer %h", got, 8'(wptr_model)));
+  wait_status(8'hFF, 8'h02, 8);
+  sweep_cases++;
+endtask
+
+task automatic test_reset_handshake_ring();
+  int window;
+  int core_window;
+  int restart_window;
+  int first;
+  outputs_known = 1;
+  drain_mode = 1;
+  record_style = 0;
+  beat_style = 0;
+  wait_status(8'h02, 8'h02, 20);
+  cycles(100);
+
+  measure_copy(core_window, window);
+  window += 2;
+  traffic(20, 10);
+  first = sweep_cases;
+  for (int i = 1; i <= window; i++) begin
+    copy_case_ring(i, 0);
+    copy_case_ring(i, 1);
+  end
+  $display("sweep: ring reset at ring_clk edges 1 to %0d after a CONTROL write, from run and from halt, %0d cases",
+           window, sweep_cases - first);
+
+  measure_restart(restart_window);
+  window = int'($ceil((16 + restart_window) * core_period / ring_period)) + window;
+  traffic(20, 10);
+  first = sweep_cases;
+  for (int i = 1; i <= window; i++) ask_case_ring(i);
+  $display("sweep: ring reset at ring_clk edges 1 to %0d after core_rst_n falls with halt set, %0d cases", window,
+           sweep_cases - first);
+
+  traffic(0, 0);
+  cycles(100);
+  measure_status(window);
+  window += 2;
+  first = sweep_cases;
+  for (int i = 1; i <= window; i++) status_case_ring(i);
+  $display("sweep: ring reset at ring_clk edges 1 to %0d after a lone record is taken, %0d cases", window,
+           sweep_cases - first);
+
+  traffic(20, 10);
+  cycles(300);
+  settle(6000);
+  $display("reset handshake sweeps: %0d cases", sweep_cases);
+endtask
+
 task automatic run_test(string name);
   case (name)
     "workload": test_workload();
@@ -542,8 +1185,15 @@ task automatic run_test(string name);
     "halt": test_halt();
     "backpressure": test_backpressure();
     "ring": test_ring();
-    "reset_core": test_reset_core();
-    "reset_fab_ring": test_reset_fab_ring();
+    "reset_core": begin
+      test_reset_core();
+      test_reset_handshake_core();
+    end
+    "reset_fab_ring": begin
+      test_reset_fab_ring();
+      test_reset_handshake_fab();
+      test_reset_handshake_ring();
+    end
     "reset_sweep": test_reset_sweep();
     "mixed": test_mixed();
     default: fail($sformatf("no test named %s", name));
