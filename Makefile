@@ -178,14 +178,15 @@ reset-x: $(BUILD)/synth/vte.v
 # and every figure that misses must stand in the pending list.
 .PHONY: final-checks flow-check
 
-final-checks: $(PNR_DIR)/final_checks.log
+final-checks: $(PNR_DIR)/final_checks_func.log $(PNR_DIR)/final_checks_shift.log
 
-$(PNR_DIR)/final_checks.log: $(PNR_DIR)/final.odb flow/final_checks.tcl
-	PNR_THREADS=$(PNR_THREADS) $(PNR) flow/final_checks.tcl > $@.new 2>&1 || { tail -n 30 $@.new; exit 1; }
+$(PNR_DIR)/final_checks_%.log: $(PNR_DIR)/final.odb flow/final_checks.tcl $(SDC)
+	CHECK_MODE=$* SHIFT_SDC_FILE=$(abspath constraints/shift.sdc) PNR_THREADS=$(PNR_THREADS) \
+		$(PNR) flow/final_checks.tcl > $@.new 2>&1 || { tail -n 30 $@.new; exit 1; }
 	mv $@.new $@
 
-flow-check: $(PNR_DIR)/final_checks.log scripts/check_flow.py signoff/pending
-	python3 scripts/check_flow.py $< --pending signoff/pending
+flow-check: $(PNR_DIR)/final_checks_func.log $(PNR_DIR)/final_checks_shift.log scripts/check_flow.py signoff/pending
+	python3 scripts/check_flow.py $(PNR_DIR)/final_checks_func.log $(PNR_DIR)/final_checks_shift.log --pending signoff/pending
 
 # SIGN-OFF
 # ci is the test command: the sign-off command's lock, design, bench and

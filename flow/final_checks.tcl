@@ -2,13 +2,22 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 # Reads the final database with its parasitics and writes one line per
-# figure that continuous integration holds against the pending list.
-set report_file $results_dir/final_checks.txt
+# figure that continuous integration holds against the pending list. Each
+# mode is read in a session of its own. Figures of shift mode carry the
+# prefix shift_, and the layout's own checks run in func only.
+set check_mode [setting CHECK_MODE func]
+if {$check_mode eq "shift"} {
+  set sdc_file [file normalize [setting SHIFT_SDC_FILE $root_dir/constraints/shift.sdc]]
+  set prefix shift_
+} else {
+  set prefix ""
+}
+set report_file $results_dir/final_checks_${check_mode}.txt
 set report [open $report_file w]
 
 proc figure {name value} {
-  puts $::report "$name $value"
-  puts "$name $value"
+  puts $::report "$::prefix$name $value"
+  puts "$::prefix$name $value"
 }
 
 read_corner_libraries
@@ -18,7 +27,7 @@ read_db $results_dir/final.odb
 # A constraint that matches nothing is a warning of the reader; count them.
 set ::clock_tree_built 1
 set unmatched 0
-set sdc_log [file join $results_dir final_checks_sdc.log]
+set sdc_log [file join $results_dir final_checks_${check_mode}_sdc.log]
 if {[catch {log_begin $sdc_log; read_sdc $sdc_file; log_end} message]} {
   figure sdc_read_error 1
 }
@@ -31,15 +40,51 @@ foreach corner $corner_names {
 }
 
 # ENDPOINTS
-set unconstrained [sta::endpoint_violation_count max]
-# check_setup prints its own count of unconstrained endpoints, which the
-# CI script reads from this stage's log.
-check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+# The first stages of the reset synchronizers have no clocked startpoint, so
+# the timer lists them as unconstrained. An endpoint counts as bounded when
+# its worst path ends under a set_max_delay; every other listed endpoint is
+# unconstrained.
+set endpoint_log [file join $results_dir final_checks_${check_mode}_endpoints.log]
+log_begin $endpoint_log
+check_setup -verbose -unconstrained_endpoints
+log_end
+check_setup -multiple_clock -no_clock -loops -generated_clocks
+set bounded 0
+set loose 0
+foreach line [split [read [open $endpoint_log]] \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning*" $name] || [string match "generated-by*" $name]} {
+    continue
+  }
+  set pins [get_pins -quiet $name]
+  if {![llength $pins]} {
+    set pins [get_ports -quiet $name]
+  }
+  if {![llength $pins]} {
+    puts "unparsed endpoint line: $line"
+    incr loose
+    continue
+  }
+  set ends [find_timing_paths -to $pins -path_delay max]
+  if {[llength $ends] && [[lindex $ends 0] is_path_delay]} {
+    puts "bounded endpoint $name"
+    incr bounded
+  } else {
+    puts "unconstrained endpoint $name"
+    incr loose
+  }
+}
+figure unconstrained_endpoints $loose
+figure bounded_endpoints $bounded
 
 # SLACK
 foreach corner $corner_names {
   figure setup_wns_ps_$corner [format %.1f [worst_slack -corner $corner -max]]
   figure hold_wns_ps_$corner [format %.1f [worst_slack -corner $corner -min]]
+}
+if {$check_mode eq "shift"} {
+  close $report
+  exit
 }
 
 # PLACEMENT AND MACROS

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Holds the final flow checks against the pending list.
 
-Reads the log of flow/final_checks.tcl and fails on any figure that misses
-and has no row in the pending list, and on any figure that is missing.
+Reads the logs of flow/final_checks.tcl (func and shift) and fails on any
+figure that misses and has no row in the pending list, and on any figure
+that is missing.
 """
 import argparse
 import re
@@ -18,24 +19,29 @@ RULES = [
     ("flow_supply", ["supply_errors"], lambda v: v == 0),
     ("flow_unrouted", ["unrouted_nets"], lambda v: v == 0),
     ("flow_router_drc", ["router_drc"], lambda v: v == 0),
+    ("flow_shift_sdc_unmatched", ["shift_sdc_unmatched"], lambda v: v == 0),
+    ("flow_shift_unconstrained", ["shift_unconstrained_endpoints"], lambda v: v == 0),
+    ("flow_shift_setup_slack", ["shift_setup_wns_ps_ss", "shift_setup_wns_ps_ff"], lambda v: v >= 0),
+    ("flow_shift_hold_slack", ["shift_hold_wns_ps_ss", "shift_hold_wns_ps_ff"], lambda v: v >= 0),
 ]
 
 
-def read_figures(path):
+def read_figures(paths):
     figures = {}
+    for path in paths:
+        read_log(path, figures)
+    return figures
+
+
+def read_log(path, figures):
     with open(path) as log:
         for line in log:
             match = re.match(r"^([a-z_]+(?:_ss|_ff)?) (-?[0-9.]+)$", line.strip())
             if match:
                 figures[match.group(1)] = float(match.group(2))
                 continue
-            match = re.search(r"There (?:are|is) (\d+) unconstrained endpoints?", line)
-            if match:
-                figures["unconstrained_endpoints"] = float(match.group(1))
             if re.search(r"^Error|invalid command name", line):
                 figures["script_error"] = 1.0
-    figures.setdefault("unconstrained_endpoints", 0.0 if figures else None)
-    return figures
 
 
 def read_pending(path):
@@ -50,11 +56,11 @@ def read_pending(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("log")
+    parser.add_argument("logs", nargs="+")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    figures = read_figures(args.log)
+    figures = read_figures(args.logs)
     pending = read_pending(args.pending)
     failed = False
     if figures.get("script_error"):
