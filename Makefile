@@ -155,7 +155,7 @@ $(PNR_DIR)/clock_report.txt: $(PNR_DIR)/final.odb scripts/clock_report.tcl
 		openroad -no_init -exit -threads $(PNR_THREADS) scripts/clock_report.tcl >> $@.new 2>&1 \
 			|| { echo "clock report failed at $$corner"; status=1; }; \
 	done; \
-	grep -E '^(PASS|FAIL)|^Clock report|^region|^(bank[0-9]|slice[0-9]|packer|ungated|all) ' $@.new; \
+	grep -E '^(PASS|FAIL)|^(Clock report|Pulse width|No min_pulse_width)|^region|^(bank|bank[0-9]|slice[0-9]|packer|ungated|all) ' $@.new; \
 	if [ $$status -ne 0 ]; then exit 1; fi
 	mv $@.new $@
 

@@ -1,7 +1,7 @@
-# Clock insertion, skew, gating share, SLVT share and utilization of a
-# layout, at one corner (CLOCK_CORNER ss or ff). Reads CLOCK_DEF and
-# CLOCK_SPEF, or estimates wires from placement where CLOCK_SPEF is
-# "estimate"; exits 1 on a missed target or on anything it cannot measure.
+# Clock insertion, skew, pulse width, gating share, SLVT share and
+# utilization of a layout, at one corner (CLOCK_CORNER ss or ff). Reads
+# CLOCK_DEF and CLOCK_SPEF, or estimates wires from placement where CLOCK_SPEF
+# is "estimate"; exits 1 on a missed target or on anything it cannot measure.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source $flow_dir/corners.tcl
@@ -159,6 +159,8 @@ if {[dict size $gates] != 13} {
 }
 
 set region_of {}
+set region_gate {}
+set region_sinks {}
 dict for {index gate} $gates {
   if {$index < 4} {
     set region "slice$index"
@@ -167,9 +169,12 @@ dict for {index gate} $gates {
   } else {
     set region "bank[expr {$index - 5}]"
   }
-  foreach iterm [clock_sinks [[$gate findITerm GCLK] getNet]] {
+  set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+  foreach iterm $sinks {
     dict set region_of [$iterm getId] $region
   }
+  dict set region_gate $region $gate
+  dict set region_sinks $region $sinks
 }
 
 set all_values {}
@@ -262,6 +267,210 @@ lassign [stats $fab_values] low mean high
 puts [format "fab_clk: %d sinks, insertion %.1f to %.1f ps, mean %.1f ps" [llength $fab_values] $low $high $mean]
 verdict [expr {$high <= 380.0}] [format "fab_clk insertion %.1f ps at %s (at most 380)" $high $corner]
 verdict [expr {$high - $low <= 60.0}] [format "fab_clk skew %.1f ps at %s (at most 60)" [expr {$high - $low}] $corner]
+
+# PULSE WIDTH
+# Both edges of a pulse are taken from the late analysis, or both from the
+# early one, and the narrower pulse is kept. OpenSTA's own pulse width report
+# is empty for a clock that an exception starts from, as in this SDC, and it
+# takes only the first of a pin's conditional limits, so widths and limits
+# are read here. A limit is the largest over the cell's conditions at the
+# pin's own slew.
+set core_clock [get_clocks core_clk]
+if {![get_property $core_clock is_propagated]} {
+  give_up "core_clk is not propagated"
+}
+set period [get_property $core_clock period]
+
+proc timing_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    give_up "no timing pin $name"
+  }
+  return $pin
+}
+
+proc pulse_widths {pin period} {
+  set high $period
+  set low $period
+  foreach side {max min} {
+    set rise [get_property $pin arrival_${side}_rise]
+    set fall [get_property $pin arrival_${side}_fall]
+    foreach value [list $rise $fall] {
+      if {![string is double -strict $value] || abs($value) > 1e6} {
+        give_up "no clock arrival at [get_full_name $pin]"
+      }
+    }
+    set high [expr {min($high, $fall - $rise)}]
+    set low [expr {min($low, $period - $fall + $rise)}]
+  }
+  return [list high $high low $low]
+}
+
+proc pulse_limits {pin} {
+  set limits {}
+  foreach edge [get_timing_edges -from $pin -to $pin] {
+    if {[$edge role] ne "width"} {
+      continue
+    }
+    foreach arc [$edge timing_arcs] {
+      set sense [expr {[$arc from_edge_name] eq "rise" ? "high" : "low"}]
+      foreach value [$edge arc_delays $arc] {
+        set value [sta::time_sta_ui $value]
+        if {![dict exists $limits $sense] || $value > [dict get $limits $sense]} {
+          dict set limits $sense $value
+        }
+      }
+    }
+  }
+  return $limits
+}
+
+# Returns {slack sense} of the worse pulse, or nothing where there is no limit.
+proc pulse_slack {widths limits} {
+  set worst {}
+  dict for {sense limit} $limits {
+    set slack [expr {[dict get $widths $sense] - $limit}]
+    if {![llength $worst] || $slack < [lindex $worst 0]} {
+      set worst [list $slack $sense]
+    }
+  }
+  return $worst
+}
+
+proc keep_worst {name slack where} {
+  upvar $name worst
+  if {[llength $slack] && (![llength $worst] || [lindex $slack 0] < [lindex $worst 0])} {
+    set worst [list {*}$slack $where]
+  }
+}
+
+proc figure {value} {
+  if {$value eq ""} {
+    return -
+  }
+  return [format %.1f $value]
+}
+
+# The widths take a pin's rising edge from the rising edge at the root.
+set tree_arcs {}
+foreach net $clock_nets {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
+      continue
+    }
+    set arc "[$master getName]/[[$iterm getMTerm] getName]"
+    if {[dict exists $tree_arcs $arc]} {
+      continue
+    }
+    set senses {}
+    foreach edge [get_timing_edges -from [timing_pin $iterm]] {
+      if {[$edge role] eq "combinational"} {
+        lappend senses [$edge sense]
+      }
+    }
+    dict set tree_arcs $arc [lsort -unique $senses]
+  }
+}
+dict for {arc senses} $tree_arcs {
+  if {$senses ne "positive_unate"} {
+    give_up "clock tree cell $arc is not positive unate ($senses)"
+  }
+}
+
+puts ""
+puts [format "Pulse width at %s (core_clk %.0f ps): each gate output against the largest limit behind it" $corner $period]
+puts [format "%-9s %8s %8s %9s %9s %9s %9s %9s" region "high ps" "low ps" "need high" "need low" "out slack" "in slack" "pin slack"]
+set no_limit {}
+set sink_pins 0
+set gate_inputs 0
+set worst_out {}
+set worst_in {}
+set worst_sink {}
+set sram_rows {}
+foreach region [lsort -dictionary [dict keys $region_gate]] {
+  set gate [dict get $region_gate $region]
+  set input [timing_pin [$gate findITerm CLK]]
+  set limits [pulse_limits $input]
+  if {[dict size $limits]} {
+    incr gate_inputs
+  } else {
+    dict incr no_limit [[$gate getMaster] getName]
+  }
+  set in_slack [pulse_slack [pulse_widths $input $period] $limits]
+  keep_worst worst_in $in_slack $region
+
+  set need {}
+  set region_worst {}
+  set sram_high {}
+  set sram_low {}
+  foreach iterm [dict get $region_sinks $region] {
+    set pin [timing_pin $iterm]
+    set widths [pulse_widths $pin $period]
+    set limits [pulse_limits $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      lappend sram_high [dict get $widths high]
+      lappend sram_low [dict get $widths low]
+    }
+    if {![dict size $limits]} {
+      dict incr no_limit [$master getName]
+      continue
+    }
+    incr sink_pins
+    dict for {sense limit} $limits {
+      if {![dict exists $need $sense] || $limit > [dict get $need $sense]} {
+        dict set need $sense $limit
+      }
+    }
+    set slack [pulse_slack $widths $limits]
+    keep_worst region_worst $slack [get_full_name $pin]
+    keep_worst worst_sink $slack [get_full_name $pin]
+  }
+
+  # A gate output that drives an SRAM clock pin is loaded by the macro's typical view.
+  set output [$gate findITerm GCLK]
+  set note ""
+  foreach iterm [[$output getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set note " estimate"
+    }
+  }
+  set widths [pulse_widths [timing_pin $output] $period]
+  set out_slack [pulse_slack $widths $need]
+  keep_worst worst_out $out_slack $region
+  set need_high [expr {[dict exists $need high] ? [dict get $need high] : ""}]
+  set need_low [expr {[dict exists $need low] ? [dict get $need low] : ""}]
+  puts [format "%-9s %8.1f %8.1f %9s %9s %9s %9s %9s%s" $region [dict get $widths high] [dict get $widths low] \
+    [figure $need_high] [figure $need_low] [figure [lindex $out_slack 0]] [figure [lindex $in_slack 0]] \
+    [figure [lindex $region_worst 0]] $note]
+  if {[llength $sram_high]} {
+    lappend sram_rows [format "%-9s %9d %8.1f %8.1f" $region [llength $sram_high] \
+      [tcl::mathfunc::min {*}$sram_high] [tcl::mathfunc::min {*}$sram_low]]
+  }
+}
+
+# The SRAM has a typical view only, so its pin load and any limit are estimates.
+puts ""
+puts [format "%-9s %9s %8s %8s" bank "SRAM pins" "high ps" "low ps"]
+foreach row $sram_rows {
+  puts "$row estimate"
+}
+puts ""
+
+if {![llength $worst_out] || ![llength $worst_sink] || ![llength $worst_in]} {
+  give_up "no pulse width limit at the regional gates or behind them"
+}
+verdict [expr {[lindex $worst_out 0] >= 0}] [format "pulse width at the %d regional gate outputs at %s: worst slack %.1f ps (%s, %s)" \
+  [dict size $region_gate] $corner [lindex $worst_out 0] [lindex $worst_out 2] [lindex $worst_out 1]]
+verdict [expr {[lindex $worst_in 0] >= 0}] [format "pulse width at %d regional gate clock inputs at %s: worst slack %.1f ps (%s, %s)" \
+  $gate_inputs $corner [lindex $worst_in 0] [lindex $worst_in 2] [lindex $worst_in 1]]
+verdict [expr {[lindex $worst_sink 0] >= 0}] [format "pulse width at %d clock pins behind the regional gates at %s: worst slack %.1f ps at %s (%s)" \
+  $sink_pins $corner [lindex $worst_sink 0] [lindex $worst_sink 2] [lindex $worst_sink 1]]
+dict for {master count} $no_limit {
+  puts "No min_pulse_width in the Liberty of $master: $count clock pins measured, not compared"
+}
 
 # CELLS AND UTILIZATION
 set cells 0
