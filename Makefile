@@ -234,19 +234,73 @@ endif
 # The LEF abstract and one Liberty model per corner, each corner in a session
 # of its own, then every view that chip integration takes in one folder.
 HANDOFF_DIR := $(BUILD)/handoff
+VIEWS_DIR ?= $(PNR_DIR)/views
 VIEW_CORNERS := SS TT FF
+lower = $(shell echo $(1) | tr A-Z a-z)
+upper = $(shell echo $(1) | tr a-z A-Z)
 
-.PHONY: views handoff
+.PHONY: views handoff handoff-sdc readback
 
-views: $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/views/vte_$(shell echo $(corner) | tr A-Z a-z).lib)
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vte_$(call lower,$(corner)).lib)
 
-$(PNR_DIR)/views/vte_%.lib: $(PNR_DIR)/final.odb flow/views.tcl constraints/func.sdc
-	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) PNR_THREADS=$(PNR_THREADS) $(PNR) flow/views.tcl > $(PNR_DIR)/views_$*.log 2>&1 \
-		|| { tail -n 30 $(PNR_DIR)/views_$*.log; exit 1; }
+$(VIEWS_DIR)/vte.lef: $(VIEWS_DIR)/vte_ss.lib
 
-handoff: views gds
+$(VIEWS_DIR)/vte_%.lib: $(PNR_DIR)/final.odb flow/views.tcl constraints/func.sdc
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=$(call upper,$*) VIEWS_DIR=$(VIEWS_DIR) PNR_THREADS=$(PNR_THREADS) $(PNR) flow/views.tcl \
+		> $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -n 30 $(VIEWS_DIR)/views_$*.log; exit 1; }
+
+# Each mode's SDC at each corner, with the budgets that the committed
+# constraints take against the mean clock arrival written as figures. Each
+# is read back in a session of its own and must give the committed port
+# slacks.
+HANDOFF_SDC_DIR ?= $(PNR_DIR)/handoff_sdc
+READBACK_DIR ?= $(BUILD)/readback
+HANDOFF_MODES := func shift
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(call lower,$(corner))))
+
+handoff-sdc: $(foreach name,$(HANDOFF_SDCS),$(HANDOFF_SDC_DIR)/$(name).check.txt)
+
+.PRECIOUS: $(HANDOFF_SDC_DIR)/%.sdc $(READBACK_DIR)/flat_%.tsv
+
+$(HANDOFF_SDC_DIR)/%.sdc: $(PNR_DIR)/final.odb flow/handoff_sdc.tcl $(SDC)
+	@mkdir -p $(HANDOFF_SDC_DIR)
+	HANDOFF_STEP=write HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(lastword $(subst _, ,$*)) \
+		HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) PNR_THREADS=$(PNR_THREADS) $(PNR) flow/handoff_sdc.tcl \
+		> $(HANDOFF_SDC_DIR)/$*_write.log 2>&1 || { tail -n 30 $(HANDOFF_SDC_DIR)/$*_write.log; exit 1; }
+
+$(HANDOFF_SDC_DIR)/%.check.txt: $(HANDOFF_SDC_DIR)/%.sdc
+	HANDOFF_STEP=check HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(lastword $(subst _, ,$*)) \
+		HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) PNR_THREADS=$(PNR_THREADS) $(PNR) flow/handoff_sdc.tcl \
+		> $(HANDOFF_SDC_DIR)/$*_check.log 2>&1 || { tail -n 30 $(HANDOFF_SDC_DIR)/$*_check.log; exit 1; }
+
+handoff: views handoff-sdc gds
 	mkdir -p $(HANDOFF_DIR)
-	cp $(PNR_DIR)/vte.gds $(PNR_DIR)/views/vte.lef $(PNR_DIR)/views/vte_*.lib $(HANDOFF_DIR)/
+	cp $(PNR_DIR)/vte.gds $(VIEWS_DIR)/vte.lef $(VIEWS_DIR)/vte_*.lib $(HANDOFF_DIR)/
 	cp $(PNR_DIR)/final.v $(HANDOFF_DIR)/vte.v
 	cp $(PNR_DIR)/final.spef $(HANDOFF_DIR)/vte.spef
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	cp $(foreach name,$(HANDOFF_SDCS),$(HANDOFF_SDC_DIR)/$(name).sdc) $(HANDOFF_DIR)/
+	cp $(PNR_DIR)/scan_chains.txt $(HANDOFF_DIR)/
+
+# READ-BACK
+# The views are read as a level above reads them: the LEF abstract and the
+# Liberty model under a one-instance wrapper, timed with the hand-off SDC at
+# SS and FF, against the flat layout with the committed constraints. The
+# abstract's pins, obstructions and supply pins are checked in the same run.
+READBACK_CORNERS := SS FF
+
+readback: $(foreach corner,$(READBACK_CORNERS),$(READBACK_DIR)/readback_$(call lower,$(corner)).txt)
+
+$(READBACK_DIR)/flat_%.tsv: $(PNR_DIR)/final.odb scripts/readback.tcl $(SDC)
+	@mkdir -p $(READBACK_DIR)
+	READBACK_STEP=flat READBACK_CORNER=$(call upper,$*) READBACK_DIR=$(READBACK_DIR) PNR_DIR=$(PNR_DIR) \
+		openroad -no_init -exit -threads $(PNR_THREADS) scripts/readback.tcl > $(READBACK_DIR)/flat_$*.log 2>&1 \
+		|| { tail -n 30 $(READBACK_DIR)/flat_$*.log; exit 1; }
+
+$(READBACK_DIR)/readback_%.txt: $(READBACK_DIR)/flat_%.tsv $(VIEWS_DIR)/vte_%.lib $(VIEWS_DIR)/vte.lef \
+		$(HANDOFF_SDC_DIR)/func_%.check.txt scripts/readback.tcl flow/pdn.tcl
+	READBACK_STEP=model READBACK_CORNER=$(call upper,$*) READBACK_DIR=$(READBACK_DIR) PNR_DIR=$(PNR_DIR) \
+		READBACK_LEF=$(VIEWS_DIR)/vte.lef READBACK_LIB=$(VIEWS_DIR)/vte_$*.lib READBACK_SDC=$(HANDOFF_SDC_DIR)/func_$*.sdc \
+		READBACK_COMMITTED=$(HANDOFF_SDC_DIR)/func_$*.committed.tsv \
+		openroad -no_init -exit -threads $(PNR_THREADS) scripts/readback.tcl > $(READBACK_DIR)/readback_$*.log 2>&1 \
+		|| { tail -n 30 $(READBACK_DIR)/readback_$*.log; exit 1; }

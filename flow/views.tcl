@@ -5,6 +5,8 @@ source [file join [file dirname [info script]] settings.tcl]
 # loaded gives the fast view the slow clock-to-output.
 set view_corner [setting VIEW_CORNER SS]
 set view_name [string tolower $view_corner]
+set views_dir [file normalize [setting VIEWS_DIR $results_dir/views]]
+file mkdir $views_dir
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -25,7 +27,7 @@ read_spef $results_dir/final.spef
 # The model counts from the block's pins, so the constraints lose the
 # driving cells, which would add the port driver's delay to every arc.
 set ::clock_tree_built 1
-set view_sdc $results_dir/views_func.sdc
+set view_sdc $views_dir/views_func_$view_name.sdc
 set source [open $sdc_file]
 set target [open $view_sdc w]
 foreach line [split [read $source] "\n"] {
@@ -37,8 +39,11 @@ close $source
 close $target
 read_sdc $view_sdc
 
-file mkdir $results_dir/views
-write_timing_model -library_name vte_$view_name $results_dir/views/vte_$view_name.lib
+write_timing_model -library_name vte_$view_name $views_dir/vte_$view_name.lib
+
+# The signal layers are closed over the block but for a band along its edge,
+# which keeps the pins' surroundings, so the top can route over the block
+# only on M8 and M9 between the supply straps.
 if {$view_name eq "ss"} {
-  write_abstract_lef $results_dir/views/vte.lef
+  write_abstract_lef -edge_detail 2 $views_dir/vte.lef
 }

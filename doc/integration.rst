@@ -1,0 +1,405 @@
+VTE integration notes
+=====================
+
+The vector trace encoder is one hard block, ``vte``, placed sixteen times on
+the die, each copy between its cluster's four cores (north) and its mesh
+stop (south). These notes give what chip integration needs to place, power,
+clock, time and test it. Ports, registers and ring packets are defined in
+the VTE interface notes, and reset behaviour in the specification
+(Crediton-VTE vector trace encoder), sections Resets and Clocks and modes.
+
+Unless a table names another run, every figure comes from the layout
+build/alt5, the layout of commit e5eba4f, and from the make target named
+with it. The figures will be refreshed from the final layout by running
+those targets again on it.
+
+Hand-off set
+------------
+
+``make handoff`` gathers the set in build/handoff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``vte.gds``
+     - layout, cells and SRAMs merged
+   * - ``vte.lef``
+     - abstract: outline, signal pins, supply pins, obstructions
+   * - ``vte_ss.lib``, ``vte_tt.lib``, ``vte_ff.lib``
+     - timing model at each corner, each written in a session with that
+       corner alone
+   * - ``vte.v``, ``vte.spef``
+     - routed netlist and its parasitics, for flat timing
+   * - ``func_ss.sdc`` and so on
+     - constraints of modes func and shift at each corner, with every port
+       budget written as a figure (see Port budgets)
+   * - ``scan_chains.txt``
+     - scan chain order, one flop or lockup latch a line
+
+The SDC files read on their own. The committed constraints count port
+budgets from the mean clock arrival of the layout through a helper of the
+project's sign-off, which chip integration does not have, so
+``make handoff-sdc`` writes each budget plus that corner's arrival as a plain
+figure and checks that every port then reads the committed slack.
+
+The Liberty models are written from constraints without the input driving
+cell, because that cell's delay would otherwise be counted into every arc.
+The top must give its own drivers. Read back under a one-instance wrapper,
+the models' input checks match the flat layout within 0.2 ps, but their
+clock-to-output arcs read 7 to 29 ps better than the flat paths (the
+derates appear to be left out of them), so the top must keep that much
+margin at the outputs until the views are mended (run record Hand-off SDC
+and read-back of the views).
+
+Outline and keep-outs
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - block
+     - 352.35 x 181.98 um (64,121 um2), origin at the south-west corner
+   * - core
+     - 350.19 x 179.82 um, 1.08 um inside the outline on every side
+   * - signal layers
+     - M1 to M7, obstructed over the whole block except a band of 2 um
+       along the edge that holds the shapes around the pins
+   * - M8
+     - the block's supply straps, obstructions only
+   * - M9
+     - the block's supply straps, which are its supply pins
+
+The top places no cells and routes no wire on M1 to M7 over the block.
+Top-level wires may cross it on M8 and M9 between the block's straps. The
+band of 2 um is detailed only so that the top's router reaches the pins,
+not for routing along the edge.
+
+Pins
+----
+
+Every signal pin is 0.024 um wide and 0.084 um deep, on M5 on the north and
+south edges and on M4 on the west edge. The east edge has no pins. The
+positions below are pin centres, measured from the block's west edge
+(north, south) or south edge (west). Within a span, bits of different buses
+interleave as the pin placer put them. The LEF gives each pin exactly.
+
+.. list-table:: North edge, M5, west to east
+   :header-rows: 1
+
+   * - ports
+     - span (um)
+   * - ``cpu0_*`` (536 pins, as each core)
+     - 2.124 to 63.756
+   * - ``cpu1_*``
+     - 89.676 to 168.300
+   * - ``core_clk``
+     - 173.196
+   * - ``core_rst_n``
+     - 179.148
+   * - ``cpu2_*``
+     - 190.476 to 262.668
+   * - ``cpu3_*``
+     - 292.620 to 350.220
+
+.. list-table:: South edge, M5, west to east
+   :header-rows: 1
+
+   * - ports
+     - span (um)
+   * - ``fab_clk``, ``drain_ready``, ``drain_valid``, ``fab_rst_n``
+     - 136.236, 136.332, 136.428, 136.524
+   * - ``drain_data[255:0]``
+     - 136.620 to 216.108
+
+.. list-table:: West edge, M4, south to north
+   :header-rows: 1
+
+   * - ports
+     - span (um)
+   * - ``ring_clk``, ``scan_clk``
+     - 107.340, 107.436
+   * - ``ring_in_valid``, ``ring_in_data[7:0]``
+     - 108.396 to 109.644
+   * - ``ring_out_valid``, ``ring_out_data[7:0]``
+     - 108.876 to 110.604
+   * - ``ring_rst_n``
+     - 111.660
+   * - ``scan_in[15:0]``
+     - 100.716 to 179.724
+   * - ``scan_out[15:0]``
+     - 110.028 to 111.564
+   * - ``scan_mode``, ``scan_en``
+     - 117.516, 179.820
+
+``make readback`` prints this map from the LEF (readback_ss.txt).
+
+Supplies
+--------
+
+The block has one supply, VDD and VSS, with no power switch and no second
+domain. Its grid runs to M9, and the M9 straps are the supply pins. The
+chip's M9 straps must lie on them, so the chip grid over the block must have
+this pitch and offset.
+
+.. list-table:: Supply pins (M9, vertical, from the block's south-west corner)
+   :header-rows: 1
+
+   * - net
+     - strap centres x (um)
+     - width
+     - y
+   * - VSS
+     - 5.08 + 21.6 k, k = 0 to 16 (17 straps)
+     - 1.6 um
+     - 1.071 to 180.909
+   * - VDD
+     - 8.28 + 21.6 k, k = 0 to 15 (16 straps)
+     - 1.6 um
+     - 1.071 to 180.909
+
+The block's M8 straps run east-west at the same pitch of 21.6 um (VSS and
+VDD pairs, 1.6 um wide) and are obstructions in the abstract. The chip's M8
+must therefore stay off the block. Every copy is placed with its west edge
+5.08 um west of a VSS strap of the chip's M9 grid, which must have VDD
+3.2 um east of each VSS strap and a pitch of 21.6 um (or a multiple of it,
+with the block's remaining pins left unconnected, which the IR figure
+below does not cover).
+
+.. list-table:: Supply figures (sign-off run build/signoff-full3, layout build/alt3 of commit 1e6487a)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power, workload test, mode func, TT
+     - 119.9 mW (SRAMs 73.5, internal 52.0, switching 15.4, leakage 4.5;
+       clock network 11.6)
+   * - static IR drop, VDD
+     - 0.46% (3.25 mV), against the block's limit of 3%
+   * - static IR drop, VSS
+     - 0.46% (3.22 mV)
+
+The drop was taken with every M9 pin held ideally at its rail over its whole
+length, so the chip grid's own drop to those pins comes on top of it. The
+figures are of the alt3 layout, the last with a full sign-off.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - pin
+     - uncertainty setup, hold
+     - sinks
+   * - core_clk
+     - 680 ps
+     - north, 173.196 um
+     - 20 ps, 8 ps
+     - slices, packer, SRAMs, FIFO write side
+   * - fab_clk
+     - 1000 ps
+     - south, 136.236 um
+     - 30 ps, 8 ps
+     - FIFO read side, drain output stage
+   * - ring_clk
+     - 5000 ps
+     - west, 107.340 um
+     - 100 ps, 8 ps
+     - ring node
+   * - scan_clk
+     - 10 ns
+     - west, 107.436 um
+     - 100 ps, 8 ps
+     - every flop, shift mode only
+
+The three functional clocks are asynchronous to each other. The tree inside
+the block starts at each clock pin. The table gives the arrival at the
+register nearest the mean of each tree, early and late with the sign-off
+derates (0.95 and 1.05), and the mean arrival over all registers.
+
+.. list-table:: Clock arrival at the registers (ps, make handoff-sdc, latency tables)
+   :header-rows: 1
+
+   * - clock
+     - SS early, late, mean
+     - TT early, late, mean
+     - FF early, late, mean
+   * - core_clk
+     - 310.6, 366.9, 338.7
+     - 246.0, 289.0, 267.5
+     - 211.1, 247.5, 229.3
+   * - fab_clk
+     - 241.1, 281.2, 261.1
+     - 179.7, 209.8, 194.7
+     - 144.9, 169.3, 157.3
+   * - ring_clk
+     - 110.2, 135.1, 122.6
+     - 82.3, 100.7, 91.5
+     - 67.1, 81.9, 74.5
+   * - scan_clk (shift)
+     - 432.1, 505.5, 468.8
+     - 333.0, 390.1, 361.5
+     - 279.7, 327.3, 303.5
+
+The core port budgets assume that the cores clock their port registers
+350 ps after the common core_clk source, the insertion that the block's own
+tree targets (320 to 380 ps at SS). The chip's core_clk distribution must
+bring the block's core_clk pin and the cores' tree roots to that relation.
+The block's mean at SS is 338.7 ps in this layout, 11 ps early of the
+target. fab_clk and the mesh stop, and ring_clk between ring nodes, are
+balanced by the top in the same way against the arrivals above.
+
+Port budgets
+------------
+
+Each budget is the time that the outside of the block takes, counted from
+the mean arrival of the port's clock at the block's registers. The hand-off
+SDC writes it as a figure against the clock edge at the block's pin: an
+input's -max is the budget plus the late arrival of the table above, and an
+output's -max is the budget less the early arrival (core inputs at SS: 300 +
+366.9 = 666.9 ps).
+
+.. list-table:: Mode func (committed constraints and sign-off limits)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input max, min
+     - output max, min
+   * - ``cpuN_trace_*``, ``cpuN_addr_*`` inputs
+     - core_clk
+     - 300, 0 ps
+     -
+   * - ``cpuN_trace_ready``, ``cpuN_addr_ready``
+     - core_clk
+     -
+     - 310, 0 ps
+   * - ``drain_ready``; ``drain_valid``, ``drain_data``
+     - fab_clk
+     - 500, 0 ps
+     - 500, 0 ps
+   * - ``ring_in_*``; ``ring_out_*``
+     - ring_clk
+     - 2200, 0 ps
+     - 2200, 0 ps
+   * - ``scan_in``; ``scan_out``
+     - core_clk
+     - 50, 0 ps
+     - 50, 0 ps
+   * - ``core_rst_n``, ``fab_rst_n``, ``ring_rst_n``
+     - none
+     - asynchronous, one period of the own clock to the synchronizer
+     -
+
+Every input is driven by a BUFx4_ASAP7_75t_L in the constraints. Every
+output drives 8 fF, except ``cpuN_trace_ready`` and ``cpuN_addr_ready`` at
+4 fF. A top that drives or loads the ports harder must time them again with
+its own figures.
+
+An output read with the hand-off SDC shows up to 50 ps less slack than with
+the committed constraints, because the committed ones credit the clock path
+that the launching register shares with their reference register
+(reconvergence pessimism removal), which has no counterpart outside the
+block. The hand-off figures are the ones to meet.
+
+Resets and power-up
+-------------------
+
+Each domain has its own active-low asynchronous reset pin, synchronized
+inside the block. The clocks must run while a reset is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+   * - core_rst_n
+     - 16 core_clk cycles
+   * - fab_rst_n
+     - 16 fab_clk cycles
+   * - ring_rst_n
+     - 8 ring_clk cycles
+
+At power-up the supply comes up first with all three resets asserted and
+all three clocks running. The resets are held together for their minimum
+times, and core_rst_n and fab_rst_n are released no earlier than
+ring_rst_n, since the core_clk side takes its CONTROL copy from the ring
+node. After that each reset may be asserted alone, with the effects given in
+the specification, section Resets. scan_mode, scan_en and scan_clk are held
+at 0 in functional operation.
+
+Scan
+----
+
+Sixteen chains run from ``scan_in[15:0]`` to ``scan_out[15:0]``. Each holds
+1,284 or 1,285 scan flops, 20,552 in all, with falling-edge flops at the
+head of each chain and 44 lockup latches where chains pass between clock
+trees (make readback, readback_ss.txt, from scan_chains.txt). The order is
+that of scan_chains.txt in the hand-off set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - shift
+     - functional operation
+   * - ``scan_mode``
+     - 1: scan_clk drives every tree, the regional clock gates pass
+     - 0
+   * - ``scan_en``
+     - 1: scan flops take their scan input
+     - 0
+   * - ``scan_clk``
+     - 10 ns period from the tester
+     - 0
+   * - ``core_clk``, ``fab_clk``, ``ring_clk``
+     - held at 0
+     - running
+
+The tester is taken to drive every input and strobe every output within
+2 ns of the scan_clk edge, counted from the mean scan_clk arrival at the
+registers (mode shift in the committed constraints). Only shift is
+constrained and signed off. Capture with the functional clocks is not
+timed.
+
+Register ring
+-------------
+
+The ring passes bytes from node to node on ring_clk, one cycle in each
+node. ``ring_out_*`` of one copy drives ``ring_in_*`` of the next, both on
+the west edge, so the top routes each hop from one block's west edge to the
+next one's. A hop has the ring budgets above (2.2 ns each side of a 5 ns
+period). Packets, addressing by hop count and the register map are in the
+VTE interface notes, sections Ring packets and Registers.
+
+What the block needs
+--------------------
+
+From each core:
+
+* The trace and address ports as valid/ready at a rising core_clk edge, with
+  the inputs held until ready is seen.
+* Its inputs within 300 ps of the mean core_clk arrival and held until
+  that arrival (minimum budget 0 ps), its capture of ready within 310 ps,
+  and its port registers clocked 350 ps after the common source.
+
+From the mesh stop:
+
+* fab_clk at 1000 ps and fab_rst_n.
+* drain_ready within 500 ps of the mean fab_clk arrival, and the capture of
+  drain_valid and drain_data within 500 ps. The drain holds a word until
+  drain_ready takes it.
+
+From the chip:
+
+* core_clk at 680 ps, ring_clk at 5000 ps and the three resets in the
+  order above.
+* The M9 grid on the block's pins, and no M1 to M7 wiring over the block.
+* The ring hops to the neighbouring copies, and the scan ports to the
+  tester.
