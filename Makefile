@@ -51,8 +51,8 @@ clean:
 FORCE:
 
 # LAYOUT
-# Floorplan with scan flops, taps and supply grid, then placement. Pictures use
-# OpenROAD, which reads the DEF (it can't read the router's database).
+# Floorplan with scan flops, taps and supply grid, then placement. The
+# picture is drawn from the routed DEF with KLayout's Python module.
 PNR_DIR := $(BUILD)/pnr
 export NETLIST := $(abspath $(BUILD)/synth/vte.v)
 export SDC_FILE := $(abspath constraints/func.sdc)
@@ -81,8 +81,10 @@ $(PNR_DIR)/2_place.def: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/place.sha256
 
 $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/2_place.odb: $(PNR_DIR)/2_place.def
 
-$(PNR_DIR)/layout.png: $(PNR_DIR)/2_place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
+# The picture is drawn from the routed DEF, with the cells coloured by region
+# and the core_clk trunk and its 13 gates on top. The legend sits below the die.
+$(PNR_DIR)/layout.png: $(PNR_DIR)/final.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(PNR_DIR)/final.def --out $@ > $(PNR_DIR)/picture.log 2>&1 \
 		|| { tail -n 30 $(PNR_DIR)/picture.log; exit 1; }
 
 check-floorplan: $(PNR_DIR)/2_place.def $(PNR_DIR)/scan_chains.txt
