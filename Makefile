@@ -206,9 +206,13 @@ early-check: $(PNR_DIR)/2_place.def
 ci: bench-check check-floorplan early-check flow-check
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/final.v
 
-signoff: handoff clock-report reset-x scan-shift flow-check
+# SIGNOFF_ARGS takes --record, which writes runs/signoff.csv, or --release.
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 6
+
+signoff: handoff readback picture clock-report reset-x scan-shift flow-check
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/final.v
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/vte
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/vte
 
 # SCAN SHIFT
 # Shifts a random pattern through all chains of a netlist in shift mode and

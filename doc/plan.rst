@@ -517,10 +517,43 @@ cells, taps and macros. The placed design measures 62.9% (cells and taps
 Size
 ----
 
-The first synthesis counted 122,316 cells at LANES = 4 and 105,870 at
-LANES = 2, with the 32 macros besides. LANES is therefore 2, the value
-nearer the planned 80,000 cells. The block is still about a third above
-that estimate, mostly because each slice takes 14,900 cells against the
-plan's 11,000 or so, the drain's eight-word FIFO is 8,200 cells of flops,
-and each word assembler 5,700. Nothing was padded or cut to reach the
-figure. The counts per unit are in the synthesis run record.
+The planned size is 106,000 standard cells and the 32 macros. It replaces
+the first estimate of about 80,000, which was made before synthesis. The
+figure is the count of the first synthesis at LANES = 2 (105,870), which
+was chosen over LANES = 4 (122,316) as the count nearer 80,000. Nothing was
+padded or cut to reach it.
+
+.. list-table:: Cells by unit at LANES = 2, first synthesis
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - share
+   * - slice (one of four)
+     - 14,861
+     - 14.0%
+   * - word assembler (one of four)
+     - 5,674 to 5,730
+     - 5.4%
+   * - packer
+     - 14,787
+     - 14.0%
+   * - drain
+     - 8,154
+     - 7.7%
+   * - ring node
+     - 567
+     - 0.5%
+   * - clock control and top
+     - 105
+     - 0.1%
+   * - total
+     - 105,870
+     - 100%
+
+The estimate was low in three units. Each slice takes 14,861 cells where
+the estimate allowed about 11,000, the drain's FIFO of eight 256-bit words
+takes 8,154 cells, nearly all of them flops and the muxes that select them,
+and each word assembler takes about 5,700. The block holds 20,552 flops,
+each a cell of its own in ASAP7, and the estimate counted the registers of
+these units short. The counts per unit are in the synthesis run record.

@@ -1,8 +1,10 @@
 include = "signoff/vte.limits.toml"
 design = "design.json"
-# The timing audit of this 120,000-instance layout ran past an hour at the
-# default patience.
-patience = 8
+# The timing audit traces each of the 2,461 ports alone, twice in each mode,
+# about a second a trace on a quiet machine. It ran past an hour at the
+# default patience, and made 1,278 traces of shift mode in 45 minutes on a
+# loaded machine.
+patience = 16
 
 [vars]
 build = "build"
