@@ -8,10 +8,11 @@ clock, time and test it. Ports, registers and ring packets are defined in
 the VTE interface notes, and reset behaviour in the specification
 (Crediton-VTE vector trace encoder), sections Resets and Clocks and modes.
 
-Unless a table names another run, every figure comes from the layout
-build/alt5, the layout of commit e5eba4f, and from the make target named
-with it. The figures will be refreshed from the final layout by running
-those targets again on it.
+Unless a table names another run, every figure comes from the clean build
+of commit 4e702da that ``make signoff`` made in a fresh checkout, and from
+the make target named with it. Pin positions, the abstract and the
+read-back figures were read on build/alt5 (commit e5eba4f), whose
+floorplan DEF, with every pin and the grid, is identical to the later one.
 
 Hand-off set
 ------------
@@ -169,22 +170,20 @@ must therefore stay off the block. Every copy is placed with its west edge
 with the block's remaining pins left unconnected, which the IR figure
 below does not cover).
 
-.. list-table:: Supply figures (sign-off run build/signoff-full3, layout build/alt3 of commit 1e6487a)
+.. list-table:: Supply figures (full sign-off of the clean build of commit 4e702da)
    :header-rows: 1
 
    * - figure
      - value
    * - power, workload test, mode func, TT
-     - 119.9 mW (SRAMs 73.5, internal 52.0, switching 15.4, leakage 4.5;
-       clock network 11.6)
+     - 120.6 mW (each SRAM taken at 1.5 mW, an estimate)
    * - static IR drop, VDD
-     - 0.46% (3.25 mV), against the block's limit of 3%
+     - 0.47% (3.31 mV), against the block's limit of 3%
    * - static IR drop, VSS
-     - 0.46% (3.22 mV)
+     - 0.44% (3.07 mV)
 
 The drop was taken with every M9 pin held ideally at its rail over its whole
-length, so the chip grid's own drop to those pins comes on top of it. The
-figures are of the alt3 layout, the last with a full sign-off.
+length, so the chip grid's own drop to those pins comes on top of it.
 
 Clocks
 ------
@@ -231,28 +230,31 @@ derates (0.95 and 1.05), and the mean arrival over all registers.
      - TT early, late, mean
      - FF early, late, mean
    * - core_clk
-     - 310.6, 366.9, 338.7
-     - 246.0, 289.0, 267.5
-     - 211.1, 247.5, 229.3
+     - 297.0, 352.5, 324.7
+     - 232.7, 274.7, 253.7
+     - 197.8, 232.6, 215.2
    * - fab_clk
-     - 241.1, 281.2, 261.1
-     - 179.7, 209.8, 194.7
-     - 144.9, 169.3, 157.3
+     - 225.9, 264.3, 245.3
+     - 168.3, 196.5, 184.0
+     - 138.6, 161.5, 149.8
    * - ring_clk
-     - 110.2, 135.1, 122.6
-     - 82.3, 100.7, 91.5
-     - 67.1, 81.9, 74.5
+     - 109.9, 134.9, 122.5
+     - 82.1, 100.4, 91.3
+     - 66.8, 81.5, 74.2
    * - scan_clk (shift)
-     - 432.1, 505.5, 468.8
-     - 333.0, 390.1, 361.5
-     - 279.7, 327.3, 303.5
+     - 405.8, 478.0, 441.9
+     - 312.2, 366.5, 339.4
+     - 261.3, 304.7, 283.0
 
 The core port budgets assume that the cores clock their port registers
 350 ps after the common core_clk source, the insertion that the block's own
 tree targets (320 to 380 ps at SS). The chip's core_clk distribution must
 bring the block's core_clk pin and the cores' tree roots to that relation.
-The block's mean at SS is 338.7 ps in this layout, 11 ps early of the
-target. fab_clk and the mesh stop, and ring_clk between ring nodes, are
+At SS the reference register of the hand-off SDC reads 324.7 ps (the mean
+of its early and late arrival), while ``make clock-report`` reads a mean
+of 350.4 ps over all 20,238 core_clk sinks. The two readings have not been
+reconciled, so the top should take the hand-off SDC's figures, which are
+the ones its port budgets count from. fab_clk and the mesh stop, and ring_clk between ring nodes, are
 balanced by the top in the same way against the arrivals above.
 
 Port budgets

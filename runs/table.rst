@@ -108,3 +108,63 @@ folder.
      - 0
      - not read
      - signoff-full3
+   * - sign-off of the stitcher-fix layout (build/alt5), slack and electrical
+     - e5eba4f
+     - sign-off --only
+     - -30.6 (sign-off); -36.0 (flow)
+     - n/a
+     - -2.95 (shift, FF); -198 (shift, FF, flow fresh session)
+     - 0
+     - 0
+     - not read
+     - eco-modes
+   * - clean build, repair price and margin in every stage (build/alt6)
+     - flow of a5834b8 without the trim and padding
+     - ECO
+     - -2.9 (flow)
+     - n/a
+     - +3.6 (shift, FF)
+     - 0
+     - 0
+     - 40,839
+     - eco-modes
+   * - ECO variants on the routed build/alt6 (build/ecoA, ecoB)
+     - a5834b8 draft
+     - ECO func step
+     - -15.9, -3.0 (flow)
+     - n/a
+     - +7.7, +5.1 (FF)
+     - 0
+     - 0
+     - not read
+     - eco-modes
+   * - clean build, SRAM clock pins at 360 ps (build/alt7)
+     - a5834b8 draft
+     - ECO
+     - -52.6 after the shift step (flow)
+     - n/a
+     - +3.2 (shift, FF)
+     - 0
+     - 0
+     - not read
+     - eco-modes
+   * - core-input hold padded in func (build/alt8)
+     - a5834b8
+     - ECO, sign-off slack and electrical
+     - +6.0 (flow), +15.0 (sign-off)
+     - 0
+     - +3.1 (sign-off, all modes)
+     - 0
+     - 0
+     - not read
+     - eco-modes
+   * - clean checkout, make signoff --record
+     - 4e702da
+     - full sign-off
+     - +15.0 (sign-off), +6.0 (flow)
+     - 0
+     - +3.1 (sign-off, shift, FF)
+     - 0
+     - 0
+     - 18,430 (cells, routed)
+     - signoff-final

@@ -8,112 +8,128 @@ register ring configures the block. It is one flat ASAP7 level, `vte`, with
 core_clk at 680 ps behind 13 regional clock gates, signed off in modes `func`
 and `shift`.
 
-![Routed layout, clean build of commit 3f17a30, supply grid hidden](doc/layout.png)
+![Routed layout of commit 4e702da: slices 0 to 3 blue, cyan, green and olive from west to east, packer rose, bank array SRAMs pale purple, drain orange; the core_clk trunk in black with its 13 regional gates as white squares; supply grid hidden](doc/layout.png)
 
 The specification is doc/plan.rst, the ports and registers are in
-doc/interface.rst, and the review of the plan is doc/design_review.rst.
+doc/interface.rst, the review of the plan is doc/design_review.rst, the
+clock trunk as built is doc/trunk.rst, and chip integration is in
+doc/integration.rst.
 
-**Status: not signed off.** The last full sign-off run (build/signoff-full3)
-ends in SIGNOFF FAIL: 17 checks pass, and the rest are listed in
-signoff/pending and below. Its timing audit (checks clocks, sdc,
-constrained, exceptions) ran past the command's 60-minute time-out and has
-no verdict; the configuration now raises patience, and the early sign-off
-of the placed layout, run in CI, passes sdc, constrained and exceptions.
-The goals check passes. RTL is frozen at commit b74b315.
+**Status: signed off.** One `make signoff` from a fresh checkout of commit
+4e702da ends in SIGNOFF PASS (27 checks pass; lock, frozen, antenna,
+rebuilt, levels, faults and record have nothing to judge there, and lock
+passes in the project's own checkout). The project's own checks pass on the
+same build. Release 1.0 is not made yet (see Open).
 
 ## Targets and results
 
-Layout figures come from a clean build of the flow of commit 1e6487a with
-the constraints of commit 0d4a27a (build/alt3), and from its full sign-off
-run with the constraints of commit 82f45fc (build/signoff-full3), unless
-the row names another run. The bench figures
-come from commit 949c250 and were repeated by every later bench run.
+Every figure below comes from one run, `make signoff SIGNOFF_ARGS=--record`
+in a fresh checkout of commit 4e702da (the flow from RTL to GDS, the
+project's own checks, then the full `signoff run`), unless the row names
+another run. RTL is frozen at commit b74b315.
 
-| target | limit | measured | run |
+| target | limit | measured | check |
 |---|---|---|---|
-| records per cycle, four cores | at least 4.0 | 4.000 | bench run workload |
-| addresses per lane per cycle, four cores gathering | at least 1.0 | 1.000 | bench run workload |
-| record latency without contention | at most 12 cycles | 10 | bench run latency |
-| setup, func and shift, SS | 0 ps | met | sign-off slack |
-| hold, func, SS, TT and FF | 0 ps | met | sign-off slack |
-| hold, shift, FF | 0 ps | -2.1 ps on 12 core-port inputs | sign-off slack |
-| core_clk insertion at every sink, SRAM pins included, SS | 320 to 380 ps | met, mean 346.7 ps | make clock-report (alt3) |
-| core_clk skew, SS and FF | at most 60 ps | 38.7 and 36.0 ps | make clock-report (alt3) |
-| fab_clk insertion and skew | at most 380 ps, 60 ps | met at both corners | make clock-report (alt3) |
+| records per cycle, four cores | at least 4.0 | 4.000 | sign-off bench (run workload) |
+| addresses per lane per cycle, four cores gathering | at least 1.0 | 1.000 | sign-off bench (run workload) |
+| record latency without contention | at most 12 cycles | 10 | sign-off bench (run latency) |
+| setup, func and shift, SS | 0 ps | +15.0 ps (worst over modes and corners) | sign-off slack |
+| hold, func and shift, SS, TT and FF | 0 ps | +3.1 ps (worst over modes and corners) | sign-off slack |
+| setup and hold, the flow's own reading | 0 ps | func setup +6.0 ps at SS, hold +8.0 ps at FF; shift hold +3.6 ps at FF | make flow-check |
+| core_clk insertion at every sink, SRAM pins included, SS | 320 to 380 ps | 334.1 to 376.5 ps, mean 350.4 ps | make clock-report |
+| core_clk skew | at most 60 ps | 42.4 ps (SS), 37.3 ps (FF) | make clock-report |
+| fab_clk insertion and skew | at most 380 ps, 60 ps | 272.6 ps, 28.7 ps (SS); 169.0 ps, 19.3 ps (FF) | make clock-report |
+| pulse width at regional gates and behind them | Liberty min_pulse_width | worst slack 224.0 ps (SS), 230.1 ps (FF); SRAM pins have no limit | make clock-report |
 | core_clk flops behind regional gates | at least 85% | 99.5% | make clock-report |
-| SLVT share of cells | at most 32% | 14.3% | make clock-report (alt2) |
-| utilization at placement | 62% | 62.9% | make check-floorplan |
-| die | near 2:1 | 352.35 x 181.98 um (64,121 um2); core 350.19 x 179.82 um | floorplan |
-| static IR drop per rail | at most 3% | 0.46% (VDD and VSS, 120 mW at TT) | sign-off ir |
-| slew | at most 320 ps | 3 pins over at SS (worst 510 ps) | sign-off electrical |
+| SLVT share of cells | at most 32% | 23.5% | make clock-report |
+| utilization | 62% at placement | 62.9% placed, 65.0% routed | make check-floorplan, make clock-report |
+| die | at most 64,200 um2 | 352.35 x 181.98 um = 64,121 um2 (frozen) | sign-off goals |
+| static IR drop per rail | at most 3% | 0.47% VDD, 0.44% VSS (3.31 and 3.07 mV) | sign-off ir |
+| power at full rate | none | 120.6 mW at TT on the workload run (SRAMs estimated at 1.5 mW each) | sign-off power |
+| slew, capacitance | Liberty limits (slew 320 ps) | no miss | sign-off electrical |
 | router DRC, overflow | 0 | 0, 0 | flow, sign-off routing |
-| DRC and LVS | clean | pass | sign-off drc, lvs |
+| DRC and LVS | clean | pass (the deck on 137 of 684 windows drawn by the command); LVS pass | sign-off drc, lvs |
 | equivalence, routed netlist to RTL | proved | proved | make equiv, sign-off equiv and rtl |
-| gate-level runs of the bench | pass | pass on the synthesized and final netlists | sign-off gatesim |
-| clock-domain crossings | each listed | pass after the stitcher fix (build/alt5, commit e5eba4f); the full run found one first stage feeding a lockup latch | sign-off crossings |
-| scan chains | 16, equal within one flop | 16 of 1,284 or 1,285 flops, shift simulation passes | make scan-shift (placed netlist of commit 7148965) |
-| four-state reset, control outputs known | no X | pass on RTL and netlist | make reset-x (commit b74b315) |
-| cells | about 80,000 | 105,870 standard cells, 32 macros (LANES = 2) | synthesis |
-
-doc/trunk.rst gives the clock per region as built.
+| gate-level runs of the bench | pass | 24 of 24 | sign-off gatesim |
+| clock-domain crossings | each listed | 9 of 9 | sign-off crossings |
+| scan chains | 16, equal within one flop | 16 of 1,284 or 1,285 flops; shift simulation passes | make check-floorplan, make scan-shift |
+| four-state reset, control outputs known | no X | pass on RTL and netlist | make reset-x |
+| cells | planned 106,000 (locked ceiling 160,000 x 1.5) | 107,160 counted by sign-off, buffers and ties aside; 105,870 in synthesis; 32 macros | sign-off size |
 
 ## Closed and open
 
 Closed:
 
-* Specification, interface notes, design review table (R1 to R12 and the
-  six cases S1 to S6 of the second reading), each case with its test.
-* RTL of every unit at full size, LANES = 2 from the first cell count.
-* Reference model and self-checking testbench: twelve runs pass, the three
-  locked goals are met, coverage passes, mutants 29 of 30 and 20 of 20
-  caught (the survivor changes a bit that no reachable state sets).
-* Flow from synthesis to GDS: floorplan from the data flow, supply grid to
-  M9, scan swap and stitching, a clock trunk to 13 regional gates balanced
-  on the extracted layout, routing, a scripted ECO on the routed database
-  and the GDS merge. Clock, gating, SLVT, utilization and IR targets met.
-* Hand-off views from the Makefile (`make handoff`), built once on the
-  layout of commit e5eba4f (build/alt5); they have not been read back by a
-  level above.
-* Sign-off passes lock, design, bench, coverage, mutants, gatesim, size,
-  equiv, rtl, structure, placement, macros, grid, routing, parasitics,
-  corners, power, ir, drc and lvs.
+* Specification, interface notes and design review (R1 to R12, S1 to S6),
+  each case with its test. The planned size is the measured count at
+  LANES = 2, with the count by unit (doc/plan.rst, Size).
+* RTL of every unit at full size.
+* Reference model and self-checking testbench: twelve runs, including
+  sweeps that assert each reset at every cycle of the CONTROL copy, the
+  status copy, the FIFO flush handshake and the Gray pointer updates
+  (239 core, 79 fab and 40 ring cases).
+* Flow from synthesis to GDS with a frozen outline, a designed floorplan
+  and grid, scan swap and 16 stitched chains, a clock trunk to 13 regional
+  gates, routing, and an ECO on the routed database in three sessions
+  (func, func, shift), each with one mode's constraints
+  (runs/eco-modes.rst).
+* Hand-off views from `make handoff`: GDS, LEF abstract, Liberty at SS, TT
+  and FF (one session a corner), netlist, SPEF, and SDC of both modes at
+  each corner that reads with no outside file. `make readback` reads them
+  as a level above would and passes at SS and FF (runs/handoff-readback.rst).
+* Full sign-off: SIGNOFF PASS on the clean build (runs/signoff-final.rst),
+  with runs/signoff.csv written by that run. Setup was closed in the
+  flow's own reading too, and shift hold, the three slews and the
+  crossings that the last full run had left open are closed
+  (runs/eco-modes.rst). signoff/pending has no row.
 
-Open (each in signoff/pending with its figure):
+Open:
 
-* Hold in shift mode at FF, -2.1 ps on 12 core-port input paths: the flow
-  repairs hold in func only. The run read shift constraints that also cut
-  output-port hold; the committed ones keep it, and an earlier layout read
-  -171 ps there.
-* Three slews above 320 ps, at a repair buffer and a clock mux select.
-* The stitcher now keeps synchronizer first stages off tree boundaries;
-  crossings and structure pass on a layout built with it (build/alt5), which
-  has not had a full sign-off.
-* The flow's own setup reading after the ECO is -8 to -36 ps at SS on three
-  clean builds, where sign-off's extraction of the build/alt3 layout meets
-  setup. A second ECO round was not tried.
-* No runs/signoff.csv yet, since no full run has finished with --record.
-* The locked planned size (160,000 cells) is twice the hand-off sheet's
-  80,000; listed as cells_limit.
+* The shift constraints cut hold to the functional inputs of the
+  crossings, which scan_en keeps unsampled in shift. Sign-off notes that
+  such false paths inside one clock need the project's proof or
+  assertion; they rest on the scan shift simulation, and no bench
+  assertion checks them.
+* Release 1.0 is not made. A release run (`make signoff
+  SIGNOFF_ARGS=--release`) compares its figures with runs/signoff.csv,
+  which the run above wrote, and has not been run.
+* The Liberty models' clock-to-output arcs read 7 to 29 ps better than the
+  flat layout (runs/handoff-readback.rst), so the top needs that margin at
+  the block's outputs.
+* The block's supply pins are on M9 only; its M8 straps are obstructions in
+  the LEF, so the chip grid joins the block on M9.
+* The hand-off SPEF is one extraction: the kit's RC rules have one corner,
+  and sign-off scales its own extraction for the slow and fast corners.
+* Weaknesses found and not mended: a copy of the RTL that acknowledges the
+  FIFO flush before the write pointer is cleared passes every bench run;
+  the reset sweeps do not check the stop bit after a reset, nor sweep
+  fab_rst_n over the CONTROL and status copies; the lone mutant that
+  survives the sign-off draw changes a bit that no reachable state sets.
+* The hand-off SDC's mean core_clk arrival (324.7 ps at SS, at its
+  reference register) and the clock report's mean over all sinks
+  (350.4 ps) have not been reconciled.
 
-Tools that the flow names are described in tools/README.rst, with their
+The tools that the flow names are described in tools/README.rst, with their
 versions and the step each runs.
 
 ## Building
 
 Tools needed: the `signoff` command (the project's sign-off), the
 synthesis, place-and-route, simulation and equivalence tools described in
-tools/README.rst, OpenROAD and KLayout for pictures and the GDS merge,
-Verilator, Python 3 and GNU make. The ASAP7 platform is read from
-`$FLOW_HOME/platforms/asap7`.
+tools/README.rst, OpenROAD and KLayout for the clock report, the picture
+and the GDS merge, Verilator, Python 3 and GNU make. The ASAP7 platform is
+read from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, mutant and coverage checks; synthesis, floorplan, placement and the floorplan and scan rules; early sign-off of the placed DEF; clock tree, routing and the final flow checks against signoff/pending; equivalence of the synthesized netlist with the RTL |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | the flow stages; each is redone when its inputs' content changes |
-| `make clock-report` | core_clk and fab_clk insertion and skew per region, gated share, SLVT share, at both corners |
+| `make ci` | the test command: sign-off lock, design, bench, mutant and coverage checks; synthesis, floorplan, placement and the floorplan and scan rules; early sign-off of the placed DEF; clock tree, routing, ECO and the final flow checks of both modes against signoff/pending; equivalence of the routed netlist with the RTL |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds` | the flow stages; synthesis and placement are redone when their inputs' content changes |
+| `make clock-report` | insertion, skew and pulse width per region, gated share, SLVT share and utilization, at SS and FF |
 | `make scan-shift`, `make reset-x`, `make equiv` | scan shift simulation, four-state reset simulation, equivalence |
-| `make handoff` | the hand-off views in build/handoff: GDS, LEF abstract, Liberty at SS, TT and FF (one session a corner), netlist, SPEF, and the SDC of both modes |
-| `make signoff` | everything above, then the full `signoff run signoff/vte.toml` |
+| `make handoff`, `make readback` | the hand-off views in build/handoff, and their read-back |
+| `make picture` | the layout picture by region, from the routed DEF |
+| `make signoff` | everything above, then the full `signoff run signoff/vte.toml` (SIGNOFF_ARGS takes `--record` or `--release`) |
 
 build/ holds every result and is never committed. runs/ keeps the table of
-runs and a record of each run that decided something.
+runs and a record of each run that decided something; runs/signoff.csv is
+the sign-off command's record of the run named above.
