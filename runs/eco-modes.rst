@@ -30,7 +30,7 @@ The slew misses sit on a net that case analysis holds constant (scan_mode
 is 0 in func, 1 in shift). The timer gives such nets no slew, so repair
 never saw them, while sign-off does.
 
-Setup repair stopped with 13,000 um2 of the core free (RSZ-9933): at the
+Setup repair stopped with 13,000 um2 of the core free: at the
 router's default price of period against area, the last steps did not
 pay. The last misses were the half-cycle paths from the packer's falling-
 edge address registers into the SRAMs of banks 6 and 7, whose clock pins
