@@ -273,3 +273,13 @@ Not done
   confirmed in the model's tables.
 * The views and hand-off SDC were not run through a full ``make handoff``
   into build/handoff (GDS and SPEF copies), only through the targets above.
+
+Repeat on the signed-off layout
+-------------------------------
+
+``make signoff`` in a fresh checkout of commit 4e702da built the views,
+the six hand-off SDC files and the read-back again on its own layout. All
+six SDC checks and both read-back runs (SS and FF) passed there, with the
+abstract's pins, obstructions (96.9 to 98.4% of the block on M1 to M7) and
+33 M9 supply straps as above. The comparison table above was not redone
+on that layout.
