@@ -110,9 +110,9 @@ sink within 320 to 380 ps (334.0 to 376.4 ps, skew 42.4 ps).
 The flow and sign-off read setup within 9 ps of each other, sign-off the
 better: -36.0 against -30.6 ps on build/alt5, and +6.0 against +15.0 ps on
 the signed-off layout (runs/signoff-final.rst). Sign-off extracts the
-layout again with its own via resistances and times each corner in a
-session of its own; the flow times both corners on its own extraction. The
-gap was not split further between these. The flow's repair aims at
+layout again and times each corner in a session of its own, while the
+flow times both corners in one session on its own extraction. The gap was
+not split further between these. The flow's repair aims at
 +10 ps, so sign-off's pass does not rest on the gap.
 
 Not run here: the flow's readings at TT.
