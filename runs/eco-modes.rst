@@ -9,9 +9,17 @@ reported):
 * setup at SS in func: -30.6 ps (the flow's own reading: -36.0 ps),
 * hold in shift at FF: -2.95 ps on 91 endpoints, the core-port inputs into
   the skid entries,
-* slew at SS: 0.499 ns at ``load_slew36078/A`` and 0.473 ns at the clock mux
-  select ``u_clock_ctrl__081__select_A1/A``, both on the net
-  ``u_clock_ctrl._025_`` (an INVx1 driving 34 fF across 130 um).
+* slew at SS: 3 pins over, worst 0.499 ns at ``load_slew36078/A`` and
+  0.473 ns at the clock mux select ``u_clock_ctrl__081__select_A1/A``, both
+  on the net ``u_clock_ctrl._025_`` (an INVx1 driving 34 fF across 130 um),
+* output hold in shift: -193 ps at SS on ``ring_out_data[2]``.
+
+.. code-block:: text
+
+   fail slew/func/SS: 3 pins over; worst load_slew36078/A 0.4992 ns (at most 0.32), u_clock_ctrl__081__select_A1/A 0.4729 ns (at most 0.32)
+   fail setup/func/SS: -0.030591 ns (at least 0), u_trace_buffer.g_bank[0].g_macro[0].u_sram.u_macro/rd_out[20] to u_drain.memory[1044]$_DFFE_PP_/D; 87 of 43529 endpoints miss, by 0.6567 ns in all
+   fail output_hold/shift/SS: -0.19279 ns (at least 0), u_ring_node.ring_out_data[2]$_DFFE_PP_/QN to ring_out_data[2]; 9 of 290 endpoints miss, by 1.479 ns in all
+   fail hold/shift/FF: -0.00295 ns (at least 0), cpu0_trace_pred[7] to g_core[0].u_slice.u_trace_skid.entry[1][79]$_DFFE_PP_/D; 91 of 43195 endpoints miss
 
 Causes
 ------
@@ -102,6 +110,12 @@ Results
 Sign-off on build/alt8 (``--only slack,electrical``, out build/signoff-se8):
 both pass at every mode and corner, with setup slack +15.0 ps and hold slack
 +3.1 ps over all modes and corners, and no slew, capacitance or fanout miss.
+
+.. code-block:: text
+
+   slack setup/func/SS: 0.015014 ns (at least 0), g_core[0].u_slice.u_addr_skid.read_slot$_SDFFE_PP0P_/QN to g_core[0].u_slice.g_lane[1].u_lane.groups_m1_q[0]$_DFFE_PP_/D
+   slack hold/shift/FF: 0.003112 ns (at least 0), cpu3_addr_data[81] to g_core[3].u_slice.u_addr_skid.entry[1][81]$_DFFE_PP_/D
+   electrical slew/func/SS: 0 pins over; worst rebuffer29188/A 0.2568 ns (at most 0.32)
 
 The trim of the bank regions reads 361.6 to 363.3 ps mean at SS in the
 final stage's log, and the clock report of build/alt7 keeps every core_clk

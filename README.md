@@ -42,7 +42,7 @@ another run. RTL is frozen at commit b74b315.
 | pulse width at regional gates and behind them | Liberty min_pulse_width | worst slack 224.0 ps (SS), 230.1 ps (FF); SRAM pins have no limit | make clock-report |
 | core_clk flops behind regional gates | at least 85% | 99.5% | make clock-report |
 | SLVT share of cells | at most 32% | 23.5% | make clock-report |
-| utilization | 62% at placement | 62.9% placed, 65.0% routed | make check-floorplan, make clock-report |
+| utilization | 62% at placement | 62.9% placed, 65.0% routed | make check-floorplan (CI run of 4e702da in a clean clone), make clock-report |
 | die | at most 64,200 um2 | 352.35 x 181.98 um = 64,121 um2 (frozen) | sign-off goals |
 | static IR drop per rail | at most 3% | 0.47% VDD, 0.44% VSS (3.31 and 3.07 mV) | sign-off ir |
 | power at full rate | none | 120.6 mW at TT on the workload run (SRAMs estimated at 1.5 mW each) | sign-off power |
@@ -52,9 +52,9 @@ another run. RTL is frozen at commit b74b315.
 | equivalence, routed netlist to RTL | proved | proved | make equiv, sign-off equiv and rtl |
 | gate-level runs of the bench | pass | 24 of 24 | sign-off gatesim |
 | clock-domain crossings | each listed | 9 of 9 | sign-off crossings |
-| scan chains | 16, equal within one flop | 16 of 1,284 or 1,285 flops; shift simulation passes | make check-floorplan, make scan-shift |
+| scan chains | 16, equal within one flop | 16 of 1,284 or 1,285 flops; shift simulation passes | make check-floorplan (CI run of 4e702da), make scan-shift |
 | four-state reset, control outputs known | no X | pass on RTL and netlist | make reset-x |
-| cells | planned 106,000 (locked ceiling 160,000 x 1.5) | 107,160 counted by sign-off, buffers and ties aside; 105,870 in synthesis; 32 macros | sign-off size |
+| cells | planned 106,000 (locked ceiling 160,000 x 1.5) | 107,160 counted by sign-off, buffers and ties aside; 105,870 by the synthesis count (make synth on build/alt6, the same netlist); 32 macros | sign-off size |
 
 ## Closed and open
 
@@ -94,8 +94,9 @@ Open:
   SIGNOFF_ARGS=--release`) compares its figures with runs/signoff.csv,
   which the run above wrote, and has not been run.
 * The Liberty models' clock-to-output arcs read 7 to 29 ps better than the
-  flat layout (runs/handoff-readback.rst), so the top needs that margin at
-  the block's outputs.
+  flat layout (make readback on build/alt5, commit e5eba4f;
+  runs/handoff-readback.rst), so the top needs that margin at the block's
+  outputs. The comparison was not redone on the signed-off layout.
 * The block's supply pins are on M9 only; its M8 straps are obstructions in
   the LEF, so the chip grid joins the block on M9.
 * The hand-off SPEF is one extraction: the kit's RC rules have one corner,
@@ -106,8 +107,9 @@ Open:
   fab_rst_n over the CONTROL and status copies; the lone mutant that
   survives the sign-off draw changes a bit that no reachable state sets.
 * The hand-off SDC's mean core_clk arrival (324.7 ps at SS, at its
-  reference register) and the clock report's mean over all sinks
-  (350.4 ps) have not been reconciled.
+  reference register; make handoff-sdc) and the clock report's mean over
+  all sinks (350.4 ps; make clock-report), both from the run of 4e702da,
+  have not been reconciled.
 
 The tools that the flow names are described in tools/README.rst, with their
 versions and the step each runs.
@@ -132,4 +134,6 @@ read from `$FLOW_HOME/platforms/asap7`.
 
 build/ holds every result and is never committed. runs/ keeps the table of
 runs and a record of each run that decided something; runs/signoff.csv is
-the sign-off command's record of the run named above.
+the sign-off command's record of the run named above, and
+runs/signoff-final.rst keeps its verdicts and report excerpts. The picture
+above was drawn by `make picture` in that run.
