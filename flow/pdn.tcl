@@ -5,9 +5,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Every M9 strap is a block pin, so the supply is fed at the strap pitch over
-# the whole block.
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+# Every M8 and M9 strap is a block pin, so the chip grid can join the block
+# on either layer and the supply is fed at the strap pitch over the whole
+# block.
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5

@@ -405,8 +405,10 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 }
 
 # ABSTRACT: SUPPLY PINS
-# The M9 straps of the block's grid are its supply pins, one pair at every
-# pitch from the core's west edge; M8 straps stay obstructions.
+# The M8 and M9 straps of the block's grid are its supply pins: M9 runs
+# north-south from the core's west edge, M8 east-west from its south edge,
+# each layer with one VSS and VDD pair at every pitch, and a strap wherever
+# its centre lies inside the core.
 set pdn_text [read [open $flow_dir/pdn.tcl]]
 foreach layer {M8 M9} {
   if {![regexp -line "^add_pdn_stripe -grid core -layer $layer -width (\\S+) -spacing (\\S+) -pitch (\\S+) -offset (\\S+)" \
@@ -415,7 +417,8 @@ foreach layer {M8 M9} {
   }
   dict set grid $layer [list $strap_width $strap_spacing $strap_pitch $strap_offset]
 }
-set supply_layers {}
+
+# Each strap as {centre width net start end}, across and along its run.
 set straps {}
 foreach mterm [$master getMTerms] {
   if {[$mterm getSigType] ni {POWER GROUND}} {
@@ -423,78 +426,79 @@ foreach mterm [$master getMTerms] {
   }
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
-      dict set supply_layers [[$box getTechLayer] getName] 1
-      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-        [expr {([$box xMax] - [$box xMin]) / double($dbu)}] [$mterm getName] \
-        [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      set layer [[$box getTechLayer] getName]
+      set x0 [expr {[$box xMin] / double($dbu)}]
+      set y0 [expr {[$box yMin] / double($dbu)}]
+      set x1 [expr {[$box xMax] / double($dbu)}]
+      set y1 [expr {[$box yMax] / double($dbu)}]
+      if {$layer eq "M8"} {
+        dict lappend straps $layer [list [expr {($y0 + $y1) / 2}] [expr {$y1 - $y0}] [$mterm getName] $x0 $x1]
+      } else {
+        dict lappend straps $layer [list [expr {($x0 + $x1) / 2}] [expr {$x1 - $x0}] [$mterm getName] $y0 $y1]
+      }
     }
   }
 }
-lassign [dict get $grid M9] strap_width strap_spacing strap_pitch strap_offset
-set first [expr {$core_margin + $strap_offset}]
-set expected {}
-for {set x $first} {$x + $strap_width / 2 <= $width} {set x [expr {$x + $strap_pitch}]} {
-  lappend expected [format %.3f $x] [format %.3f [expr {$x + $strap_width + $strap_spacing}]]
-}
-set expected [lmap x $expected {
-  if {$x + $strap_width / 2 > $width} {
+set stray_layers [lmap layer [dict keys $straps] {
+  if {$layer in {M8 M9}} {
     continue
   }
-  set x
+  set layer
 }]
-set found [lsort -real [lmap strap $straps {format %.3f [lindex $strap 0]}]]
-set bad_straps {}
-set previous_net ""
-foreach strap [lsort -real -index 0 $straps] {
-  lassign $strap centre strap_size net bottom top
-  if {abs($strap_size - $strap_width) > 0.001 || $bottom > $core_margin + 0.01 || $top < $height - $core_margin - 0.01} {
-    lappend bad_straps [format "%s at x %.3f, %.3f wide, y %.3f to %.3f" $net $centre $strap_size $bottom $top]
-  }
-  if {$net eq $previous_net} {
-    lappend bad_straps [format "%s twice in a row at x %.3f" $net $centre]
-  }
-  set previous_net $net
-}
-set stray [lmap x $found {
-  if {$x in $expected} {
-    continue
-  }
-  set x
-}]
-set absent [lmap x $expected {
-  if {$x in $found} {
-    continue
-  }
-  set x
-}]
-if {[llength $stray] || [llength $absent]} {
-  lappend bad_straps "straps at x [lrange $stray 0 3] off the grid, none at x [lrange $absent 0 3]"
-}
-result [expr {[dict keys $supply_layers] eq "M9" && ![llength $bad_straps]}] \
-  [format "supply pins on %s: %d straps, %.2f um wide, pitch %.2f um, first at x %.3f; expected %d; %s" \
-    [join [dict keys $supply_layers]] [llength $found] $strap_width $strap_pitch [lindex $found 0] [llength $expected] \
-    [expr {[llength $bad_straps] ? [lrange $bad_straps 0 2] : "each spans the core"}]]
+result [expr {![llength $stray_layers]}] "supply pins on no layer but M8 and M9: [expr {[llength $stray_layers] ? $stray_layers : "none"}]"
 
-lassign [dict get $grid M8] strap_width strap_spacing strap_pitch strap_offset
-set m8 [expr {[dict exists $obstructions M8] ? [dict get $obstructions M8] : {}}]
-set m8_rows [lsort -real -unique [lmap box $m8 {format %.3f [expr {([lindex $box 1] + [lindex $box 3]) / 2}]}]]
-result [expr {[llength $m8] > 0 && ![dict exists $supply_layers M8]}] \
-  [format "M8 straps are obstructions only, at y %s um" [join [lrange $m8_rows 0 3] ", "]]
+foreach layer {M8 M9} across {height width} along {width height} axis {y x} {
+  lassign [dict get $grid $layer] strap_width strap_spacing strap_pitch strap_offset
+  set extent [set $across]
+  set run [set $along]
+  set expected {}
+  for {set centre [expr {$core_margin + $strap_offset}]} {$centre <= $extent - $core_margin} \
+      {set centre [expr {$centre + $strap_pitch}]} {
+    foreach position [list $centre [expr {$centre + $strap_width + $strap_spacing}]] {
+      if {$position <= $extent - $core_margin} {
+        lappend expected [format %.3f $position]
+      }
+    }
+  }
+  set layer_straps [expr {[dict exists $straps $layer] ? [dict get $straps $layer] : {}}]
+  set found [lsort -real [lmap strap $layer_straps {format %.3f [lindex $strap 0]}]]
+  set bad_straps {}
+  set previous_net ""
+  foreach strap [lsort -real -index 0 $layer_straps] {
+    lassign $strap centre strap_size net start end
+    if {abs($strap_size - $strap_width) > 0.001 || $start > $core_margin + 0.01 || $end < $run - $core_margin - 0.01} {
+      lappend bad_straps [format "%s at %s %.3f, %.3f wide, from %.3f to %.3f" $net $axis $centre $strap_size $start $end]
+    }
+    if {$net eq $previous_net} {
+      lappend bad_straps [format "%s twice in a row at %s %.3f" $net $axis $centre]
+    }
+    set previous_net $net
+  }
+  set stray [lmap position $found {
+    if {$position in $expected} {
+      continue
+    }
+    set position
+  }]
+  set absent [lmap position $expected {
+    if {$position in $found} {
+      continue
+    }
+    set position
+  }]
+  if {[llength $stray] || [llength $absent]} {
+    lappend bad_straps "straps at $axis [lrange $stray 0 3] off the grid, none at $axis [lrange $absent 0 3]"
+  }
+  result [expr {[llength $found] && ![llength $bad_straps]}] \
+    [format "supply pins on %s: %d straps, %.2f um wide, pitch %.2f um, first at %s %s; expected %d; %s" \
+      $layer [llength $found] $strap_width $strap_pitch $axis [lindex $found 0] [llength $expected] \
+      [expr {[llength $bad_straps] ? [lrange $bad_straps 0 2] : "each spans the core"}]]
+}
 
 # TIMING
-# The hand-off SDC at this corner, less its derates, which the model already
-# carries for the cells inside the block.
-set top_sdc $readback_dir/func_${name}_top.sdc
-set source [open $view_sdc]
-set target [open $top_sdc w]
-foreach line [split [read $source] "\n"] {
-  if {![string match "set_timing_derate*" [string trim $line]]} {
-    puts $target $line
-  }
-}
-close $source
-close $target
-if {[catch {read_logged $top_sdc $readback_dir/readback_${name}_sdc.log} message]} {
+# The hand-off SDC at this corner as it stands. The model's arcs carry no
+# derate, so the top's derates apply to them as to any cell.
+if {[catch {read_logged $view_sdc $readback_dir/readback_${name}_sdc.log} message]} {
   result 0 "hand-off SDC on the wrapper: $message"
 } else {
   result 1 "hand-off SDC reads on the wrapper with every object found"
@@ -520,7 +524,10 @@ while {[gets $table row] >= 0} {
 }
 close $table
 
+# The model must give the router's figure within this many ps.
+set model_tolerance 3.0
 set model [worst_by_interface]
+set worst_gap {}
 puts $report ""
 puts $report [format "%-10s %-6s %-20s %8s %-20s %8s %8s %8s" interface check "flat port" "flat" "model port" "router" "model" "diff"]
 foreach {interface side pattern} $interfaces {
@@ -539,7 +546,16 @@ foreach {interface side pattern} $interfaces {
     puts $report [format "%-10s %-6s %-20s %8.1f %-20s %8.1f %8.1f %8.1f%s" $interface $check $flat_port $flat_slack \
       $port $router_slack $slack [expr {$slack - $router_slack}] [expr {$sram ? " SRAM path, estimate" : ""}]]
     puts [path_text $port $check]
+    set gap [expr {abs($slack - $router_slack)}]
+    if {![llength $worst_gap] || $gap > [lindex $worst_gap 0]} {
+      set worst_gap [list $gap "$interface $check"]
+    }
   }
+}
+if {[llength $worst_gap]} {
+  lassign $worst_gap gap where
+  result [expr {$gap <= $model_tolerance}] \
+    [format "model against the router's flat reading: largest gap %.1f ps (%s), at most %.1f" $gap $where $model_tolerance]
 }
 close $report
 if {$failures} {
