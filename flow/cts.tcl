@@ -255,18 +255,20 @@ estimate_parasitics -placement
 set region_sinks [entry_sinks $entries]
 set target_insertion 350.0
 set delay_count 0
-for {set round 0} {$round < 40} {incr round} {
-  if {![balance_step $entries $region_sinks $target_insertion 6.0 [expr {$round == 0}]]} {
-    break
+without_derates {
+  for {set round 0} {$round < 40} {incr round} {
+    if {![balance_step $entries $region_sinks $target_insertion 6.0 [expr {$round == 0}]]} {
+      break
+    }
+  }
+  dict for {name entry} $entries {
+    puts [format "Region %-5s mean insertion %.1f ps after balancing" $name [region_mean [dict get $region_sinks $name]]]
   }
 }
 foreach inst [$block getInsts] {
   if {[string match clk_core_delay_* [$inst getName]]} {
     lappend trunk_cells $inst
   }
-}
-dict for {name entry} $entries {
-  puts [format "Region %-5s mean insertion %.1f ps after balancing" $name [region_mean [dict get $region_sinks $name]]]
 }
 foreach pin [list [$core_mux getName]/Y clk_core_root/Y clk_core_west/Y clk_core_east/Y] {
   puts [format "Trunk %-24s %.1f ps" $pin [get_property [get_pins $pin] arrival_max_rise]]

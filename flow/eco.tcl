@@ -43,13 +43,15 @@ foreach corner $corner_names {
 # entries (hold missed by up to 3 ps at FF on build/alt5). Repaired in the
 # shift step, the hold cells went onto the port buffers and cost functional
 # setup 60 ps. Functional repair therefore pads hold at the core inputs by
-# 10 ps more, where setup is seen, and the shift step finds them met.
+# 15 ps more, where setup is seen, and the shift step finds them met. With
+# core_clk trimmed to 350 ps without derates, 10 ps left the entries 1.4 ps
+# short of the shift step's margin (build/alt9).
 if {$mode eq "func"} {
   set core_inputs [get_ports {
     cpu*_trace_valid cpu*_trace_tag[*] cpu*_trace_vlen[*] cpu*_trace_pred[*] cpu*_trace_type[*]
     cpu*_addr_valid cpu*_addr_data[*] cpu*_addr_count[*]
   }]
-  set_input_delay {*}[at_mean_arrival core_clk] -min -10 $core_inputs
+  set_input_delay {*}[at_mean_arrival core_clk] -min -15 $core_inputs
 }
 
 proc report_step {title} {

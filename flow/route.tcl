@@ -128,13 +128,15 @@ if {$stage eq "final"} {
   # SRAM clock pins are trimmed 10 ps later than the flops. Address and write
   # data reach them in half a cycle from falling-edge flops, while the read
   # data leaving them has a whole cycle.
-  dict for {name entry} $entries {
-    set sinks [dict get $region_sinks $name]
-    set target 350.0
-    if {[llength [lsearch -all -glob $sinks *.u_macro/clk]] == [llength $sinks]} {
-      set target 360.0
+  without_derates {
+    dict for {name entry} $entries {
+      set sinks [dict get $region_sinks $name]
+      set target 350.0
+      if {[llength [lsearch -all -glob $sinks *.u_macro/clk]] == [llength $sinks]} {
+        set target 360.0
+      }
+      trim_region $name $entry $sinks $target 4.0
     }
-    trim_region $name $entry $sinks $target 4.0
   }
 
   write_db $results_dir/6_final.odb

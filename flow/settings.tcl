@@ -104,6 +104,27 @@ proc read_libraries {} {
   }
 }
 
+# DERATES
+# Clock insertion is measured on the delays alone. The constraints' derates
+# are analysis margins, so they are lifted while the tree is balanced,
+# trimmed or reported, and set again from the constraints file.
+proc restore_derates {} {
+  set sdc [open $::sdc_file]
+  foreach line [split [read $sdc] "\n"] {
+    if {[string match "set_timing_derate *" [string trim $line]]} {
+      uplevel #0 [string trim $line]
+    }
+  }
+  close $sdc
+}
+
+proc without_derates {script} {
+  unset_timing_derate
+  set status [catch {uplevel 1 $script} result options]
+  restore_derates
+  return -options $options $result
+}
+
 proc read_constraints {} {
   if {![file exists $::sdc_file]} {
     error "constraints file $::sdc_file is missing"

@@ -144,6 +144,9 @@ proc port_net {name} {
 }
 
 # CORE_CLK
+# Insertion and skew are read without the constraints' derates, pulse width
+# with them.
+unset_timing_derate
 set core_period 680.0
 set core_sinks [clock_sinks [port_net core_clk]]
 
@@ -269,6 +272,7 @@ verdict [expr {$high <= 380.0}] [format "fab_clk insertion %.1f ps at %s (at mos
 verdict [expr {$high - $low <= 60.0}] [format "fab_clk skew %.1f ps at %s (at most 60)" [expr {$high - $low}] $corner]
 
 # PULSE WIDTH
+restore_derates
 # Both edges of a pulse are taken from the late analysis, or both from the
 # early one, and the narrower pulse is kept. OpenSTA's own pulse width report
 # is empty for a clock that an exception starts from, as in this SDC, and it
