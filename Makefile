@@ -203,14 +203,14 @@ bench-check:
 early-check: $(PNR_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff-early-place
 
-ci: bench-check check-floorplan early-check flow-check
+ci: bench-check check-floorplan early-check flow-check shift-exceptions
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/final.v
 
 # SIGNOFF_ARGS takes --record, which writes runs/signoff.csv, or --release.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 6
 
-signoff: handoff readback picture clock-report reset-x scan-shift flow-check
+signoff: handoff readback picture clock-report reset-x scan-shift shift-exceptions flow-check
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/vte
 
@@ -235,6 +235,22 @@ ifeq ($(SCAN_NETLIST),$(SCAN_PLACED_NETLIST))
 		> $(BUILD)/scan_shift/2_place_netlist.log 2>&1 || { tail -n 30 $(BUILD)/scan_shift/2_place_netlist.log; exit 1; }
 endif
 	SCAN_CHAINS=$(SCAN_CHAINS) $(SCAN_SHIFT) $(SCAN_NETLIST)
+
+# SHIFT EXCEPTIONS
+# The hold false paths of shift mode hold only if every D pin they name
+# belongs to a mux-scan flop whose SE is driven from scan_en through buffers
+# and inverters to 1. Checked on the routed netlist with the cell functions
+# of the libraries the flow reads, and the layout is never rebuilt from here.
+SHIFT_LIBERTY := $(foreach flavor,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+	$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib*)))
+
+.PHONY: shift-exceptions
+
+shift-exceptions:
+	@test -e $(PNR_DIR)/final.v || { echo "FAIL shift exceptions: no $(PNR_DIR)/final.v"; exit 1; }
+	python3 scripts/check_shift_exceptions.py $(PNR_DIR)/final.v --sdc constraints/shift.sdc \
+		--liberty $(SHIFT_LIBERTY) > $(PNR_DIR)/shift_exceptions.txt; \
+		status=$$?; cat $(PNR_DIR)/shift_exceptions.txt; exit $$status
 
 # HAND-OFF VIEWS
 # The LEF abstract and one Liberty model per corner, each corner in a session

@@ -72,7 +72,9 @@ set_false_path -hold -from [get_ports ring_rst_n] ;# asynchronous, so no hold ch
 # every two-flop synchronizer, and the registers that take held data or
 # FIFO words across) are never sampled. Their launch and capture sit on
 # different functional trees, which scan_clk reaches up to 300 ps apart.
-# The scan shift simulation through every chain shows the shift itself.
+# The scan shift simulation through every chain shows the shift itself,
+# and scripts/check_shift_exceptions.py proves on the routed netlist that
+# every pin below is the D pin of a mux-scan flop whose SE is 1 in shift.
 # No hold check on these functional inputs.
 set_false_path -hold -to [get_pins {
     *.meta*/D
