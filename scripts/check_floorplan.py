@@ -268,13 +268,16 @@ def check_layers(layout, sizes, settings, results):
     if settings.get("max_routing_layer") != "M7":
         problems.append(f"signals end on {settings.get('max_routing_layer')}, not M7")
     for name, pin in layout["pins"].items():
-        allowed = {"M9"} if pin["use"] in ("POWER", "GROUND") else set(SIGNAL_LAYERS)
-        if not pin["layers"] or not pin["layers"] <= allowed:
+        if pin["use"] in ("POWER", "GROUND"):
+            misplaced = pin["layers"] != {"M8", "M9"}
+        else:
+            misplaced = not pin["layers"] or not pin["layers"] <= set(SIGNAL_LAYERS)
+        if misplaced:
             problems.append(f"pin {name} on {' '.join(sorted(pin['layers'])) or 'no layer'}")
     results.report("layers", not problems,
                    "; ".join(problems[:5]) if problems else
                    f"signals {settings['min_routing_layer']}-{settings['max_routing_layer']}, "
-                   f"clocks {settings['min_clock_layer']}-{settings['max_routing_layer']}, supply pins on M9")
+                   f"clocks {settings['min_clock_layer']}-{settings['max_routing_layer']}, supply pins on M8 and M9")
 
 
 SCAN_FLOP = re.compile(r"SDF([HL])")
