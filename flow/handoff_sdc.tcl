@@ -13,6 +13,7 @@ set step [setting HANDOFF_STEP write]
 set handoff_dir [file normalize [setting HANDOFF_SDC_DIR $results_dir/handoff_sdc]]
 set name [string tolower ${mode}_$corner]
 set committed_sdc $root_dir/constraints/$mode.sdc
+set sdc_file $committed_sdc
 set handoff_sdc $handoff_dir/$name.sdc
 set slack_table $handoff_dir/$name.committed.tsv
 file mkdir $handoff_dir
@@ -45,6 +46,17 @@ proc read_logged {sdc log} {
     puts $text
     error "$sdc reads with $unmatched unmatched objects and $warnings warnings"
   }
+}
+
+# Early and late rising arrival of a clock at a register's clock pin.
+proc rising_arrival {clock pin} {
+  with_output_to_variable report [list report_arrival -digits 4 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $report]
+  if {$at < 0 || [scan [string range $report [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no rising $clock arrival at [get_full_name $pin]: $report"
+  }
+  return [list $early $late]
 }
 
 # Worst setup and hold slack of every port, with clock reconvergence
@@ -128,15 +140,11 @@ if {$step eq "write"} {
     if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> variable clock]} {
       set reference [lindex [at_mean_arrival $clock] end]
       set register [get_full_name $reference]
-      with_output_to_variable report [list report_arrival -digits 4 $reference]
-      set head "($clock ^) r "
-      set at [string first $head $report]
-      if {$at < 0 || [scan [string range $report [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-        error "no rising $clock arrival at $register: $report"
-      }
+      lassign [rising_arrival $clock $reference] early late
+      lassign [without_derates {rising_arrival $clock $reference}] nominal_early nominal_late
       dict set arrivals $variable [list $clock $early $late]
-      lappend latencies [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%s" $corner $clock $early $late \
-        [mean_clock_arrival $clock] $register]
+      lappend latencies [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%s" $corner $clock $early $late \
+        [mean_clock_arrival $clock] $nominal_early $nominal_late $register]
       lappend lines [format "# Budgets count from the mean %s arrival, taken at %s: %.3f ps early and %.3f ps late at %s." \
         $clock $register $early $late $corner]
       continue
@@ -182,7 +190,7 @@ if {$step eq "write"} {
   puts -nonewline $target $output
   close $target
   set latency_table [open $handoff_dir/$name.latency.tsv w]
-  puts $latency_table "corner\tclock\tearly_ps\tlate_ps\tmean_ps\treference"
+  puts $latency_table "corner\tclock\tearly_ps\tlate_ps\tmean_ps\tunderated_early_ps\tunderated_late_ps\treference"
   puts $latency_table [join $latencies "\n"]
   close $latency_table
   puts "wrote $handoff_sdc"
