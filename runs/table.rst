@@ -168,3 +168,23 @@ folder.
      - 0
      - 18,430 (cells, routed)
      - signoff-final
+   * - insertion trimmed without derates, hold pad 10 ps (build/alt9)
+     - 1fa72a2 draft
+     - ECO, final checks
+     - -54.3 after the shift step (flow)
+     - n/a
+     - +2.6 (shift, FF)
+     - 0
+     - 0
+     - not read
+     - clock-insertion
+   * - insertion trimmed without derates, hold pad 15 ps (build/alt10)
+     - ba40b51
+     - ECO; sign-off slack, electrical, power, size, routing
+     - +10.1 (flow), +5.1 (sign-off)
+     - 0
+     - +1.5 (sign-off, shift, FF)
+     - 0
+     - 0
+     - not read
+     - clock-insertion

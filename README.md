@@ -83,33 +83,37 @@ Closed:
   crossings that the last full run had left open are closed
   (runs/eco-modes.rst). signoff/pending has no row.
 
+Since that run (commits after 2e8fc5e, figures in runs/clock-insertion.rst
+from build/alt10; no full sign-off of them yet):
+
+* Clock insertion is balanced, trimmed and reported without the
+  constraints' derates. The layout of 4e702da read 333.7 ps mean and three
+  sinks below 320 ps that way; build/alt10 reads 330.8 to 375.4 ps, mean
+  347.9 ps. The ECO pads core-input hold by 15 ps instead of 10.
+* The grid declares its M8 straps as block pins too, so the LEF abstract
+  has supply pins on M8 and M9; the read-back and the floorplan check look
+  for both.
+* The read-back keeps the hand-off SDC's derates, and the Liberty models
+  then match the router's flat reading within 1.2 ps (SS) and 0.3 ps (FF)
+  on build/alt10, with the gap bounded at 3 ps.
+* The hold false paths of shift mode are proved on the routed netlist
+  (make shift-exceptions, 334 pins).
+* The hand-off SDC's latency tables give the reference register's arrival
+  without derates too, which agrees with the clock report's mean.
+
 Open:
 
-* The shift constraints cut hold to the functional inputs of the
-  crossings, which scan_en keeps unsampled in shift. Sign-off notes that
-  such false paths inside one clock need the project's proof or
-  assertion; they rest on the scan shift simulation, and no bench
-  assertion checks them.
 * Release 1.0 is not made. A release run (`make signoff
   SIGNOFF_ARGS=--release`) compares its figures with runs/signoff.csv,
   which the run above wrote, and has not been run.
-* The Liberty models' clock-to-output arcs read 7 to 29 ps better than the
-  flat layout (make readback on build/alt5, commit e5eba4f;
-  runs/handoff-readback.rst), so the top needs that margin at the block's
-  outputs. The comparison was not redone on the signed-off layout.
-* The block's supply pins are on M9 only; its M8 straps are obstructions in
-  the LEF, so the chip grid joins the block on M9.
 * The hand-off SPEF is one extraction: the kit's RC rules have one corner,
-  and sign-off scales its own extraction for the slow and fast corners.
+  and sign-off, which reads the same rules, uses one extraction for every
+  corner too.
 * Weaknesses found and not mended: a copy of the RTL that acknowledges the
   FIFO flush before the write pointer is cleared passes every bench run;
   the reset sweeps do not check the stop bit after a reset, nor sweep
   fab_rst_n over the CONTROL and status copies; the lone mutant that
   survives the sign-off draw changes a bit that no reachable state sets.
-* The hand-off SDC's mean core_clk arrival (324.7 ps at SS, at its
-  reference register; make handoff-sdc) and the clock report's mean over
-  all sinks (350.4 ps; make clock-report), both from the run of 4e702da,
-  have not been reconciled.
 
 The tools that the flow names are described in tools/README.rst, with their
 versions and the step each runs.
