@@ -136,7 +136,10 @@ top-level testbench.
      - medium
      - CONTROL is sent again after either reset, and core ports keep
        ready low until the copy has arrived.
-     - bench runs reset_core and reset_fab_ring
+     - bench runs reset_core and reset_fab_ring (a core or ring reset at
+       every edge of the copy of a stop write, checked at the ports with
+       the buffer full behind a stalled drain; a fab reset at every edge
+       of the CONTROL and status copies, which it must leave running)
    * - S6
      - A core_clk reset alone withdrew a word that the drain presented
        and the mesh stop had not taken.

@@ -881,7 +881,10 @@ module vte_tb;
   // WATCHDOG
   initial begin
     real limit_us;
+    string name;
     limit_us = 40.0;
+    // The reset runs sweep every edge of each handshake and take longer.
+    if ($value$plusargs("test=%s", name) && (name == "reset_core" || name == "reset_fab_ring")) limit_us = 100.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     $display("ERROR: watchdog after %0.1f us in test %s", limit_us, test_name);

@@ -1175,6 +1175,290 @@ task automatic test_reset_handshake_ring();
   $display("reset handshake sweeps: %0d cases", sweep_cases);
 endtask
 
+// STOP MODE AND COPIES ACROSS RESETS
+// With the drain stalled and every port offering traffic, a full buffer stops intake in
+// stop mode and never in wrap mode, so the stop bit that core_clk holds shows at the ports.
+
+// Returns once no port has taken anything for 100 edges, or after limit edges.
+task automatic await_block(int limit, output bit blocked);
+  longint last;
+  int quiet;
+  quiet = 0;
+  last = accepted_records + accepted_elements;
+  for (int i = 0; i < limit && quiet < 100; i++) begin
+    cycles(1);
+    if (accepted_records + accepted_elements == last) quiet++;
+    else quiet = 0;
+    last = accepted_records + accepted_elements;
+  end
+  blocked = quiet >= 100;
+endtask
+
+// Reads a register until it shows want under mask, and gives the last value read.
+task automatic poll_register(logic [7:0] address, logic [7:0] mask, logic [7:0] want, int limit, output bit shown,
+                             output logic [7:0] got);
+  shown = 0;
+  for (int i = 0; i < limit && !shown; i++) begin
+    ring_read(address, got);
+    shown = (got & mask) === want;
+  end
+endtask
+
+task automatic await_open(int limit, output bit open);
+  open = 0;
+  for (int i = 0; i < limit && !open; i++) begin
+    cycles(1);
+    open = intake_open();
+  end
+endtask
+
+// Fills the buffer in wrap mode behind the stalled drain, past its 2048 words.
+task automatic fill_wrap();
+  drain_override = 0;
+  drain_mode = 0;
+  beat_style = 2;
+  traffic(100, 100);
+  for (int i = 0; i < 2000 && written[input_epoch].size() < drain_pos + 2048 + 64; i++) cycles(10);
+  if (written[input_epoch].size() < drain_pos + 2048 + 64) fail("buffer never filled behind the stalled drain");
+endtask
+
+// A core reset at an edge of the copy of a CONTROL write of stop. After the release the
+// buffer is filled behind the stalled drain, and intake must stop short of a loss.
+task automatic stop_case_core(int edge_index);
+  bit blocked;
+  logic [7:0] status;
+  traffic(0, 0);
+  repeat (4) @(posedge ring_clk);
+  ring_send(8'h00, 8'h00, 8'h01);
+  fork
+    ring_quiet();
+    core_reset_at(edge_index);
+  join
+  traffic(100, 100);
+  await_block(4000, blocked);
+  if (!blocked)
+    fail($sformatf("core reset at core_clk edge %0d after a CONTROL write of stop: intake went on past %0d words, the core side lost stop mode",
+                   edge_index, written[input_epoch].size()));
+  else if (written[input_epoch].size() < 2048 - 128 - 16 || written[input_epoch].size() > 2048 + 16)
+    fail($sformatf("core reset at core_clk edge %0d after a CONTROL write of stop: intake stopped at %0d words written",
+                   edge_index, written[input_epoch].size()));
+  traffic(0, 0);
+  repeat (10) @(posedge ring_clk);
+  ring_read(8'h01, status);
+  if (status[2] !== 1'b0)
+    fail($sformatf("core reset at core_clk edge %0d after a CONTROL write of stop: STATUS %h shows a loss", edge_index,
+                   status));
+  sweep_cases++;
+endtask
+
+task automatic test_reset_stop_core();
+  int window;
+  int ring_window;
+  int first;
+  int markers;
+  drain_mode = 1;
+  record_style = 0;
+  beat_style = 0;
+  set_control(8'h00);
+  wait_status(8'h02, 8'h02, 20);
+  cycles(100);
+  measure_copy(window, ring_window);
+  window += 8;
+
+  drain_mode = 0;
+  beat_style = 2;
+  set_control(8'h01);
+  markers = drain_sb.decoder.markers.size();
+  first = sweep_cases;
+  for (int i = 1; i <= window; i++) stop_case_core(i);
+  $display("sweep: core reset at core_clk edges 1 to %0d after a CONTROL write of stop, buffer filled after the release, %0d cases",
+           window, sweep_cases - first);
+
+  // drained in stop mode, so every marker is a flush marker
+  traffic(0, 0);
+  drain_mode = 1;
+  beat_style = 0;
+  settle(8000);
+  for (int i = markers; i < drain_sb.decoder.markers.size(); i++)
+    if (drain_sb.decoder.markers[i].count != 0)
+      fail($sformatf("loss marker of %0d words after core resets in stop mode", drain_sb.decoder.markers[i].count));
+  set_control(8'h00);
+endtask
+
+// FAB_RST_N AND THE COPIES
+// fab_clk holds neither CONTROL nor status, so a fab reset must leave both copies running.
+
+// A fab reset at an edge of the copy of a CONTROL write of halt or of run.
+task automatic copy_case_fab(int edge_index, logic [7:0] value);
+  int start;
+  bit shown;
+  bit open;
+  logic [7:0] got;
+  repeat (4) @(posedge ring_clk);
+  start = ring_out_bytes.size();
+  ring_send(8'h00, 8'h00, value);
+  ready_hold_low = 0;
+  fork
+    ring_quiet();
+    fab_reset_at(edge_index);
+  join
+  if (value[1]) begin
+    poll_register(8'h01, 8'h03, 8'h03, 8, shown, got);
+    if (!shown)
+      fail($sformatf("fab reset at fab_clk edge %0d after a CONTROL write of halt: STATUS reads %h, not halted", edge_index,
+                     got));
+    else begin
+      ready_hold_low = 1;
+      cycles(40);
+    end
+  end else begin
+    await_open(600, open);
+    if (!open) fail($sformatf("fab reset at fab_clk edge %0d after a CONTROL write of run: intake stayed closed", edge_index));
+    poll_register(8'h01, 8'h03, 8'h02, 8, shown, got);
+    if (!shown)
+      fail($sformatf("fab reset at fab_clk edge %0d after a CONTROL write of run: STATUS reads %h", edge_index, got));
+  end
+  check_response(start, 8'h00, value & 8'h03);
+  sweep_cases++;
+endtask
+
+// A fab reset at an edge of the status copy that carries a lone word's write pointer.
+task automatic status_case_fab(int edge_index);
+  bit shown;
+  logic [7:0] got;
+  cycles(30);
+  offer_lone(edge_index % CORES);
+  fab_reset_at(edge_index);
+  poll_register(8'h06, 8'hFF, 8'(wptr_model), 8, shown, got);
+  if (!shown)
+    fail($sformatf("fab reset at fab_clk edge %0d after a lone record is taken: WPTR reads %h, pointer %h", edge_index, got,
+                   8'(wptr_model)));
+  poll_register(8'h01, 8'h03, 8'h02, 8, shown, got);
+  if (!shown) fail($sformatf("fab reset at fab_clk edge %0d after a lone record is taken: STATUS reads %h", edge_index, got));
+  sweep_cases++;
+endtask
+
+// A fab reset at an edge of the copy of a CONTROL write of stop, then of run, with the
+// buffer full behind the stalled drain: intake stops and then goes on.
+task automatic stop_case_fab(int edge_index);
+  bit blocked;
+  bit open;
+  repeat (4) @(posedge ring_clk);
+  ring_send(8'h00, 8'h00, 8'h01);
+  fork
+    ring_quiet();
+    fab_reset_at(edge_index);
+  join
+  await_block(1000, blocked);
+  if (!blocked)
+    fail($sformatf("fab reset at fab_clk edge %0d after a CONTROL write of stop: intake went on with the buffer full, the core side is not in stop mode",
+                   edge_index));
+  repeat (4) @(posedge ring_clk);
+  ring_send(8'h00, 8'h00, 8'h00);
+  fork
+    ring_quiet();
+    fab_reset_at(edge_index);
+  join
+  await_open(600, open);
+  if (!open)
+    fail($sformatf("fab reset at fab_clk edge %0d after a CONTROL write of run: intake stayed closed with the buffer full, the core side kept stop mode",
+                   edge_index));
+  sweep_cases++;
+endtask
+
+task automatic test_reset_copies_fab();
+  int window;
+  int core_window;
+  int ring_window;
+  int first;
+  outputs_known = 1;
+  drain_mode = 1;
+  record_style = 0;
+  beat_style = 0;
+  wait_status(8'h02, 8'h02, 20);
+  cycles(100);
+
+  measure_copy(core_window, ring_window);
+  window = int'($ceil(core_window * core_period / fab_period)) + 4;
+  traffic(20, 10);
+  first = sweep_cases;
+  for (int i = 1; i <= window; i++) begin
+    copy_case_fab(i, 8'h02);
+    copy_case_fab(i, 8'h00);
+  end
+  ready_hold_low = 0;
+  $display("sweep: fab reset at fab_clk edges 1 to %0d after a CONTROL write of halt and of run, %0d cases", window,
+           sweep_cases - first);
+
+  traffic(0, 0);
+  cycles(100);
+  measure_status(ring_window);
+  window = int'($ceil(ring_window * ring_period / fab_period)) + 2;
+  first = sweep_cases;
+  for (int i = 1; i <= window; i++) status_case_fab(i);
+  $display("sweep: fab reset at fab_clk edges 1 to %0d after a lone record is taken, WPTR read on the ring, %0d cases",
+           window, sweep_cases - first);
+
+  window = int'($ceil(core_window * core_period / fab_period)) + 4;
+  fill_wrap();
+  first = sweep_cases;
+  for (int i = 1; i <= window; i++) stop_case_fab(i);
+  $display("sweep: fab reset at fab_clk edges 1 to %0d after a CONTROL write of stop and of run, buffer full, %0d cases",
+           window, sweep_cases - first);
+
+  beat_style = 0;
+  settle(8000);
+endtask
+
+// RING_RST_N AND THE STOP BIT
+
+// A ring reset at an edge of the copy of a CONTROL write of stop, with the buffer full
+// behind the stalled drain. CONTROL returns to wrap mode, so intake must go on.
+task automatic stop_case_ring(int edge_index);
+  bit blocked;
+  bit open;
+  bit shown;
+  logic [7:0] got;
+  set_control(8'h01);
+  await_block(1000, blocked);
+  if (!blocked) fail("intake went on in stop mode with the buffer full");
+  repeat (4) @(posedge ring_clk);
+  ring_send(8'h00, 8'h00, 8'h01);
+  fork
+    ring_quiet();
+    ring_reset_at(edge_index);
+  join
+  repeat (2) @(posedge ring_clk);
+  expect_read(8'h00, 8'h00);
+  await_open(600, open);
+  if (!open)
+    fail($sformatf("ring reset at ring_clk edge %0d after a CONTROL write of stop: intake stayed closed with the buffer full, the core side kept stop mode",
+                   edge_index));
+  poll_register(8'h01, 8'h03, 8'h02, 8, shown, got);
+  if (!shown) fail($sformatf("ring reset at ring_clk edge %0d after a CONTROL write of stop: STATUS reads %h", edge_index, got));
+  sweep_cases++;
+endtask
+
+task automatic test_reset_stop_ring();
+  int window;
+  int core_window;
+  int first;
+  drain_mode = 1;
+  record_style = 0;
+  beat_style = 0;
+  wait_status(8'h02, 8'h02, 20);
+  cycles(100);
+  measure_copy(core_window, window);
+  window += 2;
+  fill_wrap();
+  first = sweep_cases;
+  for (int i = 1; i <= window; i++) stop_case_ring(i);
+  $display("sweep: ring reset at ring_clk edges 1 to %0d after a CONTROL write of stop, buffer full, %0d cases", window,
+           sweep_cases - first);
+  beat_style = 0;
+  settle(8000);
+endtask
+
 task automatic run_test(string name);
   case (name)
     "workload": test_workload();
@@ -1188,11 +1472,14 @@ task automatic run_test(string name);
     "reset_core": begin
       test_reset_core();
       test_reset_handshake_core();
+      test_reset_stop_core();
     end
     "reset_fab_ring": begin
       test_reset_fab_ring();
       test_reset_handshake_fab();
       test_reset_handshake_ring();
+      test_reset_copies_fab();
+      test_reset_stop_ring();
     end
     "reset_sweep": test_reset_sweep();
     "mixed": test_mixed();

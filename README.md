@@ -66,8 +66,11 @@ Closed:
 * RTL of every unit at full size.
 * Reference model and self-checking testbench: twelve runs, including
   sweeps that assert each reset at every cycle of the CONTROL copy, the
-  status copy, the FIFO flush handshake and the Gray pointer updates
-  (239 core, 79 fab and 40 ring cases).
+  status copy, the FIFO flush handshake and the Gray pointer updates, and
+  that check stop mode after core and ring resets and both copies after
+  fab resets (282 core, 220 fab and 51 ring cases in the four-state
+  simulator; each window is measured in the run, so the counts differ
+  slightly between simulators).
 * Flow from synthesis to GDS with a frozen outline, a designed floorplan
   and grid, scan swap and 16 stitched chains, a clock trunk to 13 regional
   gates, routing, and an ECO on the routed database in three sessions
@@ -110,10 +113,14 @@ Open:
   and sign-off, which reads the same rules, uses one extraction for every
   corner too.
 * Weaknesses found and not mended: a copy of the RTL that acknowledges the
-  FIFO flush before the write pointer is cleared passes every bench run;
-  the reset sweeps do not check the stop bit after a reset, nor sweep
-  fab_rst_n over the CONTROL and status copies; the lone mutant that
-  survives the sign-off draw changes a bit that no reachable state sets.
+  FIFO flush before the write pointer is cleared passes every bench run.
+  The clear still follows one core_clk edge later and the fab_clk side
+  waits for the acknowledge to go and return, so no check at the ports
+  was found that tells the two apart; an assertion inside the drain or a
+  proof would, and neither was written. The reset sweeps check that stop
+  mode is kept after a core reset but not that wrap is kept. The lone
+  mutant that survives the sign-off draw changes a bit that no reachable
+  state sets.
 
 The tools that the flow names are described in tools/README.rst, with their
 versions and the step each runs.
