@@ -8,11 +8,13 @@ clock, time and test it. Ports, registers and ring packets are defined in
 the VTE interface notes, and reset behaviour in the specification
 (Crediton-VTE vector trace encoder), sections Resets and Clocks and modes.
 
-Unless a table names another run, every figure comes from the clean build
-of commit 4e702da that ``make signoff`` made in a fresh checkout, and from
-the make target named with it. Pin positions, the abstract and the
-read-back figures were read on build/alt5 (commit e5eba4f), whose
-floorplan DEF, with every pin and the grid, is identical to the later one.
+Unless a table names another run, every figure comes from the release run
+of commit e1269a3, ``make signoff SIGNOFF_ARGS=--release`` in a fresh
+checkout, and from the make target named with it. That run built the
+layout, the views and the project's checks, and passed every sign-off
+check that ended, but it was stopped before the sign-off command's timing
+audit ended, so it has no verdict and release 1.0 is not made (README,
+Status).
 
 Hand-off set
 ------------
@@ -47,12 +49,13 @@ figure and checks that every port then reads the committed slack.
 
 The Liberty models are written from constraints without the input driving
 cell, because that cell's delay would otherwise be counted into every arc.
-The top must give its own drivers. Read back under a one-instance wrapper,
-the models' input checks match the flat layout within 0.2 ps, but their
-clock-to-output arcs read 7 to 29 ps better than the flat paths (the
-derates appear to be left out of them), so the top must keep that much
-margin at the outputs until the views are mended (run record Hand-off SDC
-and read-back of the views).
+The top must give its own drivers. The models' arcs carry no derate, so the
+top's derates apply to them as to any cell: the hand-off SDC sets the
+block's own (0.95 early and 1.05 late on cells and wires). Read back under a
+one-instance wrapper with the hand-off SDC of func, the models' port slacks
+match the router's flat reading within 1.2 ps at SS and 0.3 ps
+at FF (run record Hand-off SDC and read-back of the views). Without the
+derates the outputs read 7 to 40 ps better than the flat paths.
 
 Outline and keep-outs
 ---------------------
@@ -70,12 +73,13 @@ Outline and keep-outs
      - M1 to M7, obstructed over the whole block except a band of 2 um
        along the edge that holds the shapes around the pins
    * - M8
-     - the block's supply straps, obstructions only
+     - the block's east-west supply straps, which are supply pins
    * - M9
-     - the block's supply straps, which are its supply pins
+     - the block's north-south supply straps, which are supply pins
 
 The top places no cells and routes no wire on M1 to M7 over the block.
-Top-level wires may cross it on M8 and M9 between the block's straps. The
+Top-level signal wires may cross it on M8 and M9 between the block's
+straps. The
 band of 2 um is detailed only so that the top's router reaches the pins,
 not for routing along the edge.
 
@@ -142,48 +146,62 @@ Supplies
 --------
 
 The block has one supply, VDD and VSS, with no power switch and no second
-domain. Its grid runs to M9, and the M9 straps are the supply pins. The
-chip's M9 straps must lie on them, so the chip grid over the block must have
-this pitch and offset.
+domain. Its grid runs to M9, and its M8 and M9 straps are the supply pins,
+in VSS and VDD pairs at a pitch of 21.6 um on each layer. The chip grid
+over the block must meet them with this pitch and offset.
 
-.. list-table:: Supply pins (M9, vertical, from the block's south-west corner)
+.. list-table:: Supply pins (from the block's south-west corner)
    :header-rows: 1
 
-   * - net
-     - strap centres x (um)
+   * - layer
+     - net
+     - strap centres (um)
      - width
-     - y
-   * - VSS
-     - 5.08 + 21.6 k, k = 0 to 16 (17 straps)
+     - extent
+   * - M9, north-south
+     - VSS
+     - x = 5.08 + 21.6 k, k = 0 to 16 (17 straps)
      - 1.6 um
-     - 1.071 to 180.909
-   * - VDD
-     - 8.28 + 21.6 k, k = 0 to 15 (16 straps)
+     - y 1.071 to 180.909
+   * - M9
+     - VDD
+     - x = 8.28 + 21.6 k, k = 0 to 15 (16 straps)
      - 1.6 um
-     - 1.071 to 180.909
+     - y 1.071 to 180.909
+   * - M8, east-west
+     - VSS
+     - y = 5.08 + 21.6 k, k = 0 to 8 (9 straps)
+     - 1.6 um
+     - x 1.08 to 351.48
+   * - M8
+     - VDD
+     - y = 8.28 + 21.6 k, k = 0 to 7 (8 straps)
+     - 1.6 um
+     - x 1.08 to 351.27
 
-The block's M8 straps run east-west at the same pitch of 21.6 um (VSS and
-VDD pairs, 1.6 um wide) and are obstructions in the abstract. The chip's M8
-must therefore stay off the block. Every copy is placed with its west edge
-5.08 um west of a VSS strap of the chip's M9 grid, which must have VDD
-3.2 um east of each VSS strap and a pitch of 21.6 um (or a multiple of it,
-with the block's remaining pins left unconnected, which the IR figure
-below does not cover).
+Every copy is placed with its west edge 5.08 um west of a VSS strap of the
+chip's M9 grid, which must have VDD 3.2 um east of each VSS strap and a
+pitch of 21.6 um (or a multiple of it, with the block's remaining pins left
+unconnected, which the IR figure below does not cover). A chip grid that
+ends on M8 joins the block's M8 pins in the same way, with the block's
+south edge 5.08 um south of a VSS strap. Chip wiring on M8 or M9 over the
+block keeps to the gaps between the straps.
 
-.. list-table:: Supply figures (full sign-off of the clean build of commit 4e702da)
+.. list-table:: Supply figures (release run)
    :header-rows: 1
 
    * - figure
      - value
    * - power, workload test, mode func, TT
-     - 120.6 mW (each SRAM taken at 1.5 mW, an estimate)
+     - 120.05 mW (each SRAM taken at 1.5 mW, an estimate; sign-off power on build/alt10, whose routed DEF is identical)
    * - static IR drop, VDD
-     - 0.47% (3.31 mV), against the block's limit of 3%
+     - 0.51% (3.56 mV), against the block's limit of 3%
    * - static IR drop, VSS
-     - 0.44% (3.07 mV)
+     - 0.47% (3.30 mV)
 
 The drop was taken with every M9 pin held ideally at its rail over its whole
-length, so the chip grid's own drop to those pins comes on top of it.
+length (sign-off feeds a net over its pins on their highest layer), so the
+chip grid's own drop to those pins comes on top of it.
 
 Clocks
 ------
@@ -218,44 +236,96 @@ Clocks
      - every flop, shift mode only
 
 The three functional clocks are asynchronous to each other. The tree inside
-the block starts at each clock pin. The table gives the arrival at the
-register nearest the mean of each tree, early and late with the sign-off
-derates (0.95 and 1.05), and the mean arrival over all registers.
+the block starts at each clock pin. The port budgets count from the
+register nearest the mean arrival of each tree (the reference register of
+the hand-off SDC). The table gives its rising arrival, early and late, with
+the sign-off derates (0.95 and 1.05) and without them, and the mean arrival
+over all registers, each register taken midway between its early and late
+arrival.
 
 .. list-table:: Clock arrival at the registers (ps, make handoff-sdc, latency tables)
    :header-rows: 1
 
    * - clock
-     - SS early, late, mean
-     - TT early, late, mean
-     - FF early, late, mean
+     - corner
+     - reference early, late
+     - underated early, late
+     - mean over registers
    * - core_clk
-     - 297.0, 352.5, 324.7
-     - 232.7, 274.7, 253.7
-     - 197.8, 232.6, 215.2
+     - SS
+     - 309.4, 368.1
+     - 325.7, 350.6
+     - 338.8
+   * - core_clk
+     - TT
+     - 243.3, 285.6
+     - 256.1, 272.0
+     - 264.4
+   * - core_clk
+     - FF
+     - 206.4, 241.4
+     - 217.3, 229.9
+     - 223.9
    * - fab_clk
-     - 225.9, 264.3, 245.3
-     - 168.3, 196.5, 184.0
-     - 138.6, 161.5, 149.8
+     - SS
+     - 222.9, 261.1
+     - 234.6, 248.7
+     - 243.1
+   * - fab_clk
+     - TT
+     - 170.2, 199.8
+     - 179.2, 190.2
+     - 182.0
+   * - fab_clk
+     - FF
+     - 135.3, 157.8
+     - 142.4, 150.3
+     - 147.9
    * - ring_clk
-     - 109.9, 134.9, 122.5
-     - 82.1, 100.4, 91.3
-     - 66.8, 81.5, 74.2
+     - SS
+     - 108.9, 133.8
+     - 114.7, 127.5
+     - 121.4
+   * - ring_clk
+     - TT
+     - 81.4, 99.6
+     - 85.6, 94.8
+     - 90.5
+   * - ring_clk
+     - FF
+     - 66.2, 80.9
+     - 69.7, 77.0
+     - 73.6
    * - scan_clk (shift)
-     - 405.8, 478.0, 441.9
-     - 312.2, 366.5, 339.4
-     - 261.3, 304.7, 283.0
+     - SS
+     - 417.1, 493.1
+     - 439.1, 469.6
+     - 455.1
+   * - scan_clk (shift)
+     - TT
+     - 320.7, 377.7
+     - 337.6, 359.7
+     - 349.2
+   * - scan_clk (shift)
+     - FF
+     - 267.6, 313.8
+     - 281.7, 298.9
+     - 290.7
 
 The core port budgets assume that the cores clock their port registers
 350 ps after the common core_clk source, the insertion that the block's own
-tree targets (320 to 380 ps at SS). The chip's core_clk distribution must
-bring the block's core_clk pin and the cores' tree roots to that relation.
-At SS the reference register of the hand-off SDC reads 324.7 ps (the mean
-of its early and late arrival), while ``make clock-report`` reads a mean
-of 350.4 ps over all 20,238 core_clk sinks. The two readings have not been
-reconciled, so the top should take the hand-off SDC's figures, which are
-the ones its port budgets count from. fab_clk and the mesh stop, and ring_clk between ring nodes, are
-balanced by the top in the same way against the arrivals above.
+tree targets (320 to 380 ps at SS, without derates). The chip's core_clk
+distribution must bring the block's core_clk pin and the cores' tree roots
+to that relation. The clock report (``make clock-report``) reads the late
+analysis without derates and gives a mean of 347.9 ps over all
+20,238 core_clk sinks at SS, which agrees with the reference register's
+underated late arrival above within a few ps. The mean in the last column
+is lower because each register counts midway between its early and late
+arrival, and the early analysis reads about 25 ps earlier than the late
+one even without derates. The top should take the hand-off SDC's figures,
+which are the ones its port budgets count from. fab_clk and the mesh stop,
+and ring_clk between ring nodes, are balanced by the top in the same way
+against the arrivals above.
 
 Port budgets
 ------------
@@ -265,7 +335,7 @@ the mean arrival of the port's clock at the block's registers. The hand-off
 SDC writes it as a figure against the clock edge at the block's pin: an
 input's -max is the budget plus the late arrival of the table above, and an
 output's -max is the budget less the early arrival (core inputs at SS: 300 +
-366.9 = 666.9 ps).
+368.1 = 668.1 ps).
 
 .. list-table:: Mode func (committed constraints and sign-off limits)
    :header-rows: 1
@@ -309,6 +379,15 @@ the committed constraints, because the committed ones credit the clock path
 that the launching register shares with their reference register
 (reconvergence pessimism removal), which has no counterpart outside the
 block. The hand-off figures are the ones to meet.
+
+Inside the block, sign-off leaves +5.1 ps of setup slack at SS (an SRAM
+read into the drain's memory, which rests on the typical-only SRAM view)
+and +1.5 ps of hold slack (a core input in shift at FF), the worst over
+both modes and all three corners.
+Hold read by flat timing at a top, with its own clock arrivals and
+parasitics, can come out a few ps worse than the block alone, so the top
+should time the block flat from the hand-off netlist and SPEF as well as
+through the model.
 
 Resets and power-up
 -------------------
@@ -402,6 +481,7 @@ From the chip:
 
 * core_clk at 680 ps, ring_clk at 5000 ps and the three resets in the
   order above.
-* The M9 grid on the block's pins, and no M1 to M7 wiring over the block.
+* The chip grid on the block's M9 (or M8) supply pins, and no M1 to M7
+  wiring over the block.
 * The ring hops to the neighbouring copies, and the scan ports to the
   tester.

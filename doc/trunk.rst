@@ -11,14 +11,19 @@ trees below the gates are built by net. After routing, the final stage
 trims each region's mean to 350 ps at the slow corner on the extracted
 layout (360 ps for the bank regions, whose half-cycle address and data
 paths into the SRAMs need the later edge) by swapping the flavour of that
-region's clock cells, which leaves the wires as they are.
+region's clock cells, which leaves the wires as they are. Balance and trim
+read the arrival without the constraints' derates, which are analysis
+margins.
 
 The figures below come from the clock report (``make clock-report``) of
-the clean build of commit 4e702da, run by ``make signoff`` in a fresh
-checkout, on the routed layout with its extracted parasitics. The limits
-are judged at the slow corner, where the port budgets are specified. Sinks
-are flop and latch clock pins and the SRAM clock pins. The SRAM's timing
-view is typical only, so figures at its pins are estimates.
+the release run of commit e1269a3 (``make signoff SIGNOFF_ARGS=--release``
+in a fresh checkout, stopped before the sign-off command's timing audit
+ended, so without a verdict), on the routed layout with its
+extracted parasitics. Insertion and skew are read without derates, pulse
+width with them. The limits are judged at the slow corner, where the port
+budgets are specified. Sinks are flop and latch clock pins and the SRAM
+clock pins. The SRAM's timing view is typical only, so figures at its pins
+are estimates.
 
 .. list-table:: core_clk per region
    :header-rows: 1
@@ -32,65 +37,65 @@ view is typical only, so figures at its pins are estimates.
      - FF skew (ps)
    * - banks 0 to 7 (SRAM pins)
      - 4 each
-     - 358.7 to 360.2
-     - 343.4 to 376.1
-     - 28.7 to 30.8
-     - 235.2 to 242.1
-     - 27.8 to 29.6
+     - 358.2 to 361.1
+     - 343.9 to 375.4
+     - 27.4 to 29.2
+     - 234.0 to 239.2
+     - 26.5 to 28.1
    * - packer
      - 9,412
-     - 350.4
-     - 334.1 to 376.5
-     - 42.4
-     - 229.8
-     - 31.1
+     - 346.2
+     - 330.8 to 365.9
+     - 35.0
+     - 226.5
+     - 26.2
    * - slice 0
      - 2,672
-     - 350.9
-     - 346.2 to 354.6
-     - 8.4
-     - 230.4
-     - 7.3
+     - 350.8
+     - 346.5 to 353.9
+     - 7.4
+     - 229.7
+     - 6.6
    * - slice 1
      - 2,672
-     - 348.1
-     - 345.0 to 351.2
-     - 6.2
-     - 231.1
-     - 6.6
+     - 347.3
+     - 344.7 to 349.8
+     - 5.2
+     - 229.6
+     - 5.8
    * - slice 2
      - 2,671
-     - 352.9
-     - 350.6 to 354.7
-     - 4.1
-     - 235.3
-     - 5.4
+     - 350.7
+     - 348.5 to 352.3
+     - 3.7
+     - 233.2
+     - 5.0
    * - slice 3
      - 2,671
-     - 349.5
-     - 346.4 to 352.4
-     - 6.0
-     - 231.4
-     - 5.8
+     - 348.2
+     - 345.5 to 351.1
+     - 5.6
+     - 229.8
+     - 5.5
    * - ungated branch
      - 108
-     - 349.1
-     - 336.2 to 358.4
-     - 22.2
-     - 227.6
-     - 13.6
+     - 347.9
+     - 337.3 to 358.5
+     - 21.2
+     - 226.1
+     - 14.5
    * - all
      - 20,238
-     - 350.4
-     - 334.1 to 376.5
-     - 42.4
-     - 231.0
-     - 37.3
+     - 347.9
+     - 330.8 to 375.4
+     - 44.6
+     - 228.6
+     - 35.7
 
 No sink lies outside 320 to 380 ps at SS. The share of core_clk flops
 behind the 13 regional gates is 99.5% (20,098 of 20,206). fab_clk reaches
-its 294 sinks in 243.9 to 272.6 ps at SS (28.7 ps skew) and 149.7 to
-169.0 ps at FF (19.3 ps skew). SLVT cells are 23.5% of all cells.
+its 294 sinks in 225.9 to 256.9 ps at SS (31.0 ps skew) and 138.4 to
+158.7 ps at FF (20.3 ps skew). SLVT cells are 20.1% of all cells.
 
 The about 30 ps inside each bank is the spread between the lower and the
 upper macro on one bank buffer. It is within the skew limit and not
@@ -114,32 +119,32 @@ so its pins are listed and not judged.
      - FF high, low
      - FF worst slack
    * - packer gate output
-     - 346.4, 329.6
-     - 264.3 (need 66.9, 65.3)
-     - 341.2, 336.0
-     - 299.5
+     - 348.9, 329.8
+     - 264.5 (need 66.9, 65.2)
+     - 343.7, 335.2
+     - 298.8
    * - slice gate outputs
-     - 349.5 to 349.7, 328.9 to 329.0
-     - 282.4
-     - 346.4 to 346.8, 331.7 to 332.2
-     - 305.4
+     - 351.0 to 351.4, 327.3 to 327.7
+     - 280.8
+     - 346.6 to 347.0, 331.6 to 332.1
+     - 304.9
    * - bank gate outputs
-     - 354.9 to 356.5, 322.0 to 323.6
+     - 356.9 to 358.8, 319.5 to 321.5
      - no limit behind them
-     - 347.4 to 348.1, 330.5 to 331.2
+     - 347.7 to 348.2, 330.3 to 330.9
      - no limit behind them
    * - SRAM clock pins (estimate)
-     - 350.4 to 352.2, 326.6 to 328.3
+     - 352.5 to 354.5, 324.1 to 326.2
      - no limit
-     - 346.4 to 347.1, 331.3 to 332.1
+     - 346.7 to 347.1, 331.2 to 331.8
      - no limit
    * - gate clock inputs
      -
-     - 224.0 (packer)
+     - 283.9 (bank 6)
      -
-     - 230.1 (packer)
+     - 313.4 (bank 4)
    * - flop clock pins behind the gates
      -
-     - 260.9
+     - 261.3
      -
-     - 294.9
+     - 294.7

@@ -13,8 +13,9 @@ Reading
 -------
 
 The clock report was run once by hand on the signed-off layout of commit
-4e702da (/var/cache build of that checkout), with the derates unset after
-the constraints were read. It was not committed in that form.
+4e702da (the build of that fresh checkout), with the derates unset after
+the constraints were read. It was not committed in that form; commit
+ba40b51 makes it the report's own reading.
 
 .. list-table:: core_clk at SS, signed-off layout of 4e702da
    :header-rows: 1
@@ -43,7 +44,8 @@ and skew without derates and pulse width with them.
 Runs
 ----
 
-* build/alt9, commit 1fa72a2's flow with the core-input hold pad at 10 ps.
+* build/alt9, the flow of commit ba40b51 with the core-input hold pad
+  still at 10 ps.
   The trim brought every region to 348.4 to 353.6 ps (SRAM groups 361.1 to
   363.9 ps). The shift step of the ECO then found 1,715 hold misses at FF
   and inserted 1,096 buffers, many on the core-input paths, and the final
@@ -103,6 +105,7 @@ Not done
 --------
 
 * The SRAM read path lost about 10 ps in sign-off's reading while the
-  flow's own worst setup improved. The cause was not traced.
+  flow's own worst setup improved. runs/sram-read-path.rst follows it to
+  the tree stage; the cause there was not traced.
 * The fab_clk and ring_clk trees are not trimmed. fab_clk reads 256.9 ps
   at SS without derates, within its limit of 380 ps.

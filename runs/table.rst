@@ -169,7 +169,7 @@ folder.
      - 18,430 (cells, routed)
      - signoff-final
    * - insertion trimmed without derates, hold pad 10 ps (build/alt9)
-     - 1fa72a2 draft
+     - ba40b51 draft
      - ECO, final checks
      - -54.3 after the shift step (flow)
      - n/a
@@ -188,3 +188,23 @@ folder.
      - 0
      - not read
      - clock-insertion
+   * - commit 4e702da rebuilt for comparison (SRAM read paths)
+     - 4e702da
+     - ECO (final.odb)
+     - +20.6 on SRAM reads (router)
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - sram-read-path
+   * - clean checkout, make signoff --release
+     - e1269a3
+     - sign-off, stopped in the timing audit
+     - +10.1 (flow), +5.1 (sign-off facts)
+     - 0
+     - +1.5 (sign-off facts, shift, FF)
+     - 0
+     - 0
+     - not read
+     - signoff-release

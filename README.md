@@ -8,53 +8,65 @@ register ring configures the block. It is one flat ASAP7 level, `vte`, with
 core_clk at 680 ps behind 13 regional clock gates, signed off in modes `func`
 and `shift`.
 
-![Routed layout of commit 4e702da: slices 0 to 3 blue, cyan, green and olive from west to east, packer rose, bank array SRAMs pale purple, drain orange; the core_clk trunk in black with its 13 regional gates as white squares; supply grid hidden](doc/layout.png)
+![Routed layout of commit e1269a3 (release run): slices 0 to 3 blue, cyan, green and olive from west to east, packer rose, bank array SRAMs pale purple, drain orange; the core_clk trunk in black with its 13 regional gates as white squares; supply grid hidden](doc/layout.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review of the plan is doc/design_review.rst, the
 clock trunk as built is doc/trunk.rst, and chip integration is in
 doc/integration.rst.
 
-**Status: signed off.** One `make signoff` from a fresh checkout of commit
-4e702da ends in SIGNOFF PASS (27 checks pass; lock, frozen, antenna,
-rebuilt, levels, faults and record have nothing to judge there, and lock
-passes in the project's own checkout). The project's own checks pass on the
-same build. Release 1.0 is not made yet (see Open).
+**Status: signed off at commit 4e702da; release 1.0 not made.** One
+`make signoff SIGNOFF_ARGS=--record` from a fresh checkout of commit
+4e702da ended in SIGNOFF PASS (runs/signoff-final.rst). The release run,
+`make signoff SIGNOFF_ARGS=--release` from a fresh checkout of commit
+e1269a3, built the layout, the views and the project's own checks, all of
+which passed, and then ran the sign-off command: every check that ended
+passed (23 passed, 3 not applicable), but the timing audit behind the
+checks sdc, clocks, constrained and exceptions had not ended when the run
+was stopped to land the session, 5 hours 30 minutes after it began (mode
+func had ended its traces, mode shift was at 1,765 of 2,452 ports of its
+second pass), so the run has no verdict (runs/signoff-release.rst). The
+whole release run needs about 7 hours on this host; nothing in the design
+is known to stand in its way.
 
 ## Targets and results
 
-Every figure below comes from one run, `make signoff SIGNOFF_ARGS=--record`
-in a fresh checkout of commit 4e702da (the flow from RTL to GDS, the
-project's own checks, then the full `signoff run`), unless the row names
-another run. RTL is frozen at commit b74b315.
+Every figure below comes from the release run of commit e1269a3, through
+the check named in the last column, unless the row names another run. The
+sign-off command's figures are read from the logs and timing facts that
+its finished checks left, since its report is written only at the end of
+a run. RTL is frozen at commit b74b315.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| records per cycle, four cores | at least 4.0 | 4.000 | sign-off bench (run workload) |
-| addresses per lane per cycle, four cores gathering | at least 1.0 | 1.000 | sign-off bench (run workload) |
-| record latency without contention | at most 12 cycles | 10 | sign-off bench (run latency) |
-| setup, func and shift, SS | 0 ps | +15.0 ps (worst over modes and corners) | sign-off slack |
-| hold, func and shift, SS, TT and FF | 0 ps | +3.1 ps (worst over modes and corners) | sign-off slack |
-| setup and hold, the flow's own reading | 0 ps | func setup +6.0 ps at SS, hold +8.0 ps at FF; shift hold +3.6 ps at FF | make flow-check |
-| core_clk insertion at every sink, SRAM pins included, SS | 320 to 380 ps | 334.1 to 376.5 ps, mean 350.4 ps | make clock-report |
-| core_clk skew | at most 60 ps | 42.4 ps (SS), 37.3 ps (FF) | make clock-report |
-| fab_clk insertion and skew | at most 380 ps, 60 ps | 272.6 ps, 28.7 ps (SS); 169.0 ps, 19.3 ps (FF) | make clock-report |
-| pulse width at regional gates and behind them | Liberty min_pulse_width | worst slack 224.0 ps (SS), 230.1 ps (FF); SRAM pins have no limit | make clock-report |
-| core_clk flops behind regional gates | at least 85% | 99.5% | make clock-report |
-| SLVT share of cells | at most 32% | 23.5% | make clock-report |
-| utilization | 62% at placement | 62.9% placed, 65.0% routed | make check-floorplan (CI run of 4e702da in a clean clone), make clock-report |
-| die | at most 64,200 um2 | 352.35 x 181.98 um = 64,121 um2 (frozen) | sign-off goals |
-| static IR drop per rail | at most 3% | 0.47% VDD, 0.44% VSS (3.31 and 3.07 mV) | sign-off ir |
-| power at full rate | none | 120.6 mW at TT on the workload run (SRAMs estimated at 1.5 mW each) | sign-off power |
+| records per cycle, four cores | at least 4.0 | 4.000 (run of 4e702da; the bench check passes in the release run) | sign-off bench (run workload) |
+| addresses per lane per cycle, four cores gathering | at least 1.0 | 1.000 (as above) | sign-off bench (run workload) |
+| record latency without contention | at most 12 cycles | 10 (as above) | sign-off bench (run latency) |
+| setup, func and shift, SS | 0 ps | +5.1 ps, an SRAM read into the drain's memory (func); shift +568.2 ps | sign-off slack (timing facts) |
+| hold, func and shift, SS, TT and FF | 0 ps | +1.5 ps, cpu2_addr_data[164] in shift at FF; func +5.7 ps at FF | sign-off slack (timing facts) |
+| setup and hold, the flow's own reading | 0 ps | func setup +10.1 ps at SS, hold +8.6 ps at FF; shift hold +3.1 ps at FF | make flow-check |
+| core_clk insertion at every sink, SRAM pins included, SS | 320 to 380 ps | 330.8 to 375.4 ps, mean 347.9 ps, over 20,238 sinks (without derates) | make clock-report |
+| core_clk skew | at most 60 ps | 44.6 ps (SS), 35.7 ps (FF) | make clock-report |
+| fab_clk insertion and skew | at most 380 ps, 60 ps | 256.9 ps, 31.0 ps (SS); 158.7 ps, 20.3 ps (FF) | make clock-report |
+| pulse width at regional gates and behind them | Liberty min_pulse_width | worst slack 261.3 ps (SS), 294.7 ps (FF); SRAM pins have no limit | make clock-report |
+| core_clk flops behind regional gates | at least 85% | 99.5% (20,098 of 20,206) | make clock-report |
+| SLVT share of cells | at most 32% | 20.1% | make clock-report |
+| utilization | 62% at placement | 62.9% placed (make check-floorplan, CI run of commit 7d0f278, the same placement), 64.8% routed | make clock-report |
+| die | at most 64,200 um2 | 352.35 x 181.98 um = 64,121 um2 (frozen) | outline; sign-off goals did not run in the release run |
+| static IR drop per rail | at most 3% | 0.51% VDD (3.56 mV), 0.47% VSS (3.30 mV) | sign-off ir (its analysis logs) |
+| power at full rate | none | 120.05 mW at TT on the workload run, SRAMs estimated at 1.5 mW each (sign-off power on build/alt10, whose routed DEF is identical; the release run's power check passed) | sign-off power |
 | slew, capacitance | Liberty limits (slew 320 ps) | no miss | sign-off electrical |
 | router DRC, overflow | 0 | 0, 0 | flow, sign-off routing |
 | DRC and LVS | clean | pass (the deck on 137 of 684 windows drawn by the command); LVS pass | sign-off drc, lvs |
 | equivalence, routed netlist to RTL | proved | proved | make equiv, sign-off equiv and rtl |
 | gate-level runs of the bench | pass | 24 of 24 | sign-off gatesim |
 | clock-domain crossings | each listed | 9 of 9 | sign-off crossings |
-| scan chains | 16, equal within one flop | 16 of 1,284 or 1,285 flops; shift simulation passes | make check-floorplan (CI run of 4e702da), make scan-shift |
+| scan chains | 16, equal within one flop | 16 of 1,284 or 1,285 flops, 44 lockup latches; shift simulation passes | make scan-shift |
+| hold false paths of shift mode | proved | 334 pins in 5 patterns | make shift-exceptions |
 | four-state reset, control outputs known | no X | pass on RTL and netlist | make reset-x |
-| cells | planned 106,000 (locked ceiling 160,000 x 1.5) | 107,160 counted by sign-off, buffers and ties aside; 105,870 by the synthesis count (make synth on build/alt6, the same netlist); 32 macros | sign-off size |
+| hand-off views read back | model within 3 ps of flat | 1.2 ps (SS), 0.3 ps (FF) | make readback |
+| constraints audit | sdc, clocks, constrained, exceptions pass | not ended in the release run; passed at 4e702da, with the same constraints | sign-off timing audit |
+| cells | planned 106,000 (locked ceiling 160,000 x 1.5) | 107,160 at 4e702da; the release run's size check passed | sign-off size |
 
 ## Closed and open
 
@@ -72,43 +84,45 @@ Closed:
   simulator; each window is measured in the run, so the counts differ
   slightly between simulators).
 * Flow from synthesis to GDS with a frozen outline, a designed floorplan
-  and grid, scan swap and 16 stitched chains, a clock trunk to 13 regional
-  gates, routing, and an ECO on the routed database in three sessions
-  (func, func, shift), each with one mode's constraints
-  (runs/eco-modes.rst).
+  and grid (supply pins on M8 and M9), scan swap and 16 stitched chains, a
+  clock trunk to 13 regional gates balanced and trimmed on the extracted
+  layout without the constraints' derates (runs/clock-insertion.rst),
+  routing, and an ECO on the routed database in three sessions (func,
+  func, shift), each with one mode's constraints (runs/eco-modes.rst).
+* Proof on the routed netlist that the hold false paths of shift mode end
+  on D pins that scan_en keeps unsampled (make shift-exceptions).
 * Hand-off views from `make handoff`: GDS, LEF abstract, Liberty at SS, TT
   and FF (one session a corner), netlist, SPEF, and SDC of both modes at
   each corner that reads with no outside file. `make readback` reads them
-  as a level above would and passes at SS and FF (runs/handoff-readback.rst).
-* Full sign-off: SIGNOFF PASS on the clean build (runs/signoff-final.rst),
-  with runs/signoff.csv written by that run. Setup was closed in the
-  flow's own reading too, and shift hold, the three slews and the
-  crossings that the last full run had left open are closed
-  (runs/eco-modes.rst). signoff/pending has no row.
-
-Since that run (commits after 2e8fc5e, figures in runs/clock-insertion.rst
-from build/alt10; no full sign-off of them yet):
-
-* Clock insertion is balanced, trimmed and reported without the
-  constraints' derates. The layout of 4e702da read 333.7 ps mean and three
-  sinks below 320 ps that way; build/alt10 reads 330.8 to 375.4 ps, mean
-  347.9 ps. The ECO pads core-input hold by 15 ps instead of 10.
-* The grid declares its M8 straps as block pins too, so the LEF abstract
-  has supply pins on M8 and M9; the read-back and the floorplan check look
-  for both.
-* The read-back keeps the hand-off SDC's derates, and the Liberty models
-  then match the router's flat reading within 1.2 ps (SS) and 0.3 ps (FF)
-  on build/alt10, with the gap bounded at 3 ps.
-* The hold false paths of shift mode are proved on the routed netlist
-  (make shift-exceptions, 334 pins).
-* The hand-off SDC's latency tables give the reference register's arrival
-  without derates too, which agrees with the clock report's mean.
+  as a level above would and passes at SS and FF
+  (runs/handoff-readback.rst). doc/integration.rst and doc/trunk.rst hold
+  the figures of the release run's layout.
+* Full sign-off: SIGNOFF PASS on the clean build of commit 4e702da
+  (runs/signoff-final.rst), with runs/signoff.csv written by that run.
+  signoff/pending has no row.
 
 Open:
 
-* Release 1.0 is not made. A release run (`make signoff
-  SIGNOFF_ARGS=--release`) compares its figures with runs/signoff.csv,
-  which the run above wrote, and has not been run.
+* Release 1.0 is not made. The release run of commit e1269a3 passed the
+  flow, the views and their read-back, the project's own checks and 23
+  sign-off checks (3 more not applicable), but the sign-off command's timing audit did not end
+  in the session, so the run has no verdict (runs/signoff-release.rst).
+  The audit traces each of the 2,461 ports alone, twice in each mode;
+  on this host mode func ended its traces after 4 hours 17 minutes, and
+  mode shift had 1,765 of 2,452 ports of its second pass after 5 hours
+  27 minutes, where the run of 4e702da ended both in 141 minutes. Levels,
+  goals, faults and record follow the audit and were not reached either. Since
+  4e702da the constraints are unchanged apart from a comment, but the
+  layout changed (insertion balanced without derates, M8 supply pins,
+  hold pad), so the audit's pass at 4e702da does not carry over.
+* The margins are thin: setup +5.1 ps on an SRAM read into the drain and
+  hold +1.5 ps on a core input in shift, both in sign-off's reading. The
+  SRAM read paths lost about 10 ps between the layout of commit 4e702da
+  and the release run's: the clocks at both ends moved together, the
+  loss is in the data path and shows from the tree stage on, and the
+  repair stops at its 10 ps margin, about 5 ps above sign-off's reading
+  (runs/sram-read-path.rst). What in the tree stage caused it was not
+  traced, and no fix was run.
 * The hand-off SPEF is one extraction: the kit's RC rules have one corner,
   and sign-off, which reads the same rules, uses one extraction for every
   corner too.
@@ -121,9 +135,26 @@ Open:
   mode is kept after a core reset but not that wrap is kept. The lone
   mutant that survives the sign-off draw changes a bit that no reachable
   state sets.
+* Not run: flat timing of the block inside a chip (there is no top here);
+  the DRC deck on the windows that the command did not draw.
 
 The tools that the flow names are described in tools/README.rst, with their
 versions and the step each runs.
+
+## Hand-off views
+
+`make handoff` builds them in build/handoff from the routed layout (19
+minutes in the release run, flow included, at 4 threads):
+
+| view | file |
+|---|---|
+| layout | vte.gds (cells and SRAM macros merged) |
+| abstract | vte.lef (pins on the floorplan's sides and layers, obstructions over M1 to M7, supply pins on M8 and M9) |
+| timing models | vte_ss.lib, vte_tt.lib, vte_ff.lib (one session a corner; arcs through the SRAMs rest on their typical-only view and are estimates) |
+| netlist | vte.v (the routed netlist, scan and clock tree included) |
+| parasitics | vte.spef (one extraction) |
+| constraints | func_ss.sdc, func_tt.sdc, func_ff.sdc, shift_ss.sdc, shift_tt.sdc, shift_ff.sdc (each reads with no other file) |
+| scan | scan_chains.txt (16 chains in order) |
 
 ## Building
 
@@ -135,16 +166,19 @@ read from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, mutant and coverage checks; synthesis, floorplan, placement and the floorplan and scan rules; early sign-off of the placed DEF; clock tree, routing, ECO and the final flow checks of both modes against signoff/pending; equivalence of the routed netlist with the RTL |
+| `make ci` | the test command: sign-off lock, design, bench, mutant and coverage checks; synthesis, floorplan, placement and the floorplan and scan rules; early sign-off of the placed DEF; clock tree, routing, ECO and the final flow checks of both modes against signoff/pending; the proof of the shift-mode false paths; equivalence of the routed netlist with the RTL |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds` | the flow stages; synthesis and placement are redone when their inputs' content changes |
 | `make clock-report` | insertion, skew and pulse width per region, gated share, SLVT share and utilization, at SS and FF |
 | `make scan-shift`, `make reset-x`, `make equiv` | scan shift simulation, four-state reset simulation, equivalence |
+| `make shift-exceptions` | proof on the routed netlist that the hold false paths of shift mode end on D pins that scan_en keeps unsampled |
 | `make handoff`, `make readback` | the hand-off views in build/handoff, and their read-back |
 | `make picture` | the layout picture by region, from the routed DEF |
 | `make signoff` | everything above, then the full `signoff run signoff/vte.toml` (SIGNOFF_ARGS takes `--record` or `--release`) |
 
 build/ holds every result and is never committed. runs/ keeps the table of
 runs and a record of each run that decided something; runs/signoff.csv is
-the sign-off command's record of the run named above, and
-runs/signoff-final.rst keeps its verdicts and report excerpts. The picture
-above was drawn by `make picture` in that run.
+the sign-off command's record of the signed-off run of commit 4e702da, and
+runs/signoff-final.rst keeps its verdicts and report excerpts;
+runs/signoff-release.rst keeps what the release run of commit e1269a3
+reached. The picture above was drawn by `make picture` in the release
+run.
