@@ -80,3 +80,42 @@ Notes that the run printed include: the DRC deck ran on 137 of the die's
 SRAMs rest on their typical-only view; and one mutant survives, the same
 accumulator bit as before (g_core[3].u_assembler.acc_q[357]). Lock passed
 in the clone beside the locked limits.
+
+Report excerpts
+---------------
+
+Verbatim lines from the files that the finished checks left
+(timing/MODE/CORNER/sta.tsv, the worst rows and the first slack rows;
+ir/NET.log; the project's clock report).
+
+.. code-block:: text
+
+   timing/func/SS/sta.tsv: worst max 0.005060
+   timing/func/SS/sta.tsv: worst min 0.027545
+   timing/shift/SS/sta.tsv: worst max 0.568191
+   timing/shift/SS/sta.tsv: worst min 0.027546
+   timing/func/FF/sta.tsv: worst max 0.114565
+   timing/func/FF/sta.tsv: worst min 0.005691
+   timing/shift/FF/sta.tsv: worst max 0.628572
+   timing/shift/FF/sta.tsv: worst min 0.001531
+   timing/func/SS/sta.tsv: slack max setup 0 0.005060 u_drain.memory[814]$_DFFE_PP_/D u_trace_buffer.g_bank[6].g_macro[0].u_sram.u_macro/rd_out[46]
+   timing/func/SS/sta.tsv: slack max setup 0 0.005733 u_drain.memory[302]$_DFFE_PP_/D u_trace_buffer.g_bank[6].g_macro[0].u_sram.u_macro/rd_out[46]
+   timing/shift/FF/sta.tsv: slack min hold 0 0.001531 g_core[2].u_slice.u_addr_skid.entry[1][164]$_DFFE_PP_/D cpu2_addr_data[164]
+   timing/shift/FF/sta.tsv: slack min hold 0 0.001611 g_core[2].u_slice.u_addr_skid.entry[0][272]$_DFFE_PP_/D cpu2_addr_data[272]
+   ir/VDD.log: Worstcase IR drop: 3.56e-03 V
+   ir/VDD.log: Percentage drop  : 0.51 %
+   ir/VSS.log: Worstcase IR drop: 3.30e-03 V
+   ir/VSS.log: Percentage drop  : 0.47 %
+   clock report: PASS core_clk skew 44.6 ps at ss (at most 60)
+   clock report: PASS core_clk mean insertion 347.9 ps at ss (350, within 10)
+   clock report: PASS core_clk sinks outside 320 to 380 ps at ss: 0 of 20238
+   clock report: PASS fab_clk insertion 256.9 ps at ss (at most 380)
+   clock report: PASS fab_clk skew 31.0 ps at ss (at most 60)
+   clock report: PASS pulse width at 20098 clock pins behind the regional gates at ss: worst slack 261.3 ps at u_packer.sram_wd[845]$_DFF_N_/CLK (low)
+   clock report: PASS SLVT share 20.1% (26969 of 134424 cells, at most 32%)
+   clock report: PASS core_clk skew 35.7 ps at ff (at most 60)
+   clock report: PASS fab_clk insertion 158.7 ps at ff (at most 380)
+   clock report: PASS fab_clk skew 20.3 ps at ff (at most 60)
+   clock report: PASS pulse width at 20098 clock pins behind the regional gates at ff: worst slack 294.7 ps at u_packer.sram_wd[845]$_DFF_N_/CLK (low)
+   clock report: PASS SLVT share 20.1% (26969 of 134424 cells, at most 32%)
+

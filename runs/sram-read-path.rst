@@ -99,3 +99,13 @@ the tree and its balance, which commit ba40b51 changed. A larger setup
 margin for the SRAM read paths, or placing the drain's memory closer to
 the read mux, are the candidates; neither was run, and the release layout
 keeps the +5.1 ps.
+
+Report excerpts
+---------------
+
+The summary line of scripts/sram_read_paths.tcl on each layout:
+
+.. code-block:: text
+
+   4e702da:  200 endpoints read (the 200 worst at most); worst 20.6 ps; under 20 ps: 0; under 30 ps: 11; under 50 ps: 61;
+   e1269a3:  200 endpoints read (the 200 worst at most); worst 10.2 ps; under 20 ps: 65; under 30 ps: 175; under 50 ps: 200;

@@ -80,9 +80,9 @@ Closed:
   sweeps that assert each reset at every cycle of the CONTROL copy, the
   status copy, the FIFO flush handshake and the Gray pointer updates, and
   that check stop mode after core and ring resets and both copies after
-  fab resets (282 core, 220 fab and 51 ring cases in the four-state
-  simulator; each window is measured in the run, so the counts differ
-  slightly between simulators).
+  fab resets (282 core, 220 fab and 51 ring cases in the bench's runs of
+  commit e1269a3 in the four-state simulator; each window is measured in
+  the run, so the counts differ slightly between simulators).
 * Flow from synthesis to GDS with a frozen outline, a designed floorplan
   and grid (supply pins on M8 and M9), scan swap and 16 stitched chains, a
   clock trunk to 13 regional gates balanced and trimmed on the extracted
@@ -105,24 +105,25 @@ Open:
 
 * Release 1.0 is not made. The release run of commit e1269a3 passed the
   flow, the views and their read-back, the project's own checks and 23
-  sign-off checks (3 more not applicable), but the sign-off command's timing audit did not end
-  in the session, so the run has no verdict (runs/signoff-release.rst).
-  The audit traces each of the 2,461 ports alone, twice in each mode;
-  on this host mode func ended its traces after 4 hours 17 minutes, and
-  mode shift had 1,765 of 2,452 ports of its second pass after 5 hours
-  27 minutes, where the run of 4e702da ended both in 141 minutes. Levels,
-  goals, faults and record follow the audit and were not reached either. Since
-  4e702da the constraints are unchanged apart from a comment, but the
-  layout changed (insertion balanced without derates, M8 supply pins,
-  hold pad), so the audit's pass at 4e702da does not carry over.
+  sign-off checks (3 more not applicable), but the sign-off command's
+  timing audit did not end in the session, so the run has no verdict
+  (runs/signoff-release.rst). The audit traces each of the 2,461 ports
+  alone, twice in each mode; on this host mode func ended its traces after
+  4 hours 17 minutes, and mode shift had 1,765 of 2,452 ports of its
+  second pass after 5 hours 27 minutes, where the run of 4e702da ended
+  both in 141 minutes. Levels, goals, faults and record follow the audit
+  and were not reached either. Since 4e702da the constraints are unchanged
+  apart from a comment, but the layout changed (insertion balanced without
+  derates, M8 supply pins, hold pad), so the audit's pass at 4e702da does
+  not carry over.
 * The margins are thin: setup +5.1 ps on an SRAM read into the drain and
-  hold +1.5 ps on a core input in shift, both in sign-off's reading. The
-  SRAM read paths lost about 10 ps between the layout of commit 4e702da
-  and the release run's: the clocks at both ends moved together, the
-  loss is in the data path and shows from the tree stage on, and the
-  repair stops at its 10 ps margin, about 5 ps above sign-off's reading
-  (runs/sram-read-path.rst). What in the tree stage caused it was not
-  traced, and no fix was run.
+  hold +1.5 ps on a core input in shift, both in sign-off's reading in the
+  release run of commit e1269a3. The SRAM read paths lost about 10 ps
+  between the layout of commit 4e702da and the release run's: the clocks
+  at both ends moved together, the loss is in the data path and shows from
+  the tree stage on, and the repair stops at its 10 ps margin, about 5 ps
+  above sign-off's reading (runs/sram-read-path.rst). What in the tree
+  stage caused it was not traced, and no fix was run.
 * The hand-off SPEF is one extraction: the kit's RC rules have one corner,
   and sign-off, which reads the same rules, uses one extraction for every
   corner too.
