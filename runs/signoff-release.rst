@@ -1,5 +1,148 @@
-Release run of commit e1269a3 (stopped, no verdict)
-===================================================
+Release runs (stopped, no verdict)
+==================================
+
+Two release runs, ``make signoff SIGNOFF_ARGS=--release`` in a fresh
+clone beside the locked limits, built the same layout and passed every
+check that ended. Neither reached a verdict: each was stopped in the
+sign-off command's timing audit, which takes close to six hours on this
+host, when the time available for the run ran out.
+
+Second run, commit f564841
+--------------------------
+
+Run: started at 13:28 on the same host (15 cores, sign-off at -j 6), with
+nothing else running beside it. The flow from synthesis to GDS took 21
+minutes and the project's checks another 18, and ``signoff run`` began at
+14:07. The routed DEF, the final netlist, the LEF, the Liberty views, the
+SPEF and the hand-off SDC equal those of the first run byte for byte (md5),
+the GDS differs only in the dates of its library and structure headers,
+and every project check printed the same lines (flow-check, clock-report,
+reset-x, scan-shift, shift-exceptions, readback), so the figures of the
+first run below hold for this one. The run was stopped at 18:18, 4 hours 50
+minutes after it began, when the time available for it ran out.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 79 s
+   PASS  design       14 of 14 items passed, 100 s
+   PASS  placement    4 of 4 items passed, 111 s
+   PASS  structure    7 of 7 items passed, 135 s
+   PASS  grid         7 of 7 items passed, 198 s
+   PASS  crossings    9 of 9 items passed, 351 s
+   PASS  coverage     3 of 3 items passed, 410 s
+   PASS  lvs          7 of 7 items passed, 809 s
+   PASS  bench        18 of 18 items passed, 1266 s
+   PASS  macros       7 of 7 items passed, 1384 s
+   PASS  power        5 of 5 items passed, 1479 s
+   PASS  electrical   13 of 13 items passed, 1568 s
+   PASS  parasitics   3 of 3 items passed, 1578 s
+   PASS  slack        36 of 36 items passed, 1584 s
+   PASS  corners      11 of 11 items passed, 1586 s
+   PASS  ir           2 of 2 items passed, 1986 s
+   PASS  equiv        6 of 6 items passed, 2762 s
+   PASS  routing      6 of 6 items passed, 2860 s
+   PASS  gatesim      24 of 24 items passed, 2881 s
+   PASS  rtl          6 of 6 items passed, 2931 s
+   PASS  mutants      2 of 2 items passed, 4475 s
+   PASS  drc          3 of 3 items passed, 4481 s
+
+Not reached: sdc, clocks, constrained and exceptions (the timing audit),
+then levels, goals, faults and record.
+
+The audit waits for the per-corner timing sessions, so its two processes
+started at 14:33. After reading the constraints, mode func wrote its first
+trace at about 14:44 and mode shift at about 14:53. We counted the ports
+with rows in each progress file (timing/MODE/SS/audit.tsv) as the run went.
+The second pass also traces the three reset inputs, which have no rows in
+the first, so it ends at 2,455.
+
+.. list-table:: Ports traced by the audit (first pass, second pass)
+   :header-rows: 1
+
+   * - time
+     - func
+     - shift
+   * - 15:09
+     - 512, 0
+     - 133, 0
+   * - 15:38
+     - 1,287, 0
+     - 616, 0
+   * - 15:59
+     - 1,803, 0
+     - 970, 0
+   * - 16:45
+     - 2,452, 584
+     - 1,776, 0
+   * - 17:16
+     - 2,452, 1,303
+     - 2,452, 0
+   * - 17:33
+     - 2,452, 1,598
+     - 2,452, 163
+   * - 18:02
+     - 2,452, 2,405
+     - 2,452, 556
+   * - 18:17
+     - ended at 18:08
+     - 2,452, 751
+
+Mode func ended its audit in 3 hours 35 minutes. Mode shift took 2 hours
+23 minutes over its first pass (17 ports a minute) and traced 12 ports a
+minute in its second, where the exceptions are applied. At that rate its
+remaining 1,704 ports would have taken until about 20:35, so the audit
+alone needs close to six hours here, and the whole release run about 7
+hours 10 minutes. The same sign-off of commit 4e702da took 159 minutes
+on the host it ran on (runs/signoff-final.rst), and the checks that ran in
+both took about twice as long here:
+
+.. list-table:: Check times in three whole runs (seconds from the start of ``signoff run``)
+   :header-rows: 1
+
+   * - check
+     - 4e702da (other host)
+     - e1269a3 (this host, loaded)
+     - f564841 (this host, quiet)
+   * - bench
+     - 459
+     - 1,194
+     - 1,266
+   * - ir
+     - 1,451
+     - 2,807
+     - 1,986
+   * - gatesim
+     - 1,539
+     - 2,845
+     - 2,881
+   * - equiv
+     - 1,964
+     - 2,921
+     - 2,762
+   * - drc
+     - 2,224
+     - 5,157
+     - 4,481
+   * - mutants
+     - 2,327
+     - 5,201
+     - 4,475
+   * - timing audit (both modes)
+     - 8,463
+     - not ended
+     - not ended
+
+The constraints differ from 4e702da's by one comment and the port count
+is the same. The layouts differ (insertion balanced without derates, M8
+supply pins, hold pad); what that does to the audit's time was not
+measured.
+
+First run, commit e1269a3
+-------------------------
 
 Run: ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit
 e1269a3 beside the locked limits, build folder of its own, on 15 cores
@@ -7,8 +150,10 @@ with the sign-off at -j 6, started at 06:15. The flow from synthesis to
 GDS took 19 minutes, the hand-off views, read-back, picture, clock report,
 reset and scan simulations, shift-exception proof, flow checks and
 equivalence another 19, and ``signoff run`` began at 06:53. The run was
-stopped at 12:25, before the command's timing audit ended, so that the
-session's work could land; it has no verdict and no report.json.
+stopped at 12:25, before the command's timing audit ended, when the time
+available for it ran out; it has no verdict and no report.json. A rebuild
+of commit 4e702da for runs/sram-read-path.rst ran beside it on the same
+host.
 
 Every project check passed: make flow-check (func setup +10.1 ps at SS,
 hold +8.6 ps at FF; shift hold +3.1 ps at FF), make clock-report,
@@ -17,7 +162,7 @@ make readback and make equiv. The routed layout's figures are in
 doc/trunk.rst, doc/integration.rst and runs/handoff-readback.rst.
 
 Sign-off checks, as the command printed them
----------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -52,18 +197,18 @@ Not reached when the run was stopped: sdc, clocks, constrained and
 exceptions (the timing audit), then levels, goals, faults and record.
 
 Timing audit
-------------
+~~~~~~~~~~~~
 
 The audit traces each port alone, twice in each mode, in one process a
 mode at SS, both started at 06:54. By the rows of its progress files
 (timing/MODE/SS/audit.tsv), mode func wrote its last row at 11:11, with
 2,452 ports in each pass; mode shift had 2,452 ports in its first pass and
 1,765 in its second at 12:20. The run of commit 4e702da ended the whole
-audit in 141 minutes on another session's host. No verdict of these four
+audit in 141 minutes on another host. No verdict of these four
 checks is read from the progress files.
 
 Figures from the finished checks
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The command writes its figures into report.json at the end of a run, so
 these are read from what the finished checks left:
@@ -82,7 +227,7 @@ accumulator bit as before (g_core[3].u_assembler.acc_q[357]). Lock passed
 in the clone beside the locked limits.
 
 Report excerpts
----------------
+~~~~~~~~~~~~~~~
 
 Verbatim lines from the files that the finished checks left
 (timing/MODE/CORNER/sta.tsv, the worst rows and the first slack rows;

@@ -208,3 +208,13 @@ folder.
      - 0
      - not read
      - signoff-release
+   * - clean checkout, make signoff --release, same layout
+     - f564841
+     - sign-off, stopped in the timing audit
+     - +10.1 (flow), +5.1 (sign-off facts)
+     - 0
+     - +1.5 (sign-off facts, shift, FF)
+     - 0
+     - 0
+     - not read
+     - signoff-release

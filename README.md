@@ -17,23 +17,25 @@ doc/integration.rst.
 
 **Status: signed off at commit 4e702da; release 1.0 not made.** One
 `make signoff SIGNOFF_ARGS=--record` from a fresh checkout of commit
-4e702da ended in SIGNOFF PASS (runs/signoff-final.rst). The release run,
-`make signoff SIGNOFF_ARGS=--release` from a fresh checkout of commit
-e1269a3, built the layout, the views and the project's own checks, all of
-which passed, and then ran the sign-off command: every check that ended
-passed (23 passed, 3 not applicable), but the timing audit behind the
-checks sdc, clocks, constrained and exceptions had not ended when the run
-was stopped to land the session, 5 hours 30 minutes after it began (mode
-func had ended its traces, mode shift was at 1,765 of 2,452 ports of its
-second pass), so the run has no verdict (runs/signoff-release.rst). The
-whole release run needs about 7 hours on this host; nothing in the design
-is known to stand in its way.
+4e702da ended in SIGNOFF PASS (runs/signoff-final.rst). Two release runs,
+`make signoff SIGNOFF_ARGS=--release` from fresh checkouts of commits
+e1269a3 and f564841, built the same layout, views and project checks, all
+of which passed, and the sign-off command passed every check that ended
+(23 passed, 3 not applicable). Both were stopped in the command's timing
+audit, which the checks sdc, clocks, constrained and exceptions wait for,
+when the time available for them ran out, so neither has a verdict
+(runs/signoff-release.rst). On this host the whole release run takes
+about 7 hours. The checks that ended ran about twice as fast on the host
+of the 4e702da run, which ended its audit in 141 minutes; whether the
+layout's changes since then slow the audit was not measured. Nothing in
+the design is known to stand in its way.
 
 ## Targets and results
 
 Every figure below comes from the release run of commit e1269a3, through
 the check named in the last column, unless the row names another run. The
-sign-off command's figures are read from the logs and timing facts that
+release run of commit f564841 built the same layout and printed the same
+figures in every check that ended. The sign-off command's figures are read from the logs and timing facts that
 its finished checks left, since its report is written only at the end of
 a run. RTL is frozen at commit b74b315.
 
@@ -103,19 +105,20 @@ Closed:
 
 Open:
 
-* Release 1.0 is not made. The release run of commit e1269a3 passed the
-  flow, the views and their read-back, the project's own checks and 23
-  sign-off checks (3 more not applicable), but the sign-off command's
-  timing audit did not end in the session, so the run has no verdict
-  (runs/signoff-release.rst). The audit traces each of the 2,461 ports
-  alone, twice in each mode; on this host mode func ended its traces after
-  4 hours 17 minutes, and mode shift had 1,765 of 2,452 ports of its
-  second pass after 5 hours 27 minutes, where the run of 4e702da ended
-  both in 141 minutes. Levels, goals, faults and record follow the audit
-  and were not reached either. Since 4e702da the constraints are unchanged
-  apart from a comment, but the layout changed (insertion balanced without
-  derates, M8 supply pins, hold pad), so the audit's pass at 4e702da does
-  not carry over.
+* Release 1.0 is not made. The release runs of commits e1269a3 and
+  f564841 passed the flow, the views and their read-back, the project's own
+  checks and 23 sign-off checks (3 more not applicable), but neither
+  finished the sign-off command's timing audit in the time available for
+  it, so neither has a verdict (runs/signoff-release.rst). The audit
+  traces each of the 2,461 ports alone, twice in each mode. In the run of
+  f564841, with nothing else on the machine, mode func ended its audit
+  after 3 hours 35 minutes, and mode shift traced 17 ports a minute in its
+  first pass and 12 in its second, so it needs close to six hours, where
+  the run of 4e702da ended the audit in 141 minutes on a host about twice
+  as fast. Levels, goals, faults and record follow the audit and were not
+  reached. Since 4e702da the constraints are unchanged apart from a comment, but
+  the layout changed (insertion balanced without derates, M8 supply pins,
+  hold pad), so the audit's pass at 4e702da does not carry over.
 * The margins are thin: setup +5.1 ps on an SRAM read into the drain and
   hold +1.5 ps on a core input in shift, both in sign-off's reading in the
   release run of commit e1269a3. The SRAM read paths lost about 10 ps
@@ -180,6 +183,6 @@ build/ holds every result and is never committed. runs/ keeps the table of
 runs and a record of each run that decided something; runs/signoff.csv is
 the sign-off command's record of the signed-off run of commit 4e702da, and
 runs/signoff-final.rst keeps its verdicts and report excerpts;
-runs/signoff-release.rst keeps what the release run of commit e1269a3
-reached. The picture above was drawn by `make picture` in the release
-run.
+runs/signoff-release.rst keeps what the release runs of commits e1269a3
+and f564841 reached. The picture above was drawn by `make picture` in
+the release runs.
