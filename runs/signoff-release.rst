@@ -53,6 +53,21 @@ minutes after it began, when the time available for it ran out.
 Not reached: sdc, clocks, constrained and exceptions (the timing audit),
 then levels, goals, faults and record.
 
+Verbatim lines from the files that this run's finished checks left
+(timing/MODE/CORNER/sta.tsv, ir/NET.log, timing/func/SS/audit.log):
+
+.. code-block:: text
+
+   timing/func/SS/sta.tsv: worst max 0.005060
+   timing/func/FF/sta.tsv: worst min 0.005691
+   timing/shift/SS/sta.tsv: worst max 0.568191
+   timing/shift/FF/sta.tsv: worst min 0.001531
+   ir/VDD.log: Worstcase IR drop: 3.56e-03 V
+   ir/VDD.log: Percentage drop  : 0.51 %
+   ir/VSS.log: Worstcase IR drop: 3.30e-03 V
+   ir/VSS.log: Percentage drop  : 0.47 %
+   timing/func/SS/audit.log: SCRIPT FINISHED
+
 The audit waits for the per-corner timing sessions, so its two processes
 started at 14:33. After reading the constraints, mode func wrote its first
 trace at about 14:44 and mode shift at about 14:53. We counted the ports

@@ -8,7 +8,7 @@ register ring configures the block. It is one flat ASAP7 level, `vte`, with
 core_clk at 680 ps behind 13 regional clock gates, signed off in modes `func`
 and `shift`.
 
-![Routed layout of commit e1269a3 (release run): slices 0 to 3 blue, cyan, green and olive from west to east, packer rose, bank array SRAMs pale purple, drain orange; the core_clk trunk in black with its 13 regional gates as white squares; supply grid hidden](doc/layout.png)
+![Routed layout of commit e1269a3 (release run; the release run of f564841 built the same layout): slices 0 to 3 blue, cyan, green and olive from west to east, packer rose, bank array SRAMs pale purple, drain orange; the core_clk trunk in black with its 13 regional gates as white squares; supply grid hidden](doc/layout.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review of the plan is doc/design_review.rst, the
