@@ -210,8 +210,20 @@ ci: bench-check check-floorplan early-check flow-check shift-exceptions
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 6
 
-signoff: handoff readback picture clock-report reset-x scan-shift shift-exceptions flow-check
-	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/final.v
+# The sign-off command reads only the synthesized netlist, the routed DEF and
+# the GDS, so it starts as soon as those exist, and the project's own checks
+# run beside it, one after another. make fails if either fails.
+PROJECT_CHECKS := handoff readback picture clock-report reset-x scan-shift shift-exceptions flow-check
+
+.PHONY: project-checks signoff-run
+signoff: $(BUILD)/synth/vte.v $(PNR_DIR)/final.def $(PNR_DIR)/vte.gds
+	$(MAKE) -j2 signoff-run project-checks
+
+project-checks:
+	$(MAKE) -j1 $(PROJECT_CHECKS)
+	$(MAKE) -j1 equiv EQUIV_NETLIST=$(PNR_DIR)/final.v
+
+signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/vte
 
 # SCAN SHIFT
