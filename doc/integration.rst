@@ -8,13 +8,10 @@ clock, time and test it. Ports, registers and ring packets are defined in
 the VTE interface notes, and reset behaviour in the specification
 (Crediton-VTE vector trace encoder), sections Resets and Clocks and modes.
 
-Unless a table names another run, every figure comes from the release run
-of commit e1269a3, ``make signoff SIGNOFF_ARGS=--release`` in a fresh
-checkout, and from the make target named with it. That run built the
-layout, the views and the project's checks, and passed every sign-off
-check that ended, but it was stopped before the sign-off command's timing
-audit ended, so it has no verdict and release 1.0 is not made (README,
-Status).
+Unless a table names another run, every figure comes from the release
+run of release 1.0, commit 64dfc67 (``make signoff SIGNOFF_ARGS=--release``
+in a fresh checkout, which ended in SIGNOFF PASS; runs/signoff-release.rst),
+and from the make target named with it.
 
 Hand-off set
 ------------
@@ -187,13 +184,13 @@ ends on M8 joins the block's M8 pins in the same way, with the block's
 south edge 5.08 um south of a VSS strap. Chip wiring on M8 or M9 over the
 block keeps to the gaps between the straps.
 
-.. list-table:: Supply figures (release run)
+.. list-table:: Supply figures (release run of release 1.0)
    :header-rows: 1
 
    * - figure
      - value
    * - power, workload test, mode func, TT
-     - 120.05 mW (each SRAM taken at 1.5 mW, an estimate; sign-off power on build/alt10, whose routed DEF is identical)
+     - 120.05 mW (each SRAM taken at 1.5 mW, an estimate; sign-off power)
    * - static IR drop, VDD
      - 0.51% (3.56 mV), against the block's limit of 3%
    * - static IR drop, VSS

@@ -16,9 +16,9 @@ read the arrival without the constraints' derates, which are analysis
 margins.
 
 The figures below come from the clock report (``make clock-report``) of
-the release run of commit e1269a3 (``make signoff SIGNOFF_ARGS=--release``
-in a fresh checkout, stopped before the sign-off command's timing audit
-ended, so without a verdict), on the routed layout with its
+the release run of release 1.0, commit 64dfc67 (``make signoff
+SIGNOFF_ARGS=--release`` in a fresh checkout, which ended in SIGNOFF PASS),
+on the routed layout with its
 extracted parasitics. Insertion and skew are read without derates, pulse
 width with them. The limits are judged at the slow corner, where the port
 budgets are specified. Sinks are flop and latch clock pins and the SRAM

@@ -2,9 +2,10 @@ Hand-off SDC and read-back of the views
 =======================================
 
 Run: ``make handoff`` and ``make readback`` inside the release run of
-commit e1269a3 (``make signoff SIGNOFF_ARGS=--release`` in a fresh
-checkout; runs/signoff-release.rst), on its routed layout. The same targets on build/alt10,
-whose routed DEF is identical, gave the same lines.
+release 1.0, commit 64dfc67 (``make signoff SIGNOFF_ARGS=--release`` in a
+fresh checkout; runs/signoff-release.rst), on its routed layout. The same
+targets in the release run of commit e1269a3 and on build/alt10, whose
+routed DEFs are identical, gave the same lines.
 
 Hand-off SDC
 ------------

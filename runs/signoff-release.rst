@@ -1,11 +1,190 @@
-Release runs (stopped, no verdict)
-==================================
+Release runs
+============
 
-Two release runs, ``make signoff SIGNOFF_ARGS=--release`` in a fresh
-clone beside the locked limits, built the same layout and passed every
-check that ended. Neither reached a verdict: each was stopped in the
-sign-off command's timing audit, which takes close to six hours on this
-host, when the time available for the run ran out.
+Three release runs, ``make signoff SIGNOFF_ARGS=--release`` in a fresh
+clone beside the locked limits, built the same layout. The third, of
+commit 64dfc67, ended in SIGNOFF PASS and makes release 1.0. The first two
+were stopped in the sign-off command's timing audit when the time
+available for them ran out.
+
+Release 1.0, commit 64dfc67
+---------------------------
+
+Run: started at 19:05 on a host with 15 cores and 47 GB (sign-off at
+-j 6). Nothing else ran beside it but the comparison below, from 22:00
+to 23:27. From this commit on,
+``make signoff`` starts ``signoff run`` as soon as the synthesized
+netlist, the routed DEF and the GDS exist, and runs the project's checks
+beside it. The flow from synthesis to GDS took 13 minutes, so
+``signoff run`` began at 19:19, and the project's checks ended at 19:47,
+all passing with the same lines as in the run of commit e1269a3. The
+routed DEF, the final netlist, the LEF, the Liberty views, the SPEF, the
+hand-off SDC, the scan chain order, the clock report, the read-back
+tables and the picture equal those of that run byte for byte, and the
+GDS differs only in the dates of its headers. The run
+ended at 01:28, 6 hours 22 minutes (``signoff run`` 6 hours 9 minutes) after it began.
+
+Verdict
+~~~~~~~
+
+::
+
+    SIGNOFF PASS vte: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 110 s
+   PASS  placement    4 of 4 items passed, 115 s
+   PASS  design       14 of 14 items passed, 120 s
+   PASS  structure    7 of 7 items passed, 129 s
+   PASS  grid         7 of 7 items passed, 154 s
+   PASS  crossings    9 of 9 items passed, 308 s
+   PASS  bench        18 of 18 items passed, 348 s
+   PASS  macros       7 of 7 items passed, 349 s
+   PASS  coverage     3 of 3 items passed, 421 s
+   PASS  lvs          7 of 7 items passed, 844 s
+   PASS  electrical   13 of 13 items passed, 1974 s
+   PASS  parasitics   3 of 3 items passed, 1982 s
+   PASS  slack        36 of 36 items passed, 1988 s
+   PASS  corners      11 of 11 items passed, 1988 s
+   PASS  power        5 of 5 items passed, 2161 s
+   PASS  gatesim      24 of 24 items passed, 2544 s
+   PASS  equiv        6 of 6 items passed, 2589 s
+   PASS  ir           2 of 2 items passed, 2592 s
+   PASS  routing      6 of 6 items passed, 2778 s
+   PASS  rtl          6 of 6 items passed, 2789 s
+   PASS  drc          3 of 3 items passed, 4399 s
+   PASS  mutants      2 of 2 items passed, 4436 s
+   PASS  exceptions   3 of 3 items passed, 22122 s
+   PASS  clocks       16 of 16 items passed, 22122 s
+   PASS  constrained  19 of 19 items passed, 22122 s
+   PASS  sdc          23 of 23 items passed, 22127 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+
+Report excerpts
+~~~~~~~~~~~~~~~
+
+From the run's report.json and the files its checks left
+(timing/MODE/CORNER/sta.tsv, ir/NET.log):
+
+.. code-block:: text
+
+   verdict  SIGNOFF PASS vte: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   slack setup/func/SS   0.00506 ns (at least 0), u_trace_buffer.g_bank[6].g_macro[0].u_sram.u_macro/rd_out[46] to u_drain.memory[814]$_DFFE_PP_/D
+   slack hold/func/FF    0.005691 ns (at least 0), g_core[2].u_assembler.stall_q$_SDFF_PP0_/QN to g_core[2].u_slice.g_lane[1].u_lane.groups_m1_q[0]$_DFFE_PP_/D
+   slack hold/shift/FF   0.001531 ns (at least 0), cpu2_addr_data[164] to g_core[2].u_slice.u_addr_skid.entry[1][164]$_DFFE_PP_/D
+   slack pulse_width/func/SS  0.26092 ns (at least 0), u_packer.sram_wd[845]$_DFF_N_/CLK
+   ir drop/VDD  0.50857 % (at most 3), 3.56 mV at clk_core_root (173.934, 179.55)
+   ir drop/VSS  0.47186 % (at most 3), 3.3 mV at clk_core_west (89.316, 122.58)
+   size cells   1.0716e+05 cells (at most 2.4e+05), buffers and ties aside; 160000 planned
+   goals die_area_um2  64121 (at most 64200)
+   record setup_slack_ns  0.00506, recorded as 0.015014 (within 0.0136)
+   record hold_slack_ns   0.001531, recorded as 0.003112 (within 0.0136)
+   record power_mw        120.05, recorded as 120.57 (within 2.41)
+   figures: power_mw=120.05 utilisation_pct=64.97 synth_cells=107413 wire_length_um=1.289e+06
+
+Notes that the run printed include: the exceptions check asks for the
+project's proof or assertion of the false paths inside one clock at the
+shift constraints (line 79), which make shift-exceptions proves on the
+routed netlist and no bench assertion checks; the DRC deck ran on 137 of
+the die's 684 windows; power and IR are estimates for the SRAMs, and
+paths through them rest on their typical-only view; the reset inputs are
+timed by set_max_delay alone; and one mutant survives, the same
+accumulator bit as before (g_core[3].u_assembler.acc_q[357]). The record
+check compared 16 figures with runs/signoff.csv, the record of commit
+4e702da; the largest move is the setup slack, 10.0 ps lower, within the
+13.6 ps that the check allows.
+
+Timing audit
+~~~~~~~~~~~~
+
+The audit's two processes started at 19:51, when the per-corner timing
+sessions had ended, and wrote their first traces at about 19:58. We
+counted the ports with rows in each progress file
+(timing/MODE/SS/audit.tsv) as the run went.
+
+.. list-table:: Ports traced by the audit (first pass, second pass)
+   :header-rows: 1
+
+   * - time
+     - func
+     - shift
+   * - 20:24
+     - 320, 0
+     - 166, 0
+   * - 20:52
+     - 965, 0
+     - 552, 0
+   * - 21:07
+     - 1,319, 0
+     - 777, 0
+   * - 21:38
+     - 1,930, 0
+     - 1,165, 0
+   * - 22:21
+     - 2,452, 354
+     - 1,776, 0
+   * - 22:46
+     - 2,452, 877
+     - 2,436, 0
+   * - 23:06
+     - 2,452, 1,270
+     - 2,452, 163
+   * - 23:26
+     - 2,452, 1,664
+     - 2,452, 456
+   * - 23:52
+     - 2,452, 2,405
+     - 2,452, 816
+   * - 00:33
+     - ended at 23:56
+     - 2,452, 1,372
+   * - 01:13
+     - ended at 23:56
+     - 2,452, 2,027
+
+Mode func ended its audit at 23:56, after 4 hours 5 minutes. Mode shift
+traced 12.9 to 15 ports a minute in its first pass while nothing else
+ran, and 13.7 to 16.4 in its second, and ended at about 01:27, 5 hours 36
+minutes after the audit began. Both modes traced about a quarter slower
+than in the run of commit f564841 on the same kind of host.
+
+Audit rate of the two layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To see whether the layout's changes since commit 4e702da slow the audit,
+we rebuilt commit 4e702da in a clone of its own (``make gds``, 20
+minutes) and ran ``signoff run --only sdc`` on it, beside the release
+run, from 22:00. Its audit started at 22:14 and was stopped at 23:27,
+after two samples, so as not to slow the release run further; it gave
+no verdict. Over the same ports of the first pass, on the same host, the
+layout of commit 4e702da is traced about 1.4 times as fast:
+
+.. list-table:: Ports traced a minute, first pass
+   :header-rows: 1
+
+   * - layout
+     - func
+     - shift
+   * - 4e702da, 23:06 to 23:26 (ports 1,324 to 1,936 and 699 to 1,054)
+     - 29.9
+     - 17.3
+   * - release, 21:07 to 21:38 (ports 1,319 to 1,930 and 777 to 1,165)
+     - 20.4
+     - 12.9
+
+The two samples were taken 2 hours apart, so part of the gap may be the
+host. The routed layout has 2.2% more components (276,927 against
+270,904) and 0.7% more nets; which change makes each port's trace slower
+was not traced. The release run's rates between 22:00 and 23:27 were
+taken with this comparison beside it.
 
 Second run, commit f564841
 --------------------------

@@ -218,3 +218,23 @@ folder.
      - 0
      - not read
      - signoff-release
+   * - clean checkout, make signoff --release: release 1.0
+     - 64dfc67
+     - full sign-off, SIGNOFF PASS
+     - +10.1 (flow), +5.1 (sign-off)
+     - 0
+     - +1.5 (sign-off, shift, FF)
+     - 0
+     - 0
+     - 18,352 (cells, routed)
+     - signoff-release
+   * - commit 4e702da rebuilt, timing audit rate only (stopped)
+     - 4e702da
+     - sign-off --only sdc, stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - signoff-release

@@ -8,58 +8,51 @@ register ring configures the block. It is one flat ASAP7 level, `vte`, with
 core_clk at 680 ps behind 13 regional clock gates, signed off in modes `func`
 and `shift`.
 
-![Routed layout of commit e1269a3 (release run; the release run of f564841 built the same layout): slices 0 to 3 blue, cyan, green and olive from west to east, packer rose, bank array SRAMs pale purple, drain orange; the core_clk trunk in black with its 13 regional gates as white squares; supply grid hidden](doc/layout.png)
+![Routed layout of release 1.0 (commit 64dfc67), drawn by make picture in its release run: slices 0 to 3 blue, cyan, green and olive from west to east, packer rose, bank array SRAMs pale purple, drain orange; the core_clk trunk in black with its 13 regional gates as white squares; supply grid hidden](doc/layout.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review of the plan is doc/design_review.rst, the
 clock trunk as built is doc/trunk.rst, and chip integration is in
 doc/integration.rst.
 
-**Status: signed off at commit 4e702da; release 1.0 not made.** One
-`make signoff SIGNOFF_ARGS=--record` from a fresh checkout of commit
-4e702da ended in SIGNOFF PASS (runs/signoff-final.rst). Two release runs,
-`make signoff SIGNOFF_ARGS=--release` from fresh checkouts of commits
-e1269a3 and f564841, built the same layout, views and project checks, all
-of which passed, and the sign-off command passed every check that ended
-(23 passed, 3 not applicable). Both were stopped in the command's timing
-audit, which the checks sdc, clocks, constrained and exceptions wait for,
-when the time available for them ran out, so neither has a verdict
-(runs/signoff-release.rst). On this host the whole release run takes
-about 7 hours. The checks that ended ran about twice as fast on the host
-of the 4e702da run, which ended its audit in 141 minutes; whether the
-layout's changes since then slow the audit was not measured. Nothing in
-the design is known to stand in its way.
+**Status: release 1.0 is commit 64dfc67, signed off.** One
+`make signoff SIGNOFF_ARGS=--release` from a fresh checkout of commit
+64dfc67 ended in SIGNOFF PASS under the release bars, with every project
+check passing (runs/signoff-release.rst). The open weaknesses below stand
+as they are.
 
 ## Targets and results
 
-Every figure below comes from the release run of commit e1269a3, through
-the check named in the last column, unless the row names another run. The
-release run of commit f564841 built the same layout and printed the same
-figures in every check that ended. The sign-off command's figures are read from the logs and timing facts that
-its finished checks left, since its report is written only at the end of
-a run. RTL is frozen at commit b74b315.
+Every figure below comes from the release run of commit 64dfc67, through the
+check named in the last column. Figures of the sign-off command are read
+from its report.json. RTL is frozen at commit b74b315.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| records per cycle, four cores | at least 4.0 | 4.000 (run of 4e702da; the bench check passes in the release run) | sign-off bench (run workload) |
-| addresses per lane per cycle, four cores gathering | at least 1.0 | 1.000 (as above) | sign-off bench (run workload) |
-| record latency without contention | at most 12 cycles | 10 (as above) | sign-off bench (run latency) |
-| setup, func and shift, SS | 0 ps | +5.1 ps, an SRAM read into the drain's memory (func); shift +568.2 ps | sign-off slack (timing facts) |
-| hold, func and shift, SS, TT and FF | 0 ps | +1.5 ps, cpu2_addr_data[164] in shift at FF; func +5.7 ps at FF | sign-off slack (timing facts) |
+| records per cycle, four cores | at least 4.0 | 4.000 | sign-off bench (run workload) |
+| addresses per lane per cycle, four cores gathering | at least 1.0 | 1.000 | sign-off bench (run workload) |
+| record latency without contention | at most 12 cycles | 10 | sign-off bench (run latency) |
+| setup, func and shift, SS | 0 ps | +5.1 ps, an SRAM read into the drain's memory (func); shift +568.2 ps | sign-off slack |
+| hold, func and shift, SS and FF | 0 ps | +1.5 ps, cpu2_addr_data[164] in shift at FF; func +5.7 ps at FF, +27.5 ps at SS | sign-off slack |
 | setup and hold, the flow's own reading | 0 ps | func setup +10.1 ps at SS, hold +8.6 ps at FF; shift hold +3.1 ps at FF | make flow-check |
+| port budgets (core 300 and 310 ps, drain 500 ps, ring 2.2 ns) | met at SS | constraints no easier than the specification's; every port path met | sign-off sdc, slack |
 | core_clk insertion at every sink, SRAM pins included, SS | 320 to 380 ps | 330.8 to 375.4 ps, mean 347.9 ps, over 20,238 sinks (without derates) | make clock-report |
 | core_clk skew | at most 60 ps | 44.6 ps (SS), 35.7 ps (FF) | make clock-report |
 | fab_clk insertion and skew | at most 380 ps, 60 ps | 256.9 ps, 31.0 ps (SS); 158.7 ps, 20.3 ps (FF) | make clock-report |
-| pulse width at regional gates and behind them | Liberty min_pulse_width | worst slack 261.3 ps (SS), 294.7 ps (FF); SRAM pins have no limit | make clock-report |
+| regional gates | one per core region, one for the packer, one per bank | 13 (4 core, 1 packer, 8 bank) | make clock-report |
 | core_clk flops behind regional gates | at least 85% | 99.5% (20,098 of 20,206) | make clock-report |
+| clock gating checks, SS and FF | met | regional gate enables: setup +137.5 ps (SS), hold +131.9 ps (SS) and +66.4 ps (FF) | sign-off slack (its timing facts, timing/MODE/CORNER/sta.tsv) |
+| pulse width at regional gates and behind them | Liberty min_pulse_width | worst slack 261.3 ps (SS), 294.7 ps (FF); SRAM pins have no limit | make clock-report |
 | SLVT share of cells | at most 32% | 20.1% | make clock-report |
-| utilization | 62% at placement | 62.9% placed (make check-floorplan, CI run of commit 7d0f278, the same placement), 64.8% routed | make clock-report |
-| die | at most 64,200 um2 | 352.35 x 181.98 um = 64,121 um2 (frozen) | outline; sign-off goals did not run in the release run |
-| static IR drop per rail | at most 3% | 0.51% VDD (3.56 mV), 0.47% VSS (3.30 mV) | sign-off ir (its analysis logs) |
-| power at full rate | none | 120.05 mW at TT on the workload run, SRAMs estimated at 1.5 mW each (sign-off power on build/alt10, whose routed DEF is identical; the release run's power check passed) | sign-off power |
+| utilization | 62% at placement | 64.8% routed (cells and macros over the core); 62.9% placed in the CI run of commit 7d0f278, the same placement | make clock-report; make check-floorplan |
+| outline | about 2:1, long edges north and south | 352.35 x 181.98 um (1.94:1) | floorplan, make check-floorplan |
+| die | at most 64,200 um2 | 352.35 x 181.98 um = 64,121 um2 | sign-off goals |
+| signal layers | M1 to M7, grid on M8 and M9 | as specified | sign-off routing, grid |
+| static IR drop per rail | at most 3% | 0.51% VDD (3.56 mV), 0.47% VSS (3.30 mV) | sign-off ir |
+| power at full rate | none | 120.05 mW at TT on the workload run, SRAMs estimated at 1.5 mW each | sign-off power |
 | slew, capacitance | Liberty limits (slew 320 ps) | no miss | sign-off electrical |
 | router DRC, overflow | 0 | 0, 0 | flow, sign-off routing |
-| DRC and LVS | clean | pass (the deck on 137 of 684 windows drawn by the command); LVS pass | sign-off drc, lvs |
+| DRC and LVS | clean | pass (the deck on the windows drawn by the command); LVS pass | sign-off drc, lvs |
 | equivalence, routed netlist to RTL | proved | proved | make equiv, sign-off equiv and rtl |
 | gate-level runs of the bench | pass | 24 of 24 | sign-off gatesim |
 | clock-domain crossings | each listed | 9 of 9 | sign-off crossings |
@@ -67,8 +60,31 @@ a run. RTL is frozen at commit b74b315.
 | hold false paths of shift mode | proved | 334 pins in 5 patterns | make shift-exceptions |
 | four-state reset, control outputs known | no X | pass on RTL and netlist | make reset-x |
 | hand-off views read back | model within 3 ps of flat | 1.2 ps (SS), 0.3 ps (FF) | make readback |
-| constraints audit | sdc, clocks, constrained, exceptions pass | not ended in the release run; passed at 4e702da, with the same constraints | sign-off timing audit |
-| cells | planned 106,000 (locked ceiling 160,000 x 1.5) | 107,160 at 4e702da; the release run's size check passed | sign-off size |
+| constraints audit | sdc, clocks, constrained, exceptions pass | pass (sdc 23, clocks 16, constrained 19, exceptions 3 items) | sign-off timing audit |
+| cells | planned 106,000 (locked ceiling 160,000 x 1.5) | 107,413 synthesized (107,160 without buffers and ties) | sign-off size |
+
+## Release 1.0
+
+Release 1.0 is commit 64dfc67, tagged `release-1.0`. Its release run is
+recorded in runs/signoff-release.rst. It ships these views, which
+`make handoff` builds in build/handoff from the routed layout:
+
+| view | file |
+|---|---|
+| layout | vte.gds (cells and SRAM macros merged) |
+| abstract | vte.lef (pins on the floorplan's sides and layers, obstructions over M1 to M7, supply pins on M8 and M9) |
+| timing models | vte_ss.lib, vte_tt.lib, vte_ff.lib (one session a corner; arcs through the SRAMs rest on their typical-only view and are estimates) |
+| netlist | vte.v (the routed netlist, scan and clock tree included) |
+| parasitics | vte.spef (one extraction) |
+| constraints | func_ss.sdc, func_tt.sdc, func_ff.sdc, shift_ss.sdc, shift_tt.sdc, shift_ff.sdc (each reads with no other file) |
+| scan | scan_chains.txt (16 chains in order) |
+
+To rebuild them, check out the tag and run `make handoff` (synthesis to
+GDS and the views, about 20 minutes at the pinned thread counts). In the
+three release runs the routed DEF, netlist, LEF, Liberty, SPEF and SDC
+came out equal byte for byte, and the GDS differed only in the dates in
+its headers. `make signoff SIGNOFF_ARGS=--release` repeats the release run;
+beside the locked limits it took 6 hours 22 minutes on a 15-core host.
 
 ## Closed and open
 
@@ -98,35 +114,22 @@ Closed:
   each corner that reads with no outside file. `make readback` reads them
   as a level above would and passes at SS and FF
   (runs/handoff-readback.rst). doc/integration.rst and doc/trunk.rst hold
-  the figures of the release run's layout.
-* Full sign-off: SIGNOFF PASS on the clean build of commit 4e702da
-  (runs/signoff-final.rst), with runs/signoff.csv written by that run.
-  signoff/pending has no row.
+  the figures of the release run.
+* Release 1.0: SIGNOFF PASS in the release run of commit 64dfc67
+  (runs/signoff-release.rst). The earlier full sign-off of commit 4e702da
+  (runs/signoff-final.rst) wrote runs/signoff.csv, which the release run's
+  record check compared against. signoff/pending has no row.
 
 Open:
 
-* Release 1.0 is not made. The release runs of commits e1269a3 and
-  f564841 passed the flow, the views and their read-back, the project's own
-  checks and 23 sign-off checks (3 more not applicable), but neither
-  finished the sign-off command's timing audit in the time available for
-  it, so neither has a verdict (runs/signoff-release.rst). The audit
-  traces each of the 2,461 ports alone, twice in each mode. In the run of
-  f564841, with nothing else on the machine, mode func ended its audit
-  after 3 hours 35 minutes, and mode shift traced 17 ports a minute in its
-  first pass and 12 in its second, so it needs close to six hours, where
-  the run of 4e702da ended the audit in 141 minutes on a host about twice
-  as fast. Levels, goals, faults and record follow the audit and were not
-  reached. Since 4e702da the constraints are unchanged apart from a comment, but
-  the layout changed (insertion balanced without derates, M8 supply pins,
-  hold pad), so the audit's pass at 4e702da does not carry over.
 * The margins are thin: setup +5.1 ps on an SRAM read into the drain and
-  hold +1.5 ps on a core input in shift, both in sign-off's reading in the
-  release run of commit e1269a3. The SRAM read paths lost about 10 ps
-  between the layout of commit 4e702da and the release run's: the clocks
-  at both ends moved together, the loss is in the data path and shows from
-  the tree stage on, and the repair stops at its 10 ps margin, about 5 ps
-  above sign-off's reading (runs/sram-read-path.rst). What in the tree
-  stage caused it was not traced, and no fix was run.
+  hold +1.5 ps on a core input in shift, both in sign-off's reading. The
+  SRAM read paths lost about 10 ps between the layout of commit 4e702da
+  and the release layout: the clocks at both ends moved together, the
+  loss is in the data path and shows from the tree stage on, and the
+  repair stops at its 10 ps margin, about 5 ps above sign-off's reading
+  (runs/sram-read-path.rst). What in the tree stage caused it was not
+  traced, and no fix was run.
 * The hand-off SPEF is one extraction: the kit's RC rules have one corner,
   and sign-off, which reads the same rules, uses one extraction for every
   corner too.
@@ -145,21 +148,6 @@ Open:
 The tools that the flow names are described in tools/README.rst, with their
 versions and the step each runs.
 
-## Hand-off views
-
-`make handoff` builds them in build/handoff from the routed layout (19
-minutes in the release run, flow included, at 4 threads):
-
-| view | file |
-|---|---|
-| layout | vte.gds (cells and SRAM macros merged) |
-| abstract | vte.lef (pins on the floorplan's sides and layers, obstructions over M1 to M7, supply pins on M8 and M9) |
-| timing models | vte_ss.lib, vte_tt.lib, vte_ff.lib (one session a corner; arcs through the SRAMs rest on their typical-only view and are estimates) |
-| netlist | vte.v (the routed netlist, scan and clock tree included) |
-| parasitics | vte.spef (one extraction) |
-| constraints | func_ss.sdc, func_tt.sdc, func_ff.sdc, shift_ss.sdc, shift_tt.sdc, shift_ff.sdc (each reads with no other file) |
-| scan | scan_chains.txt (16 chains in order) |
-
 ## Building
 
 Tools needed: the `signoff` command (the project's sign-off), the
@@ -177,12 +165,13 @@ read from `$FLOW_HOME/platforms/asap7`.
 | `make shift-exceptions` | proof on the routed netlist that the hold false paths of shift mode end on D pins that scan_en keeps unsampled |
 | `make handoff`, `make readback` | the hand-off views in build/handoff, and their read-back |
 | `make picture` | the layout picture by region, from the routed DEF |
-| `make signoff` | everything above, then the full `signoff run signoff/vte.toml` (SIGNOFF_ARGS takes `--record` or `--release`) |
+| `make signoff` | the flow to GDS, then the full `signoff run signoff/vte.toml` with every target above run beside it (SIGNOFF_ARGS takes `--record` or `--release`) |
 
 build/ holds every result and is never committed. runs/ keeps the table of
 runs and a record of each run that decided something; runs/signoff.csv is
 the sign-off command's record of the signed-off run of commit 4e702da, and
 runs/signoff-final.rst keeps its verdicts and report excerpts;
-runs/signoff-release.rst keeps what the release runs of commits e1269a3
-and f564841 reached. The picture above was drawn by `make picture` in
-the release runs.
+runs/signoff-release.rst keeps the release run of release 1.0 and the two
+earlier release runs, of commits e1269a3 and f564841, which were stopped
+in the timing audit. The picture above was drawn by `make picture` in the
+release run.
