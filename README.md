@@ -142,6 +142,10 @@ Open:
   mode is kept after a core reset but not that wrap is kept. The lone
   mutant that survives the sign-off draw changes a bit that no reachable
   state sets.
+* The exceptions check notes that the hold false paths inside scan_clk in
+  the shift constraints need the project's proof or an assertion. make
+  shift-exceptions proves them on the routed netlist; no bench assertion
+  checks them.
 * Not run: flat timing of the block inside a chip (there is no top here);
   the DRC deck on the windows that the command did not draw.
 
