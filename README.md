@@ -123,9 +123,11 @@ Closed:
 Open:
 
 * The margins are thin: setup +5.1 ps on an SRAM read into the drain and
-  hold +1.5 ps on a core input in shift, both in sign-off's reading. The
-  SRAM read paths lost about 10 ps between the layout of commit 4e702da
-  and the release layout: the clocks at both ends moved together, the
+  hold +1.5 ps on a core input in shift at FF, both in sign-off's reading
+  in the release run of commit 64dfc67. The SRAM read paths lost about
+  10 ps between the layout of commit 4e702da and the release layout (a
+  comparison of the release run of commit e1269a3, same layout, with a
+  rebuild of 4e702da): the clocks at both ends moved together, the
   loss is in the data path and shows from the tree stage on, and the
   repair stops at its 10 ps margin, about 5 ps above sign-off's reading
   (runs/sram-read-path.rst). What in the tree stage caused it was not
@@ -178,4 +180,5 @@ runs/signoff-final.rst keeps its verdicts and report excerpts;
 runs/signoff-release.rst keeps the release run of release 1.0 and the two
 earlier release runs, of commits e1269a3 and f564841, which were stopped
 in the timing audit. The picture above was drawn by `make picture` in the
-release run.
+release run of commit 64dfc67 (the same image as in the earlier release
+runs).
