@@ -13,24 +13,39 @@ module ICGx2_ASAP7_75t_L (output logic GCLK, input logic ENA, input logic SE, in
 endmodule
 MODEL
 
-{
-  echo model/fakeram_256x64.sv
-  echo rtl/vte_pkg.sv
-  ls rtl/*.sv | grep -v '^rtl/vte_pkg.sv$'
-  echo "$work/icg_model.sv"
-  echo model/vte_model_pkg.sv
-  echo +incdir+tb
-  echo tb/vte_tb.sv
-} > "$work/files.f"
+# SOURCES
+# The RTL and bench files are read from design.json. RTL_DIR takes a copy of
+# the RTL in place of rtl/, for the bad-input cases.
+rtl_dir=${RTL_DIR:-rtl}
+python3 - "$rtl_dir" > "$work/files.f" <<'LIST' || { echo "FOURSTATE FAIL: design.json unreadable"; exit 1; }
+import json, sys
+design = json.load(open("design.json"))
+rtl_dir = sys.argv[1]
+bench = design["bench"]["files"]
+for name in [f for f in bench if f.startswith("model/fakeram")]:
+    print(name)
+for name in design["files"]:
+    print(rtl_dir + name[len("rtl"):] if name.startswith("rtl/") else name)
+print("ICG_MODEL")
+for name in [f for f in bench if not f.startswith("model/fakeram")]:
+    print(name)
+print("+incdir+tb")
+LIST
+sed -i "s|^ICG_MODEL$|$work/icg_model.sv|" "$work/files.f"
+for file in $(grep -v '^+' "$work/files.f"); do
+  [ -e "$file" ] || { echo "FOURSTATE FAIL: missing $file"; exit 1; }
+done
 
 tests=("$@")
-[ ${#tests[@]} -eq 0 ] && tests=(workload latency ring gathers wrap stop halt backpressure reset_core reset_fab_ring reset_sweep mixed)
-period=$(grep -o '"core_clk", "period_ns": [0-9.]*' design.json | grep -o '[0-9.]*$')
+if [ ${#tests[@]} -eq 0 ]; then
+  tests=($(python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))'))
+fi
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 failed=0
 for test in "${tests[@]}"; do
   log="$work/$test.log"
   poppy sim -f "$work/files.f" --top vte_tb --timescale 1ns/1ps --seed 1 --threads 4 \
-    +test="$test" +period_ns="${period:-0.68}" > "$log" 2>&1
+    +test="$test" +period_ns="$period" > "$log" 2>&1
   status=$?
   last=$(grep -v '^\s*$' "$log" | tail -n 1)
   if [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q 'BENCH FAIL' "$log"; then
