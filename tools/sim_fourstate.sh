@@ -15,9 +15,10 @@ MODEL
 
 # SOURCES
 # The RTL and bench files are read from design.json. RTL_DIR takes a copy of
-# the RTL in place of rtl/, for the bad-input cases.
+# the RTL in place of rtl/, for the bad-input cases, and BENCH_EXTRA adds
+# files to the bench that the sign-off's bench does not take.
 rtl_dir=${RTL_DIR:-rtl}
-python3 - "$rtl_dir" > "$work/files.f" <<'LIST' || { echo "FOURSTATE FAIL: design.json unreadable"; exit 1; }
+python3 - "$rtl_dir" ${BENCH_EXTRA:-} > "$work/files.f" <<'LIST' || { echo "FOURSTATE FAIL: design.json unreadable"; exit 1; }
 import json, sys
 design = json.load(open("design.json"))
 rtl_dir = sys.argv[1]
@@ -27,7 +28,7 @@ for name in [f for f in bench if f.startswith("model/fakeram")]:
 for name in design["files"]:
     print(rtl_dir + name[len("rtl"):] if name.startswith("rtl/") else name)
 print("ICG_MODEL")
-for name in [f for f in bench if not f.startswith("model/fakeram")]:
+for name in [f for f in bench if not f.startswith("model/fakeram")] + sys.argv[2:]:
     print(name)
 print("+incdir+tb")
 LIST
