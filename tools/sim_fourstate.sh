@@ -48,7 +48,7 @@ for test in "${tests[@]}"; do
   poppy sim -f "$work/files.f" --top vte_tb --timescale 1ns/1ps --seed 1 --threads 4 \
     +test="$test" +period_ns="$period" > "$log" 2>&1
   status=$?
-  last=$(grep -v '^\s*$' "$log" | tail -n 1)
+  last=$(grep -m 1 -E 'ERROR|BENCH FAIL' "$log" || grep -v '^\s*$' "$log" | tail -n 1)
   if [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q 'BENCH FAIL' "$log"; then
     echo "PASS $test"
   else

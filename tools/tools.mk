@@ -29,3 +29,7 @@ RESET_X = THREADS=$(THREADS) WORK=$(BUILD)/reset_x tools/reset_x.sh
 
 # SCAN SHIFT SIMULATION
 SCAN_SHIFT = THREADS=$(THREADS) WORK=$(BUILD)/scan_shift tools/scan_shift.sh
+
+# FOUR-STATE BENCH
+# The bench on the RTL in the four-state simulator; BENCH_EXTRA adds files.
+BENCH_FOURSTATE = POPPY_WORK=$(BUILD)/bench_internal tools/sim_fourstate.sh
