@@ -884,7 +884,8 @@ module vte_tb;
     string name;
     limit_us = 40.0;
     // The reset runs sweep every edge of each handshake and take longer.
-    if ($value$plusargs("test=%s", name) && (name == "reset_core" || name == "reset_fab_ring")) limit_us = 100.0;
+    if ($value$plusargs("test=%s", name) && name == "reset_core") limit_us = 150.0;
+    else if (name == "reset_fab_ring") limit_us = 100.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     $display("ERROR: watchdog after %0.1f us in test %s", limit_us, test_name);

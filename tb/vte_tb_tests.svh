@@ -1285,6 +1285,207 @@ task automatic test_reset_stop_core();
   set_control(8'h00);
 endtask
 
+// WRAP MODE AND HALT ACROSS CORE RESETS
+// Stop is written and applied, then wrap, so a core side that comes up from a reset
+// with its old stop bit blocks intake once fewer than 128 words are free.
+
+// Returns once no word has been written for 30 edges with every port idle.
+task automatic await_written(int limit, output bit done);
+  int last;
+  int quiet;
+  bit any_valid;
+  quiet = 0;
+  last = written[input_epoch].size();
+  for (int i = 0; i < limit && quiet < 30; i++) begin
+    cycles(1);
+    any_valid = 0;
+    for (int c = 0; c < CORES; c++) any_valid |= trace_valid[c] || addr_valid[c];
+    if (!any_valid && written[input_epoch].size() == last) quiet++;
+    else quiet = 0;
+    last = written[input_epoch].size();
+  end
+  done = quiet >= 30;
+endtask
+
+// The drain is stalled from the release until the loss marker is awaited, so it reads no
+// word once its FIFO is full and the buffer ends full of unread words. The words overwritten are
+// then exactly the words written, less 2048, less the words the drain took ahead of the
+// marker.
+task automatic wrap_case_core(int edge_index);
+  string label;
+  bit open;
+  int quiet;
+  int words_at_read;
+  int written_words;
+  int ahead;
+  int overwritten;
+  int markers;
+  longint last;
+  longint lost_before;
+  longint lost_after;
+  longint marker_base;
+  logic [7:0] status_before;
+  logic [7:0] status_after;
+  label = $sformatf("core reset at core_clk edge %0d after CONTROL writes of stop and of wrap", edge_index);
+
+  // stop applied on core_clk, then wrap written
+  traffic(0, 0);
+  release_stall();
+  set_control(8'h01);
+  repeat (8) @(posedge ring_clk);
+  ring_send(8'h00, 8'h00, 8'h00);
+  fork
+    ring_quiet();
+    core_reset_at(edge_index);
+  join
+  drain_mode = 0;
+  traffic(100, 100);
+  await_open(600, open);
+  if (!open) begin
+    fail($sformatf("%s: intake stayed closed after the release", label));
+    traffic(0, 0);
+    sweep_cases++;
+    return;
+  end
+
+  // Fill past 2048 words and read the LOST baseline meanwhile, once the status copy
+  // carries the state after the reset.
+  quiet = 0;
+  fork
+    begin
+      repeat (6) @(posedge ring_clk);
+      read_lost(lost_before);
+      ring_read(8'h01, status_before);
+      words_at_read = written[input_epoch].size();
+    end
+    begin
+      last = accepted_records + accepted_elements;
+      for (int i = 0; i < 6000 && quiet < 100 && written[input_epoch].size() < 2048 + 96; i++) begin
+        cycles(1);
+        if (accepted_records + accepted_elements == last) quiet++;
+        else quiet = 0;
+        last = accepted_records + accepted_elements;
+      end
+    end
+  join
+  traffic(0, 0);
+  if (words_at_read >= 2048)
+    fail($sformatf("%s: LOST baseline read only after %0d words were written", label, words_at_read));
+  if (status_before[2] !== 1'b0)
+    fail($sformatf("%s: STATUS %h before the buffer filled shows a loss", label, status_before));
+
+  // A blocked fill leaves offers waiting, so the drain is released before the next case.
+  if (quiet >= 100 || written[input_epoch].size() < 2048 + 96) begin
+    if (quiet >= 100)
+      fail($sformatf("%s: intake stopped at %0d words written, the core side is in stop mode", label,
+                     written[input_epoch].size()));
+    else
+      fail($sformatf("%s: %0d words written, the buffer never filled", label, written[input_epoch].size()));
+    release_stall();
+    sweep_cases++;
+    return;
+  end
+  await_written(400, open);
+  if (!open) fail($sformatf("%s: words still written 400 edges after intake stopped", label));
+  written_words = written[input_epoch].size();
+
+  // LOST and STATUS after the overwrite
+  repeat (10) @(posedge ring_clk);
+  read_lost(lost_after);
+  ring_read(8'h01, status_after);
+  if (status_after[2] !== 1'b1)
+    fail($sformatf("%s: STATUS %h after %0d words written shows no loss", label, status_after, written_words));
+
+  // drain released: old words, then the loss marker
+  markers = markers_with_loss;
+  marker_base = lost_total;
+  release_stall();
+  for (int i = 0; i < 600 && markers_with_loss == markers; i++) begin
+    @(posedge fab_clk);
+    #0.01;
+  end
+  if (markers_with_loss == markers) begin
+    fail($sformatf("%s: no loss marker after the drain was released", label));
+  end else if (drain_epoch != input_epoch) begin
+    fail($sformatf("%s: loss marker taken in drain epoch %0d, buffer epoch %0d", label, drain_epoch, input_epoch));
+  end else begin
+    ahead = drain_pos - int'(lost_total - marker_base);
+    overwritten = written_words - 2048 - ahead;
+    if (overwritten <= 0)
+      fail($sformatf("%s: %0d words written and %0d drained, no word overwritten", label, written_words, ahead));
+    if (lost_total - marker_base != overwritten)
+      fail($sformatf("%s: loss marker counts %0d words, %0d were overwritten", label, lost_total - marker_base,
+                     overwritten));
+    if (lost_after - lost_before != overwritten)
+      fail($sformatf("%s: LOST went from %0d to %0d, %0d words were overwritten", label, lost_before, lost_after,
+                     overwritten));
+  end
+  sweep_cases++;
+endtask
+
+// Halt set, a core reset, and halt cleared after the release.
+task automatic halt_case_core();
+  bit shown;
+  bit open;
+  logic [7:0] got;
+  longint intake_before;
+  int decoded;
+  release_stall();
+  traffic(80, 50);
+  cycles(100);
+  set_control(8'h02);
+  poll_register(8'h01, 8'h01, 8'h01, 20, shown, got);
+  if (!shown) fail($sformatf("halt set ahead of a core reset: STATUS reads %h, not halted", got));
+  ready_hold_low = 1;
+  core_reset(16, 0.1);
+
+  // WPTR at 0 shows a status copy taken after the reset.
+  wait_register(8'h06, 8'(wptr_model), 8);
+  poll_register(8'h01, 8'h03, 8'h03, 8, shown, got);
+  if (!shown) fail($sformatf("core reset with halt set: STATUS reads %h after the release, not halted", got));
+  cycles(100);
+  ready_hold_low = 0;
+
+  intake_before = accepted_records + accepted_elements;
+  decoded = drain_sb.records_decoded;
+  set_control(8'h00);
+  await_open(600, open);
+  if (!open) fail("core reset with halt set: intake stayed closed after halt was cleared");
+  cycles(300);
+  if (accepted_records + accepted_elements == intake_before)
+    fail("core reset with halt set: nothing accepted after halt was cleared");
+  if (drain_sb.epoch != input_epoch || drain_sb.records_decoded == decoded)
+    fail($sformatf("core reset with halt set: no record of epoch %0d decoded from the drain after halt was cleared",
+                   input_epoch));
+  traffic(0, 0);
+  sweep_cases++;
+endtask
+
+task automatic test_reset_wrap_core();
+  int window;
+  int ring_window;
+  int first;
+  drain_mode = 1;
+  record_style = 0;
+  beat_style = 0;
+  set_control(8'h00);
+  wait_status(8'h02, 8'h02, 20);
+  cycles(100);
+  measure_copy(window, ring_window);
+  window += 8;
+
+  beat_style = 2;
+  first = sweep_cases;
+  for (int i = 1; i <= window; i++) wrap_case_core(i);
+  $display("sweep: core reset at core_clk edges 1 to %0d after CONTROL writes of stop and of wrap, buffer overrun after the release, %0d cases",
+           window, sweep_cases - first);
+
+  beat_style = 0;
+  halt_case_core();
+  $display("case: core reset with halt set, halt cleared after the release");
+  settle(8000);
+endtask
+
 // FAB_RST_N AND THE COPIES
 // fab_clk holds neither CONTROL nor status, so a fab reset must leave both copies running.
 
@@ -1473,6 +1674,7 @@ task automatic run_test(string name);
       test_reset_core();
       test_reset_handshake_core();
       test_reset_stop_core();
+      test_reset_wrap_core();
     end
     "reset_fab_ring": begin
       test_reset_fab_ring();
