@@ -175,6 +175,22 @@ reset-x: $(BUILD)/synth/vte.v
 	$(RESET_X) netlist $(BUILD)/synth/vte.v || status=1; \
 	exit $$status
 
+# INTERNAL CHECKS
+# The bench runs again on the RTL in the four-state simulator, with checks
+# bound inside the drain (flush order, no stale word) and the word
+# assemblers (fill bound). The sign-off's bench check counts a bind as
+# reaching inside the design, so the checks stay out of design.json, and so
+# out of the sign-off's RTL, gate-level and mutant runs; a netlist has no
+# module to bind to anyway. Every run must show each check's closing line.
+INTERNAL_CHECKS := tb/vte_internal_checks.sv
+
+.PHONY: bench-internal
+bench-internal:
+	@status=0; \
+	BENCH_EXTRA=$(INTERNAL_CHECKS) $(BENCH_FOURSTATE) || status=1; \
+	python3 scripts/check_internal_runs.py $(BUILD)/bench_internal || status=1; \
+	exit $$status
+
 # FLOW CHECKS
 # The final database is read once more with its parasitics at both corners,
 # and every figure that misses must stand in the pending list.
@@ -203,7 +219,7 @@ bench-check:
 early-check: $(PNR_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff-early-place
 
-ci: bench-check check-floorplan early-check flow-check shift-exceptions
+ci: bench-check bench-internal check-floorplan early-check flow-check shift-exceptions
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/final.v
 
 # SIGNOFF_ARGS takes --record, which writes runs/signoff.csv, or --release.
@@ -213,7 +229,7 @@ SIGNOFF_JOBS ?= 6
 # The sign-off command reads only the synthesized netlist, the routed DEF and
 # the GDS, so it starts as soon as those exist, and the project's own checks
 # run beside it, one after another. make fails if either fails.
-PROJECT_CHECKS := handoff readback picture clock-report reset-x scan-shift shift-exceptions flow-check
+PROJECT_CHECKS := bench-internal handoff readback picture clock-report reset-x scan-shift shift-exceptions flow-check
 
 .PHONY: project-checks signoff-run
 signoff: $(BUILD)/synth/vte.v $(PNR_DIR)/final.def $(PNR_DIR)/vte.gds
