@@ -238,3 +238,13 @@ folder.
      - not read
      - not read
      - signoff-release
+   * - release layout rebuilt (equal byte for byte to 64dfc67's), sign-off --only slack --record
+     - f81067a
+     - sign-off slack, PASS
+     - +5.1 (sign-off)
+     - 0
+     - +1.5 (sign-off, shift, FF)
+     - not read
+     - not read
+     - not read
+     - verification-checks

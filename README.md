@@ -18,8 +18,12 @@ doc/integration.rst.
 **Status: release 1.0 is commit 64dfc67, signed off.** One
 `make signoff SIGNOFF_ARGS=--release` from a fresh checkout of commit
 64dfc67 ended in SIGNOFF PASS under the release bars, with every project
-check passing (runs/signoff-release.rst). The open weaknesses below stand
-as they are.
+check passing (runs/signoff-release.rst). Since then, commits dd8eea8 and
+39199b1 add checks that close the three weaknesses of the verification
+that release 1.0 listed, on the same RTL and layout
+(runs/verification-checks.rst). They are not yet signed off: that is the
+release run of release 1.1, not yet made. The figures below are release
+1.0's.
 
 ## Targets and results
 
@@ -118,7 +122,11 @@ Closed:
 * Release 1.0: SIGNOFF PASS in the release run of commit 64dfc67
   (runs/signoff-release.rst). The earlier full sign-off of commit 4e702da
   (runs/signoff-final.rst) wrote runs/signoff.csv, which the release run's
-  record check compared against. signoff/pending has no row.
+  record check compared against. Its setup and hold slacks now hold the
+  release layout's figures (+5.06 ps, +1.531 ps), written by
+  `signoff run --only slack --record` on a rebuild equal byte for byte to
+  release 1.0 (runs/verification-checks.rst). signoff/pending and
+  tb/pending have no row.
 
 Open:
 
@@ -135,15 +143,40 @@ Open:
 * The hand-off SPEF is one extraction: the kit's RC rules have one corner,
   and sign-off, which reads the same rules, uses one extraction for every
   corner too.
-* Weaknesses found and not mended: a copy of the RTL that acknowledges the
-  FIFO flush before the write pointer is cleared passes every bench run.
-  The clear still follows one core_clk edge later and the fab_clk side
-  waits for the acknowledge to go and return, so no check at the ports
-  was found that tells the two apart; an assertion inside the drain or a
-  proof would, and neither was written. The reset sweeps check that stop
-  mode is kept after a core reset but not that wrap is kept. The lone
-  mutant that survives the sign-off draw changes a bit that no reachable
-  state sets.
+* Three weaknesses of release 1.0, each with a check on the frozen RTL
+  since commits dd8eea8 and 39199b1, to be closed by the release run of
+  release 1.1 (runs/verification-checks.rst):
+
+  * An early flush acknowledge, which no check at the ports tells apart.
+    A check bound inside the drain (make bench-internal) now asserts that
+    the acknowledge comes only with both write pointers cleared at a gated
+    edge and nothing written since, and that no word from before a flush
+    is read after it. It fails on the early-acknowledge copy and passes on
+    the RTL. The sign-off's bench counts a bind as reaching inside the
+    design, so this check runs only on the RTL in the four-state
+    simulator; the sign-off's RTL, gate-level and mutant runs leave it out.
+  * Wrap across a core reset: the bench's reset_core run now sweeps the
+    core reset over the CONTROL copy of wrap written after stop and checks
+    the overwrite, LOST, the loss marker and STATUS, and sets halt around a
+    core reset. Only the 6 of 42 edges before the copy is captured can see
+    a stale stop bit, and the halt case runs at one offset; its checks that
+    intake reopens and records flow after halt is cleared were not seen to
+    fail on a bad input.
+  * The surviving mutant, g_core[3].u_assembler.acc_q[357] stuck at 0 on
+    the input that acc_kept takes while no word leaves. The bit itself is
+    set in 10 of the 12 runs, always with a word leaving; the derivation
+    from the assembler's widths shows that while no word leaves the
+    accumulator is 0 above bit 239, and the bound check asserts that in
+    every assembler in every run of make bench-internal. No port-level
+    test can kill the mutant, and it stays a survivor of the draw.
+
+* The flush acknowledge can rise on the clear of the request before: twice
+  in reset_fab_ring, a fab reset raised the request again one core_clk
+  cycle after it fell, and the acknowledge came on the previous cleared
+  flag, with both pointers 0 and nothing written since. The order that
+  the plan asks for holds, and each run counts these cases; a first form
+  of the check that asked for a clear within the same request failed on
+  them.
 * The exceptions check notes that the hold false paths inside scan_clk in
   the shift constraints need the project's proof or an assertion. make
   shift-exceptions proves them on the routed netlist; no bench assertion
@@ -164,18 +197,23 @@ read from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, mutant and coverage checks; synthesis, floorplan, placement and the floorplan and scan rules; early sign-off of the placed DEF; clock tree, routing, ECO and the final flow checks of both modes against signoff/pending; the proof of the shift-mode false paths; equivalence of the routed netlist with the RTL |
+| `make ci` | the test command: sign-off lock, design, bench, mutant and coverage checks; the bound checks of make bench-internal; synthesis, floorplan, placement and the floorplan and scan rules; early sign-off of the placed DEF; clock tree, routing, ECO and the final flow checks of both modes against signoff/pending; the proof of the shift-mode false paths; equivalence of the routed netlist with the RTL |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds` | the flow stages; synthesis and placement are redone when their inputs' content changes |
 | `make clock-report` | insertion, skew and pulse width per region, gated share, SLVT share and utilization, at SS and FF |
 | `make scan-shift`, `make reset-x`, `make equiv` | scan shift simulation, four-state reset simulation, equivalence |
+| `make bench-internal` | the bench's twelve runs on the RTL in the four-state simulator, with the checks bound inside the drain and the word assemblers (tb/vte_internal_checks.sv) |
 | `make shift-exceptions` | proof on the routed netlist that the hold false paths of shift mode end on D pins that scan_en keeps unsampled |
 | `make handoff`, `make readback` | the hand-off views in build/handoff, and their read-back |
 | `make picture` | the layout picture by region, from the routed DEF |
 | `make signoff` | the flow to GDS, then the full `signoff run signoff/vte.toml` with every target above run beside it (SIGNOFF_ARGS takes `--record` or `--release`) |
 
+tests/cases holds the bad inputs on which the project's own checks were
+seen to fail, one script a case, each run by hand and recorded in runs/.
+
 build/ holds every result and is never committed. runs/ keeps the table of
 runs and a record of each run that decided something; runs/signoff.csv is
-the sign-off command's record of the signed-off run of commit 4e702da, and
+the sign-off command's record of the signed-off run of commit 4e702da, with
+its slacks renewed from the release layout (runs/verification-checks.rst), and
 runs/signoff-final.rst keeps its verdicts and report excerpts;
 runs/signoff-release.rst keeps the release run of release 1.0 and the two
 earlier release runs, of commits e1269a3 and f564841, which were stopped
