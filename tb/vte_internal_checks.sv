@@ -226,6 +226,11 @@ module vte_assembler_checks
 
 endmodule
 
+// BINDS
+// Only make bench-internal takes this file, on the RTL. The sign-off's bench
+// check counts a bind as reaching inside the design, so its RTL, gate-level
+// and mutant runs leave these checks out, and a flat netlist has no drain or
+// assembler module to bind to.
 bind vte_drain vte_drain_checks u_drain_checks (
   .clk                (clk),
   .clk_free           (clk_free),
