@@ -62,7 +62,7 @@ Checks added
        release, then halt cleared: intake reopens and records of the new
        epoch come out of the drain.
      - bench run reset_core
-     - none of its own (see below)
+     - tests/cases/halt_*.sh (see below)
 
 The checks bound inside the drain and the assemblers (tb/vte_internal_
 checks.sv) cannot join the sign-off's bench. Its bench check counts a
@@ -158,10 +158,41 @@ the 42 edges. The bad copy comes up from power-up in the four-state
 simulator, which takes the else arm of the hold on an unknown bit; it was
 not run in a two-state simulator.
 
-The halt case has no bad input of its own. On throwaway copies its check
-that ready stays low through the reset failed; its checks that intake
-reopens and that records reach the drain after halt is cleared were not
-seen to fail. It runs at one reset offset only.
+The halt case's checks each fail on a bad copy of their own, in
+tests/cases. The copy sweep ahead of the halt case runs nearly the same
+steps (halt, core reset, STATUS), and the bench prints only its first 40
+errors, so each fault acts only after a reset that found halt set or
+reached, and each script judges only its own check's line:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - script
+     - fault in the copy
+     - failing line
+   * - halt_waits_for_drain.sh
+     - halted waits on the packer's busy term instead of the bank flag
+     - ``halt set ahead of a core reset: STATUS reads 06, not halted``
+   * - halt_core_reset_status.sh
+     - halted is shown only for a halt newly set, by a flag with no reset
+     - ``core reset with halt set: STATUS reads 02 after the release, not
+       halted``
+   * - halt_core_reset_held.sh
+     - halt is held over the first clearing copy after a reset that found
+       halt set
+     - ``core reset with halt set: intake stayed closed after halt was
+       cleared`` and ``... nothing accepted after halt was cleared``
+   * - halt_core_reset_drain.sh
+     - after a core reset that comes up halted the packer sees no free
+       FIFO slot until the next core reset
+     - ``core reset with halt set: no record of epoch 394 decoded from the
+       drain after halt was cleared``
+
+The check that ready stays low through the reset shares its message with
+the copy sweep, so no script can tell the two apart; it failed on a
+throwaway copy while the case was written. The halt case runs at one
+reset offset only.
 
 The accumulator survivor
 ------------------------

@@ -159,9 +159,7 @@ Open:
     core reset over the CONTROL copy of wrap written after stop and checks
     the overwrite, LOST, the loss marker and STATUS, and sets halt around a
     core reset. Only the 6 of 42 edges before the copy is captured can see
-    a stale stop bit, and the halt case runs at one offset; its checks that
-    intake reopens and records flow after halt is cleared were not seen to
-    fail on a bad input.
+    a stale stop bit, and the halt case runs at one offset.
   * The surviving mutant, g_core[3].u_assembler.acc_q[357] stuck at 0 on
     the input that acc_kept takes while no word leaves. The bit itself is
     set in 10 of the 12 runs, always with a word leaving; the derivation
