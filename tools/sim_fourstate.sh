@@ -14,13 +14,16 @@ endmodule
 MODEL
 
 # SOURCES
-# The RTL and bench files are read from design.json. RTL_DIR takes a copy of
+# The RTL and bench files are read from design.json, or from the file that
+# DESIGN_JSON names (an ECO's patched copies). RTL_DIR takes a copy of
 # the RTL in place of rtl/, for the bad-input cases, and BENCH_EXTRA adds
 # files to the bench that the sign-off's bench does not take.
 rtl_dir=${RTL_DIR:-rtl}
-python3 - "$rtl_dir" ${BENCH_EXTRA:-} > "$work/files.f" <<'LIST' || { echo "FOURSTATE FAIL: design.json unreadable"; exit 1; }
-import json, sys
-design = json.load(open("design.json"))
+design_json=${DESIGN_JSON:-design.json}
+[ -e "$design_json" ] || { echo "FOURSTATE FAIL: missing $design_json"; exit 1; }
+DESIGN_JSON="$design_json" python3 - "$rtl_dir" ${BENCH_EXTRA:-} > "$work/files.f" <<'LIST' || { echo "FOURSTATE FAIL: design.json unreadable"; exit 1; }
+import json, os, sys
+design = json.load(open(os.environ["DESIGN_JSON"]))
 rtl_dir = sys.argv[1]
 bench = design["bench"]["files"]
 for name in [f for f in bench if f.startswith("model/fakeram")]:
@@ -30,7 +33,8 @@ for name in design["files"]:
 print("ICG_MODEL")
 for name in [f for f in bench if not f.startswith("model/fakeram")] + sys.argv[2:]:
     print(name)
-print("+incdir+tb")
+for folder in sorted({os.path.dirname(f) or "." for f in bench if f.endswith(".sv")}):
+    print("+incdir+" + folder)
 LIST
 sed -i "s|^ICG_MODEL$|$work/icg_model.sv|" "$work/files.f"
 for file in $(grep -v '^+' "$work/files.f"); do
@@ -39,9 +43,9 @@ done
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=($(python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))'))
+  tests=($(python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("'"$design_json"'"))["bench"]["plusargs"]))'))
 fi
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+period=$(python3 -c 'import json; print(json.load(open("'"$design_json"'"))["clocks"][0]["period_ns"])')
 failed=0
 for test in "${tests[@]}"; do
   log="$work/$test.log"

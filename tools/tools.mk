@@ -32,4 +32,4 @@ SCAN_SHIFT = THREADS=$(THREADS) WORK=$(BUILD)/scan_shift tools/scan_shift.sh
 
 # FOUR-STATE BENCH
 # The bench on the RTL in the four-state simulator; BENCH_EXTRA adds files.
-BENCH_FOURSTATE = POPPY_WORK=$(BUILD)/bench_internal tools/sim_fourstate.sh
+BENCH_FOURSTATE = POPPY_WORK=$(BUILD)/bench_internal DESIGN_JSON=$(DESIGN_JSON) tools/sim_fourstate.sh
