@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 """Reads the closing lines of the checks bound inside the drain and the word
 assemblers, in the log of every bench run, and fails unless each run shows
-every check bound, with work done and no failure."""
+every check bound, with work done and no failure. Each run must also end in
+BENCH PASS, unless the pending list names it as a miss of the bench, in
+which case it must end in BENCH FAIL."""
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -17,14 +20,18 @@ ASSEMBLER = re.compile(
 CORES = 4
 
 
-def check_log(path):
+def check_log(path, listed):
     problems = []
     drains = []
     assemblers = {}
+    verdicts = []
     if not path.is_file():
         return [f"no log {path}"], None
     for line in path.read_text(errors="replace").splitlines():
         line = line.strip()
+        if line == "BENCH PASS" or line.startswith("BENCH FAIL"):
+            verdicts.append(line)
+            continue
         if not line.startswith("CHECKS"):
             continue
         match = DRAIN.match(line)
@@ -40,6 +47,12 @@ def check_log(path):
             continue
         problems.append(f"unparsed line: {line}")
 
+    if len(verdicts) != 1:
+        problems.append(f"{len(verdicts)} bench verdict lines, expected 1")
+    elif listed and verdicts[0] == "BENCH PASS":
+        problems.append("passes, but the pending list names it as a miss: remove the row")
+    elif not listed and verdicts[0] != "BENCH PASS":
+        problems.append(f"{verdicts[0]}, and the pending list does not name it")
     if len(drains) != 1:
         problems.append(f"{len(drains)} drain lines, expected 1 (check not bound?)")
         drain = None
@@ -73,25 +86,41 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("logs", help="folder of the run logs, one RUN.log a run")
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--pending", help="pending list whose NAME:bench:run/test=RUN rows name listed misses")
+    parser.add_argument("--name", default="vte", help="the configuration's name, as the pending rows give it")
     args = parser.parse_args()
+
+    listed_runs = set()
+    if args.pending:
+        for line in Path(args.pending).read_text().splitlines():
+            key = line.split("#", 1)[0].split()
+            if key:
+                match = re.fullmatch(r"([^:]+):bench:run/test=(\S+)", key[0])
+                if match and fnmatch.fnmatchcase(args.name, match.group(1)):
+                    listed_runs.add(match.group(2))
 
     design = json.loads(Path(args.design).read_text())
     runs = [plusargs.split("=", 1)[1] for plusargs in design["bench"]["plusargs"]]
     failed = False
     earlier_total = 0
     for run in runs:
-        problems, drain = check_log(Path(args.logs) / f"{run}.log")
+        problems, drain = check_log(Path(args.logs) / f"{run}.log", run in listed_runs)
         if problems:
             failed = True
             for problem in problems:
                 print(f"FAIL {run}: {problem}")
         else:
             earlier_total += drain[1]
+            listed = ", bench fails as listed in the pending list" if run in listed_runs else ""
             print(f"PASS {run}: drain {drain[0]} acknowledges ({drain[1]} on an earlier clear), "
-                  f"{drain[4]} reads; four assemblers bound")
+                  f"{drain[4]} reads; four assemblers bound{listed}")
     print(f"acknowledges on the clear of an earlier request: {earlier_total}")
     if failed:
         print("INTERNAL CHECKS FAIL")
+        return 1
+    unknown = sorted(listed_runs - set(runs))
+    if unknown:
+        print(f"INTERNAL CHECKS FAIL: pending rows name runs the bench does not have: {unknown}")
         return 1
     print(f"INTERNAL CHECKS PASS: {len(runs)} runs")
     return 0

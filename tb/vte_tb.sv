@@ -85,8 +85,8 @@ module vte_tb;
   longint window_to = -1;
   longint window_records = 0;
   longint window_elements = 0;
-  int record_style = 0;       // 0 random, 1 full predicate, 2 mask coder sweep
-  int beat_style = 0;         // 0 mixed, 1 strided gather of 8, 2 longest deltas
+  int record_style = 0;       // 0 random, 1 full predicate, 2 mask coder sweep, 3 longest literal mask
+  int beat_style = 0;         // 0 mixed, 1 strided gather of 8, 2 longest deltas, 3 eight deltas of seven groups
   int drain_mode = 1;         // 0 stalled, 1 always ready, 2 random, 3 long stalls
   int drain_percent = 50;
   bit drain_override = 0;     // a test drives drain_ready itself
@@ -302,6 +302,9 @@ module vte_tb;
     if (record_style == 1) begin
       r.vlen = 8'd64;
       r.pred = '1;
+    end else if (record_style == 3) begin
+      r.vlen = 8'd64;
+      r.pred = 64'h5555_5555_5555_5555 << $urandom_range(0, 1);
     end else if (record_style == 2 || $urandom_range(0, 1) == 0) begin
       r = sweep_record(c);
     end
@@ -311,6 +314,7 @@ module vte_tb;
   function automatic beat_t next_beat(int c);
     beat_t b;
     logic [47:0] previous;
+    logic [47:0] delta;
     int style;
     b.addr = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
               $urandom, $urandom};
@@ -329,6 +333,16 @@ module vte_tb;
         previous = gather_address[c];
         for (int j = 0; j < 8; j++) begin
           previous = random_address(previous, $urandom_range(0, 2) == 2 ? 4 : $urandom_range(0, 1));
+          b.addr[48 * j +: 48] = previous;
+        end
+        gather_address[c] = previous;
+      end
+      3: begin
+        previous = gather_address[c];
+        b.count = 4'd8;
+        for (int j = 0; j < 8; j++) begin
+          delta = {2'b01, 14'($urandom), $urandom};
+          previous += $urandom_range(0, 1) ? delta : -delta;
           b.addr[48 * j +: 48] = previous;
         end
         gather_address[c] = previous;

@@ -78,6 +78,7 @@ package vte_tb_pkg;
     scoreboard reference;           // the buffer's scoreboard, for the drain's resync
     longint word_map [int];         // decoder word index to the reference's word index
     int sync_word[CORES];           // core word in which the last sync item started, -1 for none
+    int sync_gaps [int];            // count of sync-to-sync distances in core words
 
     function new(string name);
       this.name = name;
@@ -127,6 +128,7 @@ package vte_tb_pkg;
       end
       gap = e.core_word - sync_word[c];
       if (e.kind == EVENT_SYNC) begin
+        sync_gaps[gap] = sync_gaps.exists(gap) ? sync_gaps[gap] + 1 : 1;
         if (gap < 9 || gap > 17)
           fail($sformatf("%s core %0d: sync item in core word %0d, %0d words after the sync item of word %0d", name, c,
                          e.core_word, gap - 1, sync_word[c]));

@@ -63,6 +63,28 @@ task automatic read_lost(output longint value);
   end
 endtask
 
+task automatic report_sync_gaps(scoreboard sb);
+  string histogram;
+  int low;
+  int high;
+  int total;
+  int over;
+  histogram = "";
+  low = -1;
+  high = -1;
+  total = 0;
+  over = 0;
+  foreach (sb.sync_gaps[gap]) begin
+    if (low < 0) low = gap;
+    high = gap;
+    total += sb.sync_gaps[gap];
+    if (gap > 17) over += sb.sync_gaps[gap];
+    histogram = {histogram, $sformatf(" %0d:%0d", gap, sb.sync_gaps[gap])};
+  end
+  $display("sync distances in core words (%s): %0d intervals, min %0d, max %0d, %0d above 17, histogram%s", sb.name,
+           total, low, high, over, histogram);
+endtask
+
 // TESTS
 
 task automatic test_workload();
@@ -134,7 +156,17 @@ task automatic test_gathers();
   beat_style = 0;
   traffic(60, 60);
   cycles(1000);
+
+  // longest segments on every core, one word leaving each assembler per cycle
+  buffer_sb.sync_gaps.delete();
+  drain_sb.sync_gaps.delete();
+  record_style = 3;
+  beat_style = 3;
+  traffic(100, 100);
+  cycles(3000);
   settle(4000);
+  report_sync_gaps(buffer_sb);
+  report_sync_gaps(drain_sb);
 endtask
 
 task automatic test_wrap();
