@@ -147,3 +147,50 @@ top-level testbench.
      - The fab_clk output stage keeps a presented word until drain_ready
        takes it. Only fab_rst_n clears it.
      - bench run reset_core with drain back-pressure
+
+ECO 1
+-----
+
+The sync spacing ECO (doc/eco-sync.rst) changes the architecture's rule on
+sync items, so its design went through the same review before the patch.
+The review worked from the requirements, the plan, the ECO's design and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The design moved the bench's spacing bounds to 5 to 16 words, but
+       only the RTL had a patch. The released bench fails the patched RTL
+       in every run (latency: sync items 5 words apart, below its 9).
+     - medium
+     - eco/tb.patch moves the bench's bounds to 5 to 16 words.
+     - the ECO's bench, all twelve runs
+   * - E2
+     - The latency bound of at most 10 edges with at most two stalls was
+       false: a partial word that leaves by age drops the fill below 240,
+       so stalls can come four edges apart (a traced case: 11 edges, 3
+       stalls, distance 14).
+     - medium
+     - The bound is on words leaving (at most 9, by an exhaustive search
+       over the assembler's rules), so sync items start T + 1 to T + 10
+       words apart: 5 to 14 at T = 4, 18 at T = 8.
+     - bench run gathers (saturated), ECO's bench
+   * - E3
+     - The cost was given as under 1% of the payload. Under sparse traffic
+       a sync item often fills a word of its own, and one comes every 5
+       words instead of every 9 (latency run: 76 words against 69).
+     - low
+     - Both costs are stated.
+     - doc/eco-sync.rst, Change
+   * - E4
+     - The design named NOR3xp33 and NOR2xp33, which the flow bars; the
+       script places NOR3x1 and NOR2x1.
+     - low
+     - The design names the cells the script places.
+     - flow/eco_sync.tcl

@@ -207,12 +207,17 @@ count of the address elements before it (modulo 4096), 27 bits in all. It
 sets L, C and P to zero for every element that follows it.
 
 Each core's stream starts with a sync item after reset. After that a sync
-item follows once eight or more of the core's words have been written since
+item follows once four or more of the core's words have been written since
 the word in which its previous sync item started. A sync item goes in only
 between beats, so the beat that follows it is coded from the zero state.
-No more than 16 of a core's words lie between the words in which two of its
-consecutive sync items start. No sync item is sent because of a loss (see
-Trace buffer and loss).
+No more than 15 of a core's words lie between the words in which two of its
+consecutive sync items start, so a sync item starts in at least one of any
+16 consecutive words. No sync item is sent because of a loss (see Trace
+buffer and loss).
+
+This is the rule of ECO 1 (doc/eco-sync.rst). Release 1.0 asked for the
+sync item after eight words and allowed 16 words between, one more than
+the architecture's bound, and under saturated gathers it left up to 17.
 
 Segments
 ~~~~~~~~
