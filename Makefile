@@ -1,9 +1,30 @@
 BUILD := build
-RTL := rtl/vte_pkg.sv $(filter-out rtl/vte_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RELEASE_RTL := rtl/vte_pkg.sv $(filter-out rtl/vte_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/func.sdc constraints/shift.sdc
 THREADS ?= 2
 
+# LAYOUT
+# release builds release 1.0 from rtl/ through the whole flow. eco1 takes
+# release 1.0's routed database, in RELEASE_BUILD, through ECO 1
+# (doc/eco-sync.rst): its RTL and bench are copies under $(BUILD)/src with
+# the patches in eco/ applied, and synthesis of that RTL is the reference
+# for equivalence. make eco1 and make signoff-eco1 set this up.
+LAYOUT ?= release
+ifeq ($(LAYOUT),release)
+RTL_DIR := rtl
+DESIGN_JSON := design.json
 SIGNOFF_CONFIG ?= signoff/vte.toml
+SIGNOFF_NAME := vte
+else ifeq ($(LAYOUT),eco1)
+RELEASE_BUILD ?= build
+RTL_DIR := $(BUILD)/src/rtl
+DESIGN_JSON := $(BUILD)/src/design.json
+SIGNOFF_CONFIG ?= signoff/vte_eco1.toml
+SIGNOFF_NAME := vte_eco1
+else
+$(error unknown LAYOUT $(LAYOUT), release or eco1)
+endif
+RTL := $(patsubst rtl/%,$(RTL_DIR)/%,$(RELEASE_RTL))
 
 .PHONY: all synth sdc-check clean
 
@@ -23,7 +44,7 @@ endef
 
 SYNTH_INPUTS := $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk
 
-$(BUILD)/synth/inputs.sha256: FORCE
+$(BUILD)/synth/inputs.sha256: $(RTL) FORCE
 	$(call stamp,$(SYNTH_INPUTS))
 
 # SYNTHESIS
@@ -49,6 +70,25 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/signoff-early
 
 FORCE:
+
+# ECO SOURCES
+# The patches of eco/ are applied to fresh copies of rtl/ and tb/ whenever
+# either changes in content.
+ifneq ($(LAYOUT),release)
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+$(BUILD)/src/sources.sha256: FORCE
+	$(call stamp,$(ECO_PATCHES) $(RELEASE_RTL) $(sort $(wildcard tb/*)) design.json scripts/patched_design.py)
+
+$(BUILD)/src/applied: $(BUILD)/src/sources.sha256
+	rm -rf $(BUILD)/src/rtl $(BUILD)/src/tb
+	cp -r rtl tb $(BUILD)/src/
+	for patch in $(ECO_PATCHES); do patch -d $(BUILD)/src -p1 --quiet < $$patch || exit 1; done
+	python3 scripts/patched_design.py $(BUILD)/src --out $(BUILD)/src/design.json
+	touch $@
+
+$(RTL) $(DESIGN_JSON): $(BUILD)/src/applied ;
+endif
 
 # LAYOUT
 # Floorplan with scan flops, taps and supply grid, then placement. The
@@ -136,9 +176,19 @@ $(PNR_DIR)/7_eco_func2.odb: $(PNR_DIR)/7_eco_func.odb $(ECO_INPUTS)
 	ECO_STEP=func2 PNR_THREADS=$(PNR_THREADS) $(PNR) flow/eco.tcl \
 		> $(PNR_DIR)/7_eco_func2.log 2>&1 || { tail -n 30 $(PNR_DIR)/7_eco_func2.log; exit 1; }
 
+ifeq ($(LAYOUT),release)
 $(PNR_DIR)/final.odb: $(PNR_DIR)/7_eco_func2.odb $(ECO_INPUTS)
 	ECO_STEP=shift PNR_THREADS=$(PNR_THREADS) SHIFT_SDC_FILE=$(abspath constraints/shift.sdc) $(PNR) flow/eco.tcl \
 		> $(PNR_DIR)/7_eco_shift.log 2>&1 || { tail -n 30 $(PNR_DIR)/7_eco_shift.log; exit 1; }
+else
+# ECO 1 starts from release 1.0's final database, which must already be
+# built in RELEASE_BUILD, and writes the same files as the release flow.
+$(PNR_DIR)/final.odb: $(RELEASE_BUILD)/pnr/final.odb flow/eco_sync.tcl flow/settings.tcl flow/corners.tcl \
+		constraints/func.sdc
+	@mkdir -p $(PNR_DIR)
+	START_DIR=$(abspath $(RELEASE_BUILD)/pnr) PNR_THREADS=$(PNR_THREADS) $(PNR) flow/eco_sync.tcl \
+		> $(PNR_DIR)/eco_sync.log 2>&1 || { tail -n 30 $(PNR_DIR)/eco_sync.log; exit 1; }
+endif
 
 $(PNR_DIR)/final.def $(PNR_DIR)/final.spef $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
 
@@ -171,7 +221,7 @@ equiv: $(EQUIV_NETLIST)
 
 reset-x: $(BUILD)/synth/vte.v
 	@status=0; \
-	$(RESET_X) rtl || status=1; \
+	$(RESET_X) rtl $(RTL_DIR) || status=1; \
 	$(RESET_X) netlist $(BUILD)/synth/vte.v || status=1; \
 	exit $$status
 
@@ -188,9 +238,10 @@ reset-x: $(BUILD)/synth/vte.v
 INTERNAL_CHECKS := tb/vte_internal_checks.sv
 
 .PHONY: bench-internal
-bench-internal:
+bench-internal: $(RTL) $(DESIGN_JSON)
 	-BENCH_EXTRA=$(INTERNAL_CHECKS) $(BENCH_FOURSTATE)
-	python3 scripts/check_internal_runs.py $(BUILD)/bench_internal --pending signoff/pending
+	python3 scripts/check_internal_runs.py $(BUILD)/bench_internal --design $(DESIGN_JSON) \
+		--pending signoff/pending --name $(SIGNOFF_NAME)
 
 # FLOW CHECKS
 # The final database is read once more with its parasitics at both corners,
@@ -222,6 +273,29 @@ early-check: $(PNR_DIR)/2_place.def
 
 ci: bench-check bench-internal check-floorplan early-check flow-check shift-exceptions
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/final.v
+	$(MAKE) eco1-ci
+
+# ECO 1
+# eco1 builds the ECO's layout in $(BUILD)/eco1 from the release layout in
+# $(BUILD); eco1-ci adds its checks for CI (the bench on the patched RTL,
+# the bound checks, the flow checks, the shift exceptions and equivalence
+# with the patched RTL); signoff-eco1 is make signoff on the ECO's layout.
+ECO1_MAKE = $(MAKE) BUILD=$(BUILD)/eco1 LAYOUT=eco1 RELEASE_BUILD=$(BUILD)
+
+.PHONY: eco1 eco1-ci signoff-eco1 eco1-bench-check
+
+eco1: $(PNR_DIR)/final.odb
+	$(ECO1_MAKE) synth gds
+
+eco1-ci: eco1
+	$(ECO1_MAKE) eco1-bench-check bench-internal flow-check shift-exceptions
+	$(ECO1_MAKE) equiv EQUIV_NETLIST=$(BUILD)/eco1/pnr/final.v
+
+eco1-bench-check: $(RTL) $(DESIGN_JSON)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(RELEASE_BUILD) --only lock,design,bench --out $(BUILD)/signoff-ci
+
+signoff-eco1: eco1
+	$(ECO1_MAKE) signoff
 
 # SIGNOFF_ARGS takes --record, which writes runs/signoff.csv, or --release.
 SIGNOFF_ARGS ?=
@@ -240,8 +314,15 @@ project-checks:
 	$(MAKE) -j1 $(PROJECT_CHECKS)
 	$(MAKE) -j1 equiv EQUIV_NETLIST=$(PNR_DIR)/final.v
 
+ifeq ($(LAYOUT),release)
+SIGNOFF_BUILD := $(BUILD)
+else
+SIGNOFF_BUILD := $(RELEASE_BUILD)
+endif
+
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/vte
+	signoff run $(SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+		--out $(BUILD)/signoff/$(SIGNOFF_NAME)
 
 # SCAN SHIFT
 # Shifts a random pattern through all chains of a netlist in shift mode and
@@ -251,7 +332,11 @@ signoff-run:
 # another netlist (the routed one, say), and SCAN_CHAINS the order it was
 # stitched with.
 SCAN_PLACED_NETLIST := $(BUILD)/scan_shift/2_place.v
+ifeq ($(LAYOUT),release)
 SCAN_NETLIST ?= $(SCAN_PLACED_NETLIST)
+else
+SCAN_NETLIST ?= $(PNR_DIR)/final.v
+endif
 SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 
 .PHONY: scan-shift
