@@ -277,9 +277,11 @@ ci: bench-check bench-internal check-floorplan early-check flow-check shift-exce
 
 # ECO 1
 # eco1 builds the ECO's layout in $(BUILD)/eco1 from the release layout in
-# $(BUILD); eco1-ci adds its checks for CI (the bench on the patched RTL,
-# the bound checks, the flow checks, the shift exceptions and equivalence
-# with the patched RTL); signoff-eco1 is make signoff on the ECO's layout.
+# $(BUILD); eco1-ci adds its checks for CI (the sign-off's bench, mutant
+# and coverage checks on the patched RTL and bench, which the release's
+# configuration cannot measure while its gathers run fails, then the bound
+# checks, the flow checks, the shift exceptions and equivalence with the
+# patched RTL); signoff-eco1 is make signoff on the ECO's layout.
 ECO1_MAKE = $(MAKE) BUILD=$(BUILD)/eco1 LAYOUT=eco1 RELEASE_BUILD=$(BUILD)
 
 .PHONY: eco1 eco1-ci signoff-eco1 eco1-bench-check
@@ -292,7 +294,7 @@ eco1-ci: eco1
 	$(ECO1_MAKE) equiv EQUIV_NETLIST=$(BUILD)/eco1/pnr/final.v
 
 eco1-bench-check: $(RTL) $(DESIGN_JSON)
-	signoff run $(SIGNOFF_CONFIG) -D build=$(RELEASE_BUILD) --only lock,design,bench --out $(BUILD)/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) -D build=$(RELEASE_BUILD) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 
 signoff-eco1: eco1
 	$(ECO1_MAKE) signoff

@@ -126,6 +126,8 @@ workload = "test=workload"
 [frozen]
 start = "$build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["g_core[0].u_assembler._08450_", "g_core[1].u_assembler._06454_", "g_core[2].u_assembler._08830_",
+          "g_core[2].u_assembler._08832_", "g_core[3].u_assembler._08268_"]
 reason = "a functional change of the sync request threshold in the four word assemblers: the comparator cells that drove sync_request_q/D are removed and two gates a core take their place; nothing else of release 1.0 may move"
 
 [[goal]]
