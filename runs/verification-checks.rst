@@ -6,8 +6,9 @@ that acknowledges the FIFO flush before the write pointer is cleared passed
 every bench run, the reset sweeps checked stop mode across a core reset but
 not wrap, and one mutant of the sign-off's draw survived on a claim without
 a check. We closed them with new checks on the frozen RTL (commit b74b315,
-unchanged), in commits dd8eea8 and 39199b1. No new check fails on the
-frozen RTL, so there is no ECO and tb/pending has no row.
+unchanged), in commits dd8eea8 and 39199b1. None of these checks fails on
+the frozen RTL. A later stress phase of the gathers run did fail on it
+(sync spacing); that miss and its ECO are in runs/eco-sync.rst.
 
 The runs below were made on a 15-core host, at the head of main after
 commit 39199b1 unless the text says otherwise. The four-state runs are

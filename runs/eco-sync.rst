@@ -1,0 +1,84 @@
+ECO 1, sync spacing: the miss and the first build
+==================================================
+
+The miss
+--------
+
+A probe copy of the RTL, changed only in the drain's free count early in
+its run, printed a sync item 17 words after the previous one in the
+reset_core run. Its traffic history differed from the released runs, so a
+stress phase was added to the gathers run (commit 46cdee1): 3000 cycles of
+8-element gathers of the longest deltas and records of the longest mask
+code on every core, with the histogram of sync distances printed. On the
+frozen RTL (commit b74b315):
+
+.. code-block:: text
+
+   sync distances in core words (buffer): 703 intervals, min 11, max 18,
+   135 above 17, histogram 11:1 12:2 13:1 14:2 15:1 16:1 17:560 18:135
+   ERROR at 2242.500 ns: buffer core 0: sync item in core word 1757,
+   17 words after the sync item of word 1739
+
+The sign-off's bench and its gate-level runs of both netlists fail the
+same way (four-state run above, the sign-off's run at 2253.5 ns). The
+gathers runs stand in signoff/pending. A trace of the assembler showed the
+cause that doc/eco-sync.rst sets out: the request at eight words, then up
+to nine more words while the sync item waits for a beat start, passes the
+slice and merge stages and the assembler stalls.
+
+ECO 1 was designed and reviewed (doc/eco-sync.rst, doc/design_review.rst
+rows E1 to E4) before its patches were written.
+
+The build
+---------
+
+Run: `make eco1` and `make eco1-ci` at commit a391192 on a 15-core host,
+from the release layout rebuilt in build/ (equal byte for byte to release
+1.0: final.def 4a299f67f5e69f77e9ab6a7cfe494ca6, final.v
+982bf0a7c3dd4037971fe1e4d95d5c4f). The ECO step ran in about a minute.
+
+.. code-block:: text
+
+   Before ECO, ss: setup WNS 10.1 ps, TNS 0.0 ps; hold WNS 24.3 ps, TNS 0.0 ps
+   Before ECO, ff: setup WNS 108.7 ps, TNS 0.0 ps; hold WNS 8.6 ps, TNS 0.0 ps
+   Removed cells: g_core\[0\].u_assembler._08450_ g_core\[1\].u_assembler._06454_
+     g_core\[2\].u_assembler._08832_ g_core\[2\].u_assembler._08830_ g_core\[3\].u_assembler._08268_
+   Added cells: eco_sync_request_any_0 eco_sync_request_0 ... eco_sync_request_any_3 eco_sync_request_3
+   Router DRC violations: 0
+   After ECO, extracted, ss: setup WNS 10.1 ps, TNS 0.0 ps; hold WNS 24.3 ps, TNS 0.0 ps
+   After ECO, extracted, ff: setup WNS 108.7 ps, TNS 0.0 ps; hold WNS 8.6 ps, TNS 0.0 ps
+
+The new gates sit beside their flops, and the request paths keep 106 to
+155 ps of setup slack at SS. The flow checks of both modes read the same
+figures as release 1.0's (shift hold +3.1 ps at FF, shift setup +566.6 ps
+at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check on the ECO's layout
+     - result
+   * - sign-off lock, design, bench on signoff/vte_eco1.toml
+     - pass, bench 18 of 18 (gathers: distances 5 to 13, none above 16)
+   * - make bench-internal on the patched RTL and bench
+     - pass, 12 runs
+   * - make flow-check, make shift-exceptions
+     - pass
+   * - make equiv, routed ECO netlist against the patched RTL
+     - EQUIVALENT (eqcheck exit 0, 34 s)
+   * - sign-off equiv and rtl
+     - pass (20,619 registers' next states proved)
+   * - sign-off frozen
+     - ports, pins, pin order, outline and clock tree unchanged; placement
+       lists the five removed comparator cells, which the [frozen] table
+       now names as its exception
+
+The bench figures of the patched design: records per cycle 4.000,
+addresses per lane per cycle 1.000, record latency 10 cycles (the ECO's
+sign-off bench at commit a391192); the latency run writes 75 words where
+the released design writes 69.
+
+Not run yet on the ECO's layout: the whole sign-off (slack, power, IR,
+DRC, LVS, gate-level runs, mutants and the rest), which is the release run
+of release 1.1, and the project's clock report, hand-off views, read-back,
+reset X and scan shift simulations.

@@ -12,8 +12,8 @@ and `shift`.
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review of the plan is doc/design_review.rst, the
-clock trunk as built is doc/trunk.rst, and chip integration is in
-doc/integration.rst.
+clock trunk as built is doc/trunk.rst, chip integration is in
+doc/integration.rst, and ECO 1 on release 1.0 is doc/eco-sync.rst.
 
 **Status: release 1.0 is commit 64dfc67, signed off.** One
 `make signoff SIGNOFF_ARGS=--release` from a fresh checkout of commit
@@ -21,9 +21,15 @@ doc/integration.rst.
 check passing (runs/signoff-release.rst). Since then, commits dd8eea8 and
 39199b1 add checks that close the three weaknesses of the verification
 that release 1.0 listed, on the same RTL and layout
-(runs/verification-checks.rst). They are not yet signed off: that is the
-release run of release 1.1, not yet made. The figures below are release
-1.0's.
+(runs/verification-checks.rst). A saturated phase added to the bench's
+gathers run (commit 46cdee1) then showed that release 1.0 breaks the rule
+on sync item spacing by one word; that miss stands in signoff/pending.
+ECO 1 (doc/eco-sync.rst, reviewed before its patch) mends it on release
+1.0's routed database: `make eco1` builds it, its netlist is proved equal
+to the patched RTL, and its bench and flow checks pass
+(runs/eco-sync.rst). Neither the new checks nor the ECO is signed off yet:
+that is the release run of release 1.1, on the ECO's layout, not yet made.
+The figures below are release 1.0's unless a row says otherwise.
 
 ## Targets and results
 
@@ -34,6 +40,7 @@ from its report.json. RTL is frozen at commit b74b315.
 | target | limit | measured | check |
 |---|---|---|---|
 | records per cycle, four cores | at least 4.0 | 4.000 | sign-off bench (run workload) |
+| sync item spacing (architecture: one in every 16 words of a core) | at most 15 words between consecutive sync items | release 1.0: up to 17 under saturated gathers (a miss, signoff/pending); ECO 1: 4 to 12 (sign-off bench of commit a391192) | sign-off bench (run gathers) |
 | addresses per lane per cycle, four cores gathering | at least 1.0 | 1.000 | sign-off bench (run workload) |
 | record latency without contention | at most 12 cycles | 10 | sign-off bench (run latency) |
 | setup, func and shift, SS | 0 ps | +5.1 ps, an SRAM read into the drain's memory (func); shift +568.2 ps | sign-off slack |
@@ -125,11 +132,26 @@ Closed:
   record check compared against. Its setup and hold slacks now hold the
   release layout's figures (+5.06 ps, +1.531 ps), written by
   `signoff run --only slack --record` on a rebuild equal byte for byte to
-  release 1.0 (runs/verification-checks.rst). signoff/pending and
-  tb/pending have no row.
+  release 1.0 (runs/verification-checks.rst). signoff/pending lists only
+  the sync spacing miss found since (below).
 
 Open:
 
+* Sync item spacing in release 1.0: under saturated 8-element gathers of
+  the longest deltas and records of the longest mask code, consecutive
+  sync items of a core start up to 18 words apart (17 words between,
+  where release 1.0's plan allowed 16 and the architecture 15), in 135 of
+  703 intervals of the gathers run, on the RTL and on both netlists. The
+  runs stay in as listed misses (signoff/pending). ECO 1 moves the sync
+  request from eight words to four (doc/eco-sync.rst), which keeps the
+  distance at 5 to 14 words under any traffic, and at 5 to 13 in the
+  bench. The ECO's sign-off is the release run of release 1.1, not yet
+  made; so far its bench, bound checks, flow checks, shift exceptions and
+  equivalence with the patched RTL pass (runs/eco-sync.rst). The bound of
+  14 rests on an exhaustive search over a model of the assembler that the
+  project does not keep, and on the bench, not on a proof. Under sparse
+  traffic the ECO costs about 10% of the buffer's history (a sync item
+  every 5 words instead of every 9).
 * The margins are thin: setup +5.1 ps on an SRAM read into the drain and
   hold +1.5 ps on a core input in shift at FF, both in sign-off's reading
   in the release run of commit 64dfc67. The SRAM read paths lost about
@@ -195,7 +217,7 @@ read from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, mutant and coverage checks; the bound checks of make bench-internal; synthesis, floorplan, placement and the floorplan and scan rules; early sign-off of the placed DEF; clock tree, routing, ECO and the final flow checks of both modes against signoff/pending; the proof of the shift-mode false paths; equivalence of the routed netlist with the RTL |
+| `make ci` | the test command: sign-off lock, design, bench, mutant and coverage checks; the bound checks of make bench-internal; synthesis, floorplan, placement and the floorplan and scan rules; early sign-off of the placed DEF; clock tree, routing, ECO and the final flow checks of both modes against signoff/pending; the proof of the shift-mode false paths; equivalence of the routed netlist with the RTL; then ECO 1 with its sign-off lock, design, bench, mutant and coverage checks (which the release's configuration cannot measure while its gathers run fails), bound checks, flow checks, shift exceptions and equivalence with the patched RTL |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds` | the flow stages; synthesis and placement are redone when their inputs' content changes |
 | `make clock-report` | insertion, skew and pulse width per region, gated share, SLVT share and utilization, at SS and FF |
 | `make scan-shift`, `make reset-x`, `make equiv` | scan shift simulation, four-state reset simulation, equivalence |
@@ -204,6 +226,7 @@ read from `$FLOW_HOME/platforms/asap7`.
 | `make handoff`, `make readback` | the hand-off views in build/handoff, and their read-back |
 | `make picture` | the layout picture by region, from the routed DEF |
 | `make signoff` | the flow to GDS, then the full `signoff run signoff/vte.toml` with every target above run beside it (SIGNOFF_ARGS takes `--record` or `--release`) |
+| `make eco1`, `make signoff-eco1` | ECO 1 on the release layout in build/eco1 (patched RTL and bench in build/eco1/src, synthesis of the patched RTL, the scripted ECO step, GDS), and `make signoff` on it with signoff/vte_eco1.toml |
 
 tests/cases holds the bad inputs on which the project's own checks were
 seen to fail, one script a case, each run by hand and recorded in runs/.
