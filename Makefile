@@ -307,6 +307,16 @@ SIGNOFF_JOBS ?= 6
 # the GDS, so it starts as soon as those exist, and the project's own checks
 # run beside it, one after another. make fails if either fails.
 PROJECT_CHECKS := bench-internal handoff readback picture clock-report reset-x scan-shift shift-exceptions flow-check
+ifneq ($(LAYOUT),release)
+PROJECT_CHECKS += layout-changes
+endif
+
+# What the ECO changed against the release layout, cell by cell and net by
+# net; fill and decap cells are counted apart.
+.PHONY: layout-changes
+layout-changes: $(PNR_DIR)/final.def scripts/def_changes.py
+	python3 scripts/def_changes.py $(RELEASE_BUILD)/pnr/final.def $(PNR_DIR)/final.def > $(PNR_DIR)/layout_changes.txt
+	grep -v '^  net ' $(PNR_DIR)/layout_changes.txt
 
 .PHONY: project-checks signoff-run
 signoff: $(BUILD)/synth/vte.v $(PNR_DIR)/final.def $(PNR_DIR)/vte.gds

@@ -49,7 +49,23 @@ from the release layout rebuilt in build/ (equal byte for byte to release
    After ECO, extracted, ff: setup WNS 108.7 ps, TNS 0.0 ps; hold WNS 8.6 ps, TNS 0.0 ps
 
 The new gates sit beside their flops, and the request paths keep 106 to
-155 ps of setup slack at SS. The flow checks of both modes read the same
+155 ps of setup slack at SS. `make layout-changes` (scripts/def_changes.py)
+compares the ECO's DEF with release 1.0's:
+
+.. code-block:: text
+
+   components: 276927 before, 276932 after
+   removed: 25, of which fill and decap 20, logic 5
+   added: 30, of which fill and decap 22, logic 8
+   moved or changed: 9, of which fill and decap 9, logic 0
+   nets: 139685 before, 139688 after
+   nets removed: 5
+   nets added: 8
+   nets rerouted: 24
+
+The 24 rerouted nets are the count bits' D nets, which gained the new
+gates as loads, and the nets that lost the removed cells as loads; every
+other net and every other cell is as in release 1.0. The flow checks of both modes read the same
 figures as release 1.0's (shift hold +3.1 ps at FF, shift setup +566.6 ps
 at SS).
 
@@ -72,6 +88,15 @@ at SS).
      - ports, pins, pin order, outline and clock tree unchanged; placement
        lists the five removed comparator cells, which the [frozen] table
        now names as its exception
+   * - sign-off coverage and mutants on signoff/vte_eco1.toml
+     - pass: lines 100%, branches 98.529%; mutants 29 of 30 and 20 of 20,
+       every mutant with the same verdict as on release 1.0's bench of
+       commit 39199b1 (some caught by another run first), the same
+       survivor acc_q[357]
+   * - sign-off size, placement, structure, grid, crossings, macros,
+       electrical, slack, routing, equiv, rtl
+     - pass (a partial run at commit a391192, stopped in the timing audit
+       of its clocks check, which the record run below repeats)
 
 The bench figures of the patched design: records per cycle 4.000,
 addresses per lane per cycle 1.000, record latency 10 cycles (the ECO's
