@@ -103,7 +103,15 @@ addresses per lane per cycle 1.000, record latency 10 cycles (the ECO's
 sign-off bench at commit a391192); the latency run writes 75 words where
 the released design writes 69.
 
-Not run yet on the ECO's layout: the whole sign-off (slack, power, IR,
-DRC, LVS, gate-level runs, mutants and the rest), which is the release run
-of release 1.1, and the project's clock report, hand-off views, read-back,
-reset X and scan shift simulations.
+The project's checks on the ECO's layout (`make BUILD=build/eco1
+LAYOUT=eco1 RELEASE_BUILD=build project-checks`, commit 2565808) all
+passed: the bound checks, the hand-off views and their read-back (model
+within 1.2 ps of the flat reading at SS), the picture, the clock report
+(core_clk 330.8 to 375.4 ps over 20,238 sinks, skew 44.6 ps at SS, the
+same figures as release 1.0), reset X on the patched RTL and on the
+ECO's synthesized netlist, the scan shift simulation on the routed ECO
+netlist (16 chains), the shift exceptions, the flow checks and
+equivalence.
+
+Not run yet on the ECO's layout: the whole sign-off (power, IR, DRC, LVS,
+gate-level runs and the rest), which is the release run of release 1.1.

@@ -97,6 +97,16 @@ came out equal byte for byte, and the GDS differed only in the dates in
 its headers. `make signoff SIGNOFF_ARGS=--release` repeats the release run;
 beside the locked limits it took 6 hours 22 minutes on a 15-core host.
 
+## Release 1.1, in preparation
+
+Release 1.1 is to be release 1.0 with ECO 1 and the checks added since. Its
+release run is `make signoff-eco1 SIGNOFF_ARGS=--release` from a clean
+checkout: the release layout is rebuilt, the ECO step applied, and the
+sign-off command runs on signoff/vte_eco1.toml with the project's checks
+beside it, `make layout-changes` among them. The views come from
+`make BUILD=build/eco1 LAYOUT=eco1 RELEASE_BUILD=build handoff` into
+build/eco1/handoff. The run has not been made.
+
 ## Closed and open
 
 Closed:
