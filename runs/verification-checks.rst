@@ -257,7 +257,11 @@ Sign-off's function checks
 
 The new checks killed no mutant of the draw: every mutant has the same
 verdict and is caught by the same run as before. The survivor is the one
-above.
+above. Since the gathers run's stress phase (commit 46cdee1) fails on the
+frozen RTL, the sign-off cannot measure coverage or mutants on release
+1.0's configuration; both stand in signoff/pending, and CI measures them
+on ECO 1's configuration instead, with the same figures and survivor
+(runs/eco-sync.rst).
 
 Record of the released figures
 ------------------------------
