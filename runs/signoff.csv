@@ -15,3 +15,19 @@ vte,setup_slack_ns,0.00506
 vte,synth_cells,107413
 vte,timed_endpoints,87638
 vte,wire_length_um,1.2949e+06
+vte_eco1,bench_addresses_per_lane_cycle,1
+vte_eco1,bench_record_latency_cycles,10
+vte_eco1,bench_records_per_cycle,4
+vte_eco1,cell_area_um2,18352.2
+vte_eco1,core_area_um2,62971.2
+vte_eco1,die_area_um2,64120.7
+vte_eco1,excepted_endpoints,1068
+vte_eco1,exceptions,27
+vte_eco1,hold_slack_ns,0.002023
+vte_eco1,max_delays_ns,6.68
+vte_eco1,period_ns,0.68
+vte_eco1,power_mw,120.624
+vte_eco1,setup_slack_ns,0.00506
+vte_eco1,synth_cells,107653
+vte_eco1,timed_endpoints,87638
+vte_eco1,wire_length_um,1.28919e+06
