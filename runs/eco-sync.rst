@@ -113,5 +113,45 @@ ECO's synthesized netlist, the scan shift simulation on the routed ECO
 netlist (16 chains), the shift exceptions, the flow checks and
 equivalence.
 
-Not run yet on the ECO's layout: the whole sign-off (power, IR, DRC, LVS,
-gate-level runs and the rest), which is the release run of release 1.1.
+Record of the ECO's figures
+---------------------------
+
+A release run compares its figures with runs/signoff.csv, and the command
+refuses to write that record in a release run. `signoff run
+signoff/vte_eco1.toml -D build=build --only bench,size,placement,routing,slack,power,sdc,constrained,exceptions,clocks --record -j 6`
+at commit a391192's layout (its [frozen] exception added) ran from 07:19
+to 10:36 on an otherwise quiet host and wrote the 16 figures of
+vte_eco1. Every check passed; the timing audit took 3 hours 15 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (vte)
+     - ECO 1 (vte_eco1)
+   * - setup slack
+     - 5.06 ps (SRAM read into the drain, func SS)
+     - 5.06 ps, the same path
+   * - hold slack
+     - 1.531 ps (cpu2_addr_data[164], shift FF)
+     - 2.023 ps, the same path
+   * - power at TT, workload run
+     - 120.57 mW (recorded at 4e702da)
+     - 120.62 mW
+   * - synthesized cells
+     - 107,413
+     - 107,653 (a new synthesis of the patched RTL, the reference for
+       equivalence; the layout keeps release 1.0's cells)
+   * - cell area, wire length
+     - 18,352 um2 (release run), 1.2949e6 um (4e702da)
+     - 18,352.2 um2, 1.28919e6 um
+   * - exceptions, excepted and timed endpoints
+     - 27, 1,068, 87,638
+     - 27, 1,068, 87,638
+
+The hold path gained 0.5 ps with the extraction of the ECO's layout; the
+ECO did not touch it.
+
+Not run yet on the ECO's layout: the rest of the sign-off (IR, DRC, LVS,
+gate-level runs, corners, parasitics and the rest), which is the release
+run of release 1.1.

@@ -248,3 +248,13 @@ folder.
      - not read
      - not read
      - verification-checks
+   * - ECO 1 on the release layout, sign-off --only (bench to timing audit) --record
+     - a391192
+     - ECO step and partial sign-off, PASS
+     - +10.1 (flow), +5.1 (sign-off)
+     - 0
+     - +2.0 (sign-off, shift, FF)
+     - 0
+     - 0
+     - 18,352 (cells, routed)
+     - eco-sync
