@@ -156,8 +156,10 @@ Open:
   request from eight words to four (doc/eco-sync.rst), which keeps the
   distance at 5 to 14 words under any traffic, and at 5 to 13 in the
   bench. The ECO's sign-off is the release run of release 1.1, not yet
-  made; so far its bench, bound checks, flow checks, shift exceptions and
-  equivalence with the patched RTL pass (runs/eco-sync.rst). The bound of
+  made; so far its bench, coverage and mutants, bound checks, flow checks,
+  shift exceptions, equivalence with the patched RTL, the project's
+  checks on its layout and a sign-off run through the timing audit, which
+  wrote its record to runs/signoff.csv, pass (runs/eco-sync.rst). The bound of
   14 rests on an exhaustive search over a model of the assembler that the
   project does not keep, and on the bench, not on a proof. Under sparse
   traffic the ECO costs about 10% of the buffer's history (a sync item
