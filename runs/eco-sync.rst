@@ -81,7 +81,7 @@ at SS).
    * - make flow-check, make shift-exceptions
      - pass
    * - make equiv, routed ECO netlist against the patched RTL
-     - EQUIVALENT (eqcheck exit 0, 34 s)
+     - equivalent (exit 0, 34 s)
    * - sign-off equiv and rtl
      - pass (20,619 registers' next states proved)
    * - sign-off frozen
