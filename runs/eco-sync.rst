@@ -21,7 +21,20 @@ frozen RTL (commit b74b315):
 
 The sign-off's bench and its gate-level runs of both netlists fail the
 same way (four-state run above, the sign-off's run at 2253.5 ns). The
-gathers runs stand in signoff/pending. A trace of the assembler showed the
+gathers runs stand in signoff/pending. With the pending rows in, the sign-off's function
+checks on release 1.0's configuration read (CI's command in a fresh clone
+of commit 2565808):
+
+.. code-block:: text
+
+   OPEN  bench        17 of 18 items passed, 38 s
+   OPEN  coverage     1 of 2 items passed, 46 s
+   OPEN  mutants      0 of 1 items passed, 52 s
+
+Coverage and mutants need every run to pass, so they are measured on the
+ECO's configuration. A run of the gate-level check at the same point gave
+``FAIL gatesim 22 of 24 items passed``, the two gathers runs, before their
+row was added. A trace of the assembler showed the
 cause that doc/eco-sync.rst sets out: the request at eight words, then up
 to nine more words while the sync item waits for a beat start, passes the
 slice and merge stages and the assembler stalls.
@@ -86,8 +99,8 @@ at SS).
      - pass (20,619 registers' next states proved)
    * - sign-off frozen
      - ports, pins, pin order, outline and clock tree unchanged; placement
-       lists the five removed comparator cells, which the [frozen] table
-       now names as its exception
+       listed the five removed comparator cells, which the [frozen] table
+       now names as its exception; with it, pass (7 of 7)
    * - sign-off coverage and mutants on signoff/vte_eco1.toml
      - pass: lines 100%, branches 98.529%; mutants 29 of 30 and 20 of 20,
        every mutant with the same verdict as on release 1.0's bench of
@@ -97,6 +110,41 @@ at SS).
        electrical, slack, routing, equiv, rtl
      - pass (a partial run at commit a391192, stopped in the timing audit
        of its clocks check, which the record run below repeats)
+
+From the ECO's function checks (CI's ECO command, commit 2b5f8b2) and the
+partial run at commit a391192 (before the [frozen] exception was written):
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed, 67 s
+   PASS  coverage     3 of 3 items passed, 81 s
+   PASS  mutants      2 of 2 items passed, 246 s
+   PASS  structure    7 of 7 items passed, 91 s
+   PASS  crossings    9 of 9 items passed, 220 s
+   FAIL  frozen       5 of 6 items passed, 381 s
+           fail placement: 5 changes: g_core[0].u_assembler._08450_ (removed), ...
+   PASS  equiv        6 of 6 items passed, 416 s
+           pass registers: 20619 of 20619 registers' next states proved equal to the synthesised netlist
+   PASS  rtl          6 of 6 items passed, 437 s
+   PASS  electrical   13 of 13 items passed, 526 s
+   PASS  slack        36 of 36 items passed, 528 s
+   PASS  routing      6 of 6 items passed, 1124 s
+
+With the exception written (`--only frozen,goals`, commit 9b24c80's
+configuration), the frozen check passes and the ECO's own goals hold; the
+locked goals had no figure in a run this short:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 255 s
+           pass placement: 0 changes
+           pass listed: 0 frozen.except names that match no change
+           pass cells_added: 8 (at most 8)
+           pass cells_moved: 0 (at most 0)
+   figures: cells_added=8 cells_removed=5 cells_resized=0 cells_moved=0 nets_rerouted=37
+
+The sign-off counts 37 nets rerouted: the 24 of make layout-changes and
+the 13 nets removed or added.
 
 The bench figures of the patched design: records per cycle 4.000,
 addresses per lane per cycle 1.000, record latency 10 cycles (the ECO's
@@ -122,6 +170,29 @@ signoff/vte_eco1.toml -D build=build --only bench,size,placement,routing,slack,p
 at commit a391192's layout (its [frozen] exception added) ran from 07:19
 to 10:36 on an otherwise quiet host and wrote the 16 figures of
 vte_eco1. Every check passed; the timing audit took 3 hours 15 minutes.
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 33 s
+   PASS  placement    4 of 4 items passed, 52 s
+   PASS  bench        18 of 18 items passed, 68 s
+   PASS  power        5 of 5 items passed, 644 s
+   PASS  slack        36 of 36 items passed, 715 s
+   PASS  routing      6 of 6 items passed, 965 s
+   PASS  exceptions   3 of 3 items passed, 11696 s
+   PASS  clocks       16 of 16 items passed, 11696 s
+   PASS  constrained  19 of 19 items passed, 11696 s
+   PASS  sdc          23 of 23 items passed, 11698 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   slack setup/func/SS  0.00506 ns, u_trace_buffer.g_bank[6].g_macro[0].u_sram.u_macro/rd_out[46]
+                        to u_drain.memory[814]$_DFFE_PP_/D
+   slack hold/shift/FF  0.002023 ns, cpu2_addr_data[164] to g_core[2].u_slice.u_addr_skid.entry[1][164]$_DFFE_PP_/D
+   power total          120.6 mW on the run test=workload, mode func, corner TT
+
+The run noted, as release 1.0's did, that the false paths inside one clock
+at constraints/shift.sdc line 79 need the project's proof or assertion
+(make shift-exceptions proves them), and that paths and power through the
+SRAMs are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +226,7 @@ ECO did not touch it.
 Not run yet on the ECO's layout: the rest of the sign-off (IR, DRC, LVS,
 gate-level runs, corners, parasitics and the rest), which is the release
 run of release 1.1.
+
+The picture of the ECO's layout, drawn by make picture in the build of
+commit a391192, is runs/eco-sync-layout.png. It differs from release
+1.0's (doc/layout.png) only where the new gates and their fill sit.

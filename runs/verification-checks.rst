@@ -255,6 +255,22 @@ Sign-off's function checks
      - not run here
      - 24 of 24, 764 s at -j 4
 
+From the run after (`signoff run signoff/vte.toml --only
+lock,design,bench,coverage,mutants,gatesim -j 4`, commit 39199b1):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 42 s
+   PASS  bench        18 of 18 items passed, 138 s
+   PASS  coverage     3 of 3 items passed, 188 s
+   PASS  gatesim      24 of 24 items passed, 764 s
+   PASS  mutants      2 of 2 items passed, 886 s
+           pass lines: 100 % (at least 90), 633 of 633 covered
+           pass branches: 98.529 % (at least 90), 268 of 272 covered
+           pass all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
+           pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
 The new checks killed no mutant of the draw: every mutant has the same
 verdict and is caught by the same run as before. The survivor is the one
 above. Since the gathers run's stress phase (commit 46cdee1) fails on the
@@ -303,6 +319,13 @@ dates):
 `signoff run signoff/vte.toml --only slack --record` on the build of
 commit f81067a passed slack (36 of 36 items, 620 s) and wrote its three
 figures:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 620 s
+   N/A   record       3 figures were written to runs/signoff.csv, not compared
+   figures: setup_slack_ns=0.00506 hold_slack_ns=0.001531 period_ns=0.68
+
 
 .. list-table::
    :header-rows: 1
