@@ -40,7 +40,7 @@ from its report.json. RTL is frozen at commit b74b315.
 | target | limit | measured | check |
 |---|---|---|---|
 | records per cycle, four cores | at least 4.0 | 4.000 | sign-off bench (run workload) |
-| sync item spacing (architecture: one in every 16 words of a core) | at most 15 words between consecutive sync items | release 1.0: up to 17 under saturated gathers (a miss, signoff/pending); ECO 1: 4 to 12 (sign-off bench of commit a391192) | sign-off bench (run gathers) |
+| sync item spacing (architecture: one in every 16 words of a core) | at most 15 words between consecutive sync items | release 1.0: up to 17 under saturated gathers (a miss, signoff/pending; sign-off bench of commit 46cdee1, 135 of 703 intervals); ECO 1: 4 to 12 (sign-off bench of commit a391192) | sign-off bench (run gathers) |
 | addresses per lane per cycle, four cores gathering | at least 1.0 | 1.000 | sign-off bench (run workload) |
 | record latency without contention | at most 12 cycles | 10 | sign-off bench (run latency) |
 | setup, func and shift, SS | 0 ps | +5.1 ps, an SRAM read into the drain's memory (func); shift +568.2 ps | sign-off slack |
@@ -155,8 +155,8 @@ Open:
   runs stay in as listed misses (signoff/pending). ECO 1 moves the sync
   request from eight words to four (doc/eco-sync.rst), which keeps the
   distance at 5 to 14 words under any traffic, and at 5 to 13 in the
-  bench. The ECO's sign-off is the release run of release 1.1, not yet
-  made; so far its bench, coverage and mutants, bound checks, flow checks,
+  ECO's sign-off bench of commit a391192. The ECO's sign-off is the release run of release 1.1, not yet
+  made; so far (runs of commits a391192 to 9b24c80) its bench, coverage and mutants, frozen check, bound checks, flow checks,
   shift exceptions, equivalence with the patched RTL, the project's
   checks on its layout and a sign-off run through the timing audit, which
   wrote its record to runs/signoff.csv, pass (runs/eco-sync.rst). The bound of
@@ -252,4 +252,5 @@ runs/signoff-release.rst keeps the release run of release 1.0 and the two
 earlier release runs, of commits e1269a3 and f564841, which were stopped
 in the timing audit. The picture above was drawn by `make picture` in the
 release run of commit 64dfc67 (the same image as in the earlier release
-runs).
+runs); the ECO's layout, drawn in the build of commit a391192, is
+runs/eco-sync-layout.png.
