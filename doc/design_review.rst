@@ -194,3 +194,78 @@ The review worked from the requirements, the plan, the ECO's design and the RTL.
      - low
      - The design names the cells the script places.
      - flow/eco_sync.tcl
+
+Release 1.1
+-----------
+
+Release 1.0 listed three weaknesses in its verification. Working them as
+concrete cases against the frozen RTL gave the cases below; each has a
+check, and each check was seen to fail on a bad input in tests/cases
+(runs/verification-checks.rst). V6 failed on the frozen RTL and is mended
+by ECO 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A drain that acknowledges the FIFO flush one clk_free edge after the
+       request, before a gated edge has cleared the write pointer, passed
+       every bench run: the fab side holds its reads until the handshake
+       ends, so nothing at the ports shows the order.
+     - medium
+     - No change to the RTL, which keeps the order. A check bound in the
+       drain asserts that the acknowledge comes only with the binary and
+       Gray write pointers 0, a gated clear applied and no write since.
+     - make bench-internal (drain flush order), all twelve runs;
+       tests/cases/flush_early_ack.sh
+   * - V2
+     - A FIFO read after a flush could take a word written before it, if a
+       read pointer were cleared on one side only.
+     - medium
+     - No change to the RTL. A check bound in the drain asserts that each
+       read takes a slot written since the last clear, in write order.
+     - make bench-internal (drain stale word); tests/cases/flush_stale_read.sh
+   * - V3
+     - The reset sweeps checked stop mode across a core reset but not
+       wrap: a core side that came up in stop mode after CONTROL was
+       written from stop back to wrap passed every run.
+     - medium
+     - No change to the RTL. The sweep resets the core at each core_clk
+       edge of the CONTROL copy of wrap written after stop and overruns
+       the buffer: intake never stops, LOST grows by the words
+       overwritten, the loss marker counts them, STATUS bit 2 reads 1.
+     - bench run reset_core; tests/cases/wrap_core_reset_stop.sh
+   * - V4
+     - No run set halt around a core reset, so a STATUS that lost the
+       halted state, or intake that stayed closed after halt was cleared,
+       went unseen.
+     - medium
+     - No change to the RTL. reset_core sets halt, resets the core,
+       checks STATUS, clears halt and decodes records of the new epoch.
+     - bench run reset_core (one reset offset); tests/cases/halt_*.sh
+   * - V5
+     - A mutant of the draw, g_core[3].u_assembler.acc_q[357] stuck at 0
+       on the input that acc_kept takes while no word leaves, survived on
+       a claim that no reachable state sets the bit.
+     - low
+     - No change to the RTL or the draw. The bound from the assembler's
+       widths (fill at most 524, acc_q 0 at and above the fill, 0 above
+       bit 239 while no word leaves) is asserted in every assembler; the
+       mutant stays a survivor.
+     - make bench-internal (assembler fill bound);
+       tests/cases/assembler_bit_set.sh
+   * - V6
+     - Saturated 8-element gathers of the longest deltas with records of
+       the longest mask code put consecutive sync items of a core up to 18
+       words apart, over the architecture's one in every 16 words.
+     - high
+     - ECO 1 requests the sync item at 4 words (doc/eco-sync.rst): 5 to
+       14 words apart under any traffic.
+     - bench run gathers (saturated phase, sync histogram), on ECO 1's
+       bench; on release 1.0 a listed miss

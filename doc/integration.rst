@@ -13,6 +13,24 @@ run of release 1.0, commit 64dfc67 (``make signoff SIGNOFF_ARGS=--release``
 in a fresh checkout, which ended in SIGNOFF PASS; runs/signoff-release.rst),
 and from the make target named with it.
 
+Release 1.1 (commit 3d0deaf) is this layout with ECO 1, eight gates added
+inside the word assemblers (ECO 1: sync item spacing). Its views come from
+``make BUILD=build/eco1 LAYOUT=eco1 RELEASE_BUILD=build handoff`` in
+build/eco1/handoff, with the same files as below. Its release run
+(``make signoff-eco1 SIGNOFF_ARGS=--release``, SIGNOFF PASS) gave the same
+pins, outline, grid, scan chain order and clock report as release 1.0,
+and the same read-back gaps (1.2 ps at SS, 0.3 ps at FF). Three figures
+moved: the worst hold slack, +2.0 ps instead of +1.5 ps (the same core
+input in shift at FF); power 120.62 mW instead of 120.05 mW; the VSS IR
+drop 3.32 mV instead of 3.30 mV (0.47%). The hand-off SDC of release 1.1
+resolves the port budgets against another reference register, since the
+register nearest the mean arrival differs on the ECO's layout: at SS
+g_core[1].u_slice.u_mask_coder.s1_group_count[31], 310.6 ps early and
+366.9 ps late, against 309.4 and 368.1 in the table below, so its written
+budgets differ from release 1.0's by up to 1.3 ps (under 0.1 ps at TT and
+FF). make handoff-sdc found every port of both modes at each corner
+reading the committed constraints' slack.
+
 Hand-off set
 ------------
 

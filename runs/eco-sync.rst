@@ -223,9 +223,10 @@ SRAMs are estimates.
 The hold path gained 0.5 ps with the extraction of the ECO's layout; the
 ECO did not touch it.
 
-Not run yet on the ECO's layout: the rest of the sign-off (IR, DRC, LVS,
-gate-level runs, corners, parasitics and the rest), which is the release
-run of release 1.1.
+The rest of the sign-off on the ECO's layout (IR, DRC, LVS, gate-level
+runs, corners, parasitics and the rest) ran in the release run of release
+1.1, commit 3d0deaf, which ended in SIGNOFF PASS on the same layout, equal
+byte for byte to the build above (runs/signoff-release.rst, Release 1.1).
 
 The picture of the ECO's layout, drawn by make picture in the build of
 commit a391192, is runs/eco-sync-layout.png. It differs from release

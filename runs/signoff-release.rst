@@ -1,11 +1,231 @@
 Release runs
 ============
 
-Three release runs, ``make signoff SIGNOFF_ARGS=--release`` in a fresh
-clone beside the locked limits, built the same layout. The third, of
-commit 64dfc67, ended in SIGNOFF PASS and makes release 1.0. The first two
-were stopped in the sign-off command's timing audit when the time
-available for them ran out.
+Four release runs in a fresh clone beside the locked limits. The run of
+commit 3d0deaf, ``make signoff-eco1 SIGNOFF_ARGS=--release``, ended in
+SIGNOFF PASS and makes release 1.1. The three runs before it,
+``make signoff SIGNOFF_ARGS=--release``, built the same release layout.
+The third, of commit 64dfc67, ended in SIGNOFF PASS and makes release
+1.0. The first two were stopped in the sign-off command's timing audit
+when the time available for them ran out.
+
+Release 1.1, commit 3d0deaf
+---------------------------
+
+Run: ``make signoff-eco1 SIGNOFF_ARGS=--release`` in a fresh clone of
+commit 3d0deaf beside the locked limits, build folder of its own, on a
+host with 15 cores and 47 GB (sign-off at -j 6), started at 13:51 with
+nothing else heavy beside it. The make rebuilt the release layout from
+synthesis to its ECO steps (6 minutes), patched a copy of the RTL and
+bench with eco/rtl.patch and eco/tb.patch, synthesized the patched RTL,
+ran the ECO step (flow/eco_sync.tcl) on the release layout's routed
+database and wrote the GDS, so that ``signoff run signoff/vte_eco1.toml
+-D build=build -j 6 --release`` began at 13:58. The project's checks ran
+beside it from 13:58 to 14:09, all passing. The run ended at 17:38,
+3 hours 47 minutes (``signoff run`` 3 hours 40 minutes) after it began.
+
+Layout against release 1.0 and the ECO's build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release layout that the run rebuilt equals release 1.0's byte for
+byte (md5 of each file against the table in runs/verification-checks.rst,
+Record of the released figures):
+
+.. code-block:: text
+
+   a4f060a663a6bf563fd8ff1404fb89d6  synth/vte.v
+   4a299f67f5e69f77e9ab6a7cfe494ca6  pnr/final.def
+   982bf0a7c3dd4037971fe1e4d95d5c4f  pnr/final.v
+   5e13831aa3ef9e65895ade57a4729b7d  pnr/final.spef
+   39c4bb0132de7e7b3326c3defc83ad1e  pnr/scan_chains.txt
+
+The ECO's layout equals the build of ECO 1 recorded in runs/eco-sync.rst
+byte for byte: the patched RTL's netlist (eco1/synth/vte.v), the routed
+DEF, netlist and SPEF, the scan chains, the clock report, both flow check
+reports, the shift-exception proof, the picture and the list of layout
+changes. Release 1.0's views were not built in this run; the release 1.1
+views, in build/eco1/handoff, differ from release 1.0's where the ECO's
+cells are.
+
+.. code-block:: text
+
+   2baeb814f8eaadfbfb1ef5b104f0fa85  eco1/pnr/final.def
+   56581a3c10a462c0c21f7030c45d0558  eco1/pnr/final.v
+   fa36a768695e2846c06123ad1bec6fbb  eco1/pnr/final.spef
+   70feb39168cf0e62a9813ba53a06f602  eco1/synth/vte.v
+
+make layout-changes, from the run's log:
+
+.. code-block:: text
+
+   components: 276927 before, 276932 after
+   removed: 25, of which fill and decap 20, logic 5
+   added: 30, of which fill and decap 22, logic 8
+   moved or changed: 9, of which fill and decap 9, logic 0
+   nets: 139685 before, 139688 after
+   nets removed: 5
+   nets added: 8
+   nets rerouted: 24
+
+Verdict
+~~~~~~~
+
+::
+
+    SIGNOFF PASS vte_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 46 s
+   PASS  placement    4 of 4 items passed, 59 s
+   PASS  structure    7 of 7 items passed, 91 s
+   PASS  grid         7 of 7 items passed, 100 s
+   PASS  design       14 of 14 items passed, 124 s
+   PASS  frozen       7 of 7 items passed, 258 s
+   PASS  lvs          7 of 7 items passed, 411 s
+   PASS  crossings    9 of 9 items passed, 533 s
+   PASS  macros       7 of 7 items passed, 575 s
+   PASS  parasitics   3 of 3 items passed, 739 s
+   PASS  electrical   13 of 13 items passed, 739 s
+   PASS  slack        36 of 36 items passed, 743 s
+   PASS  bench        18 of 18 items passed, 744 s
+   PASS  corners      11 of 11 items passed, 744 s
+   PASS  coverage     3 of 3 items passed, 756 s
+   PASS  power        5 of 5 items passed, 1243 s
+   PASS  ir           2 of 2 items passed, 1490 s
+   PASS  routing      6 of 6 items passed, 1610 s
+   PASS  gatesim      24 of 24 items passed, 1615 s
+   PASS  equiv        6 of 6 items passed, 2001 s
+   PASS  rtl          6 of 6 items passed, 2226 s
+   PASS  drc          3 of 3 items passed, 2510 s
+   PASS  mutants      2 of 2 items passed, 2611 s
+   PASS  exceptions   3 of 3 items passed, 13166 s
+   PASS  clocks       16 of 16 items passed, 13167 s
+   PASS  constrained  19 of 19 items passed, 13168 s
+   PASS  sdc          23 of 23 items passed, 13171 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+
+Report excerpts
+~~~~~~~~~~~~~~~
+
+From the run's report.json:
+
+.. code-block:: text
+
+   verdict  PASS, release true, not_run []
+   slack setup/func/SS   0.00506 ns (at least 0), u_trace_buffer.g_bank[6].g_macro[0].u_sram.u_macro/rd_out[46] to u_drain.memory[814]$_DFFE_PP_/D
+   slack hold/func/FF    0.005691 ns (at least 0), g_core[2].u_assembler.stall_q$_SDFF_PP0_/QN to g_core[2].u_slice.g_lane[1].u_lane.groups_m1_q[0]$_DFFE_PP_/D
+   slack hold/shift/FF   0.002023 ns (at least 0), cpu2_addr_data[164] to g_core[2].u_slice.u_addr_skid.entry[1][164]$_DFFE_PP_/D
+   slack pulse_width/func/SS  0.26092 ns (at least 0), u_packer.sram_wd[845]$_DFF_N_/CLK
+   ir drop/VDD  0.50914 % (at most 3), 3.56 mV at clk_core_root (173.934, 179.55)
+   ir drop/VSS  0.47371 % (at most 3), 3.32 mV at clk_core_west (89.316, 122.58)
+   size cells   1.0744e+05 cells (at most 2.4e+05), buffers and ties aside; 160000 planned
+   power total  120.6 mW on the run test=workload, mode func, corner TT
+   coverage lines 100 % (at least 90), 633 of 633 covered
+   coverage branches 98.529 % (at least 90), 268 of 272 covered
+   mutants all  96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
+   mutants control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   frozen ports, pins, pin_order, outline, clock_tree, placement: 0 changes each
+   goals cells_added  8 (at most 8)
+   goals cells_moved  0 (at most 0)
+   goals die_area_um2  64121 (at most 64200)
+   record setup_slack_ns  0.00506, recorded as 0.00506 (within 0.0136)
+   record hold_slack_ns   0.002023, recorded as 0.002023 (within 0.0136)
+   record power_mw        120.62, recorded as 120.62 (within 2.41)
+   figures: cells_added=8 cells_removed=5 cells_resized=0 cells_moved=0 nets_rerouted=37
+   figures: synth_cells=107653 utilisation_pct=64.97 wire_length_um=1289192.796 power_mw=120.624
+
+Notes that the run printed include: the false paths inside one clock at
+the shift constraints (line 79) need the project's proof or assertion,
+which make shift-exceptions gives on the routed netlist and no bench
+assertion checks; the DRC deck ran on 137 of the die's 684 windows; power
+and IR are estimates for the SRAMs, and paths through them rest on their
+typical-only view; the reset inputs are timed by set_max_delay alone; the
+frozen check's placement item allowed the five cells that the [frozen]
+table names; and one mutant survives, the same accumulator bit as in
+release 1.0's run (g_core[3].u_assembler.acc_q[357]). The record check
+compared 16 figures with vte_eco1's row of runs/signoff.csv, written by
+the ECO's record run (runs/eco-sync.rst); none moved.
+
+The timing audit's two processes started at 14:10 (the times of their
+command files). By the last writes of their progress files
+(timing/MODE/SS/audit.tsv), mode func ended at 16:42 and mode shift at
+17:37, so the audit took 3 hours 27 minutes, against 3 hours 15 minutes
+in the ECO's record run and 5 hours 36 minutes in release 1.0's run.
+
+Project checks
+~~~~~~~~~~~~~~
+
+From the run's log, make project-checks on the ECO's layout:
+
+.. code-block:: text
+
+   INTERNAL CHECKS PASS: 12 runs
+   PASS reset_fab_ring: drain 301 acknowledges (1 on an earlier clear), 19020 reads; four assemblers bound
+   PASS model against the router's flat reading: largest gap 1.2 ps (ring_out setup), at most 3.0
+   PASS model against the router's flat reading: largest gap 0.3 ps (drain_out setup), at most 3.0
+   PASS core_clk skew 44.6 ps at ss (at most 60)
+   PASS core_clk mean insertion 347.9 ps at ss (350, within 10)
+   PASS core_clk sinks outside 320 to 380 ps at ss: 0 of 20238
+   PASS core_clk flops behind regional gates 99.5% (20098 of 20206, at least 85%)
+   PASS fab_clk insertion 256.9 ps at ss (at most 380)
+   PASS fab_clk skew 31.0 ps at ss (at most 60)
+   PASS pulse width at 20098 clock pins behind the regional gates at ss: worst slack 261.3 ps at u_packer.sram_wd[845]$_DFF_N_/CLK (low)
+   RESET-X PASS (RTL and the ECO's synthesized netlist)
+   SCAN-INFO PASS: 16 chains, 20552 flops, 44 lockup latches
+   SCAN PASS
+   PASS shift exceptions: 5 patterns, 334 pins proved
+   PASS setup_wns_ps_ss 10.1
+   PASS hold_wns_ps_ff 8.6
+   PASS shift_hold_wns_ps_ff 3.1
+   EQUIV PASS
+
+The bound checks ran on the patched RTL. Its reset_fab_ring run saw one
+acknowledge on an earlier clear (two on the released RTL, whose traffic
+differs); the other runs none.
+
+Bench figures of the sign-off's runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From bench/run.test=*.log in the sign-off's folder:
+
+.. code-block:: text
+
+   FIGURE records_per_cycle 4.000
+   FIGURE addresses_per_lane_cycle 1.000
+   FIGURE record_latency_cycles 10
+   sync distances in core words (buffer): 936 intervals, min 5, max 13, 0 above 16, histogram 5:1 8:1 9:3 10:2 11:4 12:70 13:855
+   sync distances in core words (drain): 157 intervals, min 5, max 13, 0 above 16, histogram 5:1 8:1 9:1 10:1 12:11 13:142
+   sweep: core reset at core_clk edges 1 to 43 after CONTROL writes of stop and of wrap, buffer overrun after the release, 43 cases
+
+The wrap sweep has 43 cases in this run, 42 in the sign-off bench of the
+released RTL: each window is measured in the run.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The views in build/eco1/handoff equal those of the ECO's earlier build
+byte for byte, GDS aside (dates in its headers). Against release 1.0's
+views, the LEF (94db75bf85f9992e07b17ac57eebfeb8) and the scan chain order
+are the same; the netlist, SPEF and Liberty views differ where the ECO's
+cells are; and the hand-off SDC resolves the port budgets against another
+reference register, the register nearest the mean core_clk arrival on the
+ECO's layout:
+
+.. code-block:: text
+
+   release 1.0, func_ss.sdc: # Budgets count from the mean core_clk arrival, taken at g_core[0].u_assembler.acc_q[511]$_SDFF_PP0_/CLK: 309.382 ps early and 368.149 ps late at SS.
+   release 1.1, func_ss.sdc: # Budgets count from the mean core_clk arrival, taken at g_core[1].u_slice.u_mask_coder.s1_group_count[31]$_DFFE_PP_/CLK: 310.647 ps early and 366.892 ps late at SS.
+
+The written budgets move by up to 1.3 ps at SS and under 0.1 ps at TT and
+FF. make handoff-sdc passed in every mode and corner, for example
+``PASS func_ss: 2463 ports, 0 mismatches, others within 0.098 ps``.
 
 Release 1.0, commit 64dfc67
 ---------------------------

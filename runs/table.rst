@@ -258,3 +258,13 @@ folder.
      - 0
      - 18,352 (cells, routed)
      - eco-sync
+   * - release run of release 1.1 (ECO 1 on the rebuilt release layout), make signoff-eco1 --release
+     - 3d0deaf
+     - sign-off, SIGNOFF PASS
+     - +10.1 (flow), +5.1 (sign-off)
+     - 0
+     - +2.0 (sign-off, shift, FF)
+     - 0
+     - 0
+     - 18,352 (cells, routed)
+     - signoff-release

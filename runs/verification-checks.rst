@@ -349,6 +349,9 @@ still those of commit 4e702da. The release run of release 1.0 found all
 sixteen within the record check's bounds, and setup slack was the largest
 move (runs/signoff-release.rst).
 
-Not run here: the whole sign-off (the release run of release 1.1 does
-that), the four-state runs on a netlist, and the new cases in a two-state
-simulator.
+Not run here: the whole sign-off, which the release run of release 1.1
+(commit 3d0deaf) made on ECO 1's layout and configuration, ending in
+SIGNOFF PASS with the new bench cases in its RTL and gate-level runs
+(runs/signoff-release.rst, Release 1.1); the four-state runs on a
+netlist; and the new cases in a two-state simulator outside the
+sign-off's bench.
