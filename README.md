@@ -198,12 +198,14 @@ Open:
   exhaustive search over a model of the assembler that the project does
   not keep, and on the bench, not on a proof. Under sparse traffic the ECO
   costs about 10% of the buffer's history (a sync item every 5 words
-  instead of every 9).
+  instead of every 9; the latency run writes 75 words where release 1.0
+  writes 69, sign-off bench of commit a391192).
 * The margins are thin: setup +5.1 ps on an SRAM read into the drain and
   hold +2.0 ps on a core input in shift at FF in release 1.1's run (+1.5
   ps in release 1.0's), in sign-off's reading. The SRAM read paths lost
   about 10 ps between the layout of commit 4e702da and the release layout
-  (runs/sram-read-path.rst): the clocks at both ends moved together, the
+  (the release run of commit e1269a3, same layout, against a rebuild of
+  4e702da; runs/sram-read-path.rst): the clocks at both ends moved together, the
   loss is in the data path and shows from the tree stage on, and the
   repair stops at its 10 ps margin, about 5 ps above sign-off's reading.
   What in the tree stage caused it was not traced, and no fix was run.
@@ -216,13 +218,15 @@ Open:
   gate-level and mutant runs leave them out, and a flat netlist has no
   module to bind to.
 * Only the 6 of 42 edges of the wrap sweep that land before the wrap copy
-  is captured can see a stale stop bit, and the halt case runs at one
-  reset offset.
+  is captured can see a stale stop bit (bench of commit 39199b1,
+  runs/verification-checks.rst), and the halt case runs at one reset
+  offset.
 * The flush acknowledge can rise on the clear of the request before: in
   reset_fab_ring a fab reset raised the request again one core_clk cycle
   after it fell, and the acknowledge came on the previous cleared flag,
   with both pointers 0 and nothing written since (twice on the released
-  RTL, once on release 1.1's). The order that the plan asks for holds,
+  RTL in make bench-internal at commit 39199b1, once on release 1.1's in
+  its release run). The order that the plan asks for holds,
   and each run counts these cases; a first form of the check that asked
   for a clear within the same request failed on them.
 * The exceptions check notes that the hold false paths inside scan_clk in
