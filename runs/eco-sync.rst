@@ -34,7 +34,15 @@ of commit 2565808):
 Coverage and mutants need every run to pass, so they are measured on the
 ECO's configuration. A run of the gate-level check at the same point gave
 ``FAIL gatesim 22 of 24 items passed``, the two gathers runs, before their
-row was added. A trace of the assembler showed the
+row was added. With the row in, `signoff run signoff/vte.toml --only
+gatesim -j 8` on the release layout at commit e44a944 reads:
+
+.. code-block:: text
+
+   OPEN  gatesim      22 of 24 items passed, 473 s
+           fail synth/test=gathers: fails from seed1, seed2, seed3, ones: BENCH FAIL (158 errors), after:
+           ERROR at 2253.500 ns: buffer core 0: sync item in core word 1755, 17 words after the sync item of word 1737
+           fail final/test=gathers: (the same) A trace of the assembler showed the
 cause that doc/eco-sync.rst sets out: the request at eight words, then up
 to nine more words while the sync item waits for a beat start, passes the
 slice and merge stages and the assembler stalls.
