@@ -299,6 +299,27 @@ eco1-bench-check: $(RTL) $(DESIGN_JSON)
 signoff-eco1: eco1
 	$(ECO1_MAKE) signoff
 
+# SYNC SPACING SEARCH
+# The search must fail release 1.0's RTL with 18 words, pass ECO 1's patched RTL within 16 and stop on a copy of
+# rtl/ that lacks the request threshold.
+SYNC_SEARCH_DIR := $(BUILD)/sync_search
+
+.PHONY: sync-search
+
+sync-search: scripts/sync_search.py
+	$(ECO1_MAKE) $(BUILD)/eco1/src/applied
+	@mkdir -p $(SYNC_SEARCH_DIR)
+	python3 scripts/sync_search.py --rtl rtl --limit 16 > $(SYNC_SEARCH_DIR)/release.txt; \
+		status=$$?; cat $(SYNC_SEARCH_DIR)/release.txt; \
+		test $$status -eq 1 && grep -q '^FAIL sync spacing: max D = 18,' $(SYNC_SEARCH_DIR)/release.txt \
+		|| { echo "sync search: release 1.0 must fail with max D = 18"; exit 1; }
+	python3 scripts/sync_search.py --rtl $(BUILD)/eco1/src/rtl --limit 16
+	rm -rf $(SYNC_SEARCH_DIR)/no_threshold
+	cp -r rtl $(SYNC_SEARCH_DIR)/no_threshold
+	sed -i '/sync_request_q <= since_sync_d/d' $(SYNC_SEARCH_DIR)/no_threshold/vte_word_assembler.sv
+	python3 scripts/sync_search.py --rtl $(SYNC_SEARCH_DIR)/no_threshold; \
+		test $$? -eq 2 || { echo "sync search: a missing threshold must stop the search"; exit 1; }
+
 # SIGNOFF_ARGS takes --record, which writes runs/signoff.csv, or --release.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 6

@@ -50,9 +50,50 @@ The number of edges is therefore no bound; the number of words is. An
 exhaustive search over a model of the assembler's fill, age and stall
 rules, with every segment length that LANES = 2 allows, found at most 9
 words leaving between the request and the take of the sync segment, the
-second-slot case included. The search was run once during the design of
-this ECO and is not kept in the project, so the bound below rests on it
-and on the bench's check, not on a proof.
+second-slot case included.
+
+The search is kept as scripts/sync_search.py and is run by make
+sync-search, outside CI. It reads its numbers from the RTL (payload width,
+stall fill, age limit, the count's width, saturation and request
+threshold, and the lengths of symbols, items and records) and walks breadth
+first from reset through every reachable state of the assembler, the sync
+item's path through the slice, the beat position and the slice's clock
+gate. At the working tree of commit 2ae277b, make sync-search printed these
+figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - T
+     - states
+     - words from request to take
+     - sync items apart
+     - limit of 16
+   * - release 1.0
+     - 8
+     - 1,399,814
+     - at most 9 (8 in the second slot)
+     - 9 to 18 words
+     - fails
+   * - ECO 1, patched copy
+     - 4
+     - 1,275,230
+     - at most 9 (8 in the second slot)
+     - 5 to 14 words
+     - passes
+
+Both maxima come from a saturated stream of 257-bit segments in which the
+request arrives while a beat has three of its four items still to go, so
+the sync item waits three edges for the next beat start and then meets one
+stall. Each run takes under a minute. The model lets every cycle present
+any segment length that the item formats allow, so it can overstate the
+spacing but not understate it. It leaves out the packer's clock gate,
+which closes only on an empty assembler and so changes nothing that the
+model counts. The model was written from the RTL and has not been compared
+with a simulation of it, so the bound below rests on the search and on the
+bench's check, not on a proof.
+
 The distance between the starting words of two sync items, with a request
 threshold T (words after the sync word), is therefore
 
