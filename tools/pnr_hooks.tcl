@@ -10,3 +10,9 @@ proc hook_repair {} {
 proc hook_eco_repair {} {
   set_opt_config -area_per_period 20 -effort high
 }
+
+# ECO 2 keeps the logic: no pin swaps or rebuilt cones, and no copied
+# registers, only sizes and buffers.
+proc hook_eco_timing_repair {} {
+  set_opt_config -area_per_period 20 -effort high -keep_logic 1 -copy_registers off
+}
