@@ -8,7 +8,9 @@ THREADS ?= 2
 # release 1.0's routed database, in RELEASE_BUILD, through ECO 1
 # (doc/eco-sync.rst): its RTL and bench are copies under $(BUILD)/src with
 # the patches in eco/ applied, and synthesis of that RTL is the reference
-# for equivalence. make eco1 and make signoff-eco1 set this up.
+# for equivalence. eco2 takes ECO 1's routed database, in ECO1_BUILD,
+# through ECO 2 (doc/eco-timing.rst), with the same RTL and bench. make
+# eco1, eco2, signoff-eco1 and signoff-eco2 set this up.
 LAYOUT ?= release
 ifeq ($(LAYOUT),release)
 RTL_DIR := rtl
@@ -21,8 +23,17 @@ RTL_DIR := $(BUILD)/src/rtl
 DESIGN_JSON := $(BUILD)/src/design.json
 SIGNOFF_CONFIG ?= signoff/vte_eco1.toml
 SIGNOFF_NAME := vte_eco1
+START_BUILD := $(RELEASE_BUILD)
+else ifeq ($(LAYOUT),eco2)
+RELEASE_BUILD ?= build
+ECO1_BUILD ?= $(RELEASE_BUILD)/eco1
+RTL_DIR := $(BUILD)/src/rtl
+DESIGN_JSON := $(BUILD)/src/design.json
+SIGNOFF_CONFIG ?= signoff/vte_eco2.toml
+SIGNOFF_NAME := vte_eco2
+START_BUILD := $(ECO1_BUILD)
 else
-$(error unknown LAYOUT $(LAYOUT), release or eco1)
+$(error unknown LAYOUT $(LAYOUT), release, eco1 or eco2)
 endif
 RTL := $(patsubst rtl/%,$(RTL_DIR)/%,$(RELEASE_RTL))
 
@@ -180,6 +191,34 @@ ifeq ($(LAYOUT),release)
 $(PNR_DIR)/final.odb: $(PNR_DIR)/7_eco_func2.odb $(ECO_INPUTS)
 	ECO_STEP=shift PNR_THREADS=$(PNR_THREADS) SHIFT_SDC_FILE=$(abspath constraints/shift.sdc) $(PNR) flow/eco.tcl \
 		> $(PNR_DIR)/7_eco_shift.log 2>&1 || { tail -n 30 $(PNR_DIR)/7_eco_shift.log; exit 1; }
+else ifeq ($(LAYOUT),eco2)
+# ECO 2 starts from ECO 1's final database, which must already be built in
+# ECO1_BUILD. Each of its two rounds is timed with the parasitics that
+# OpenROAD's extractor, as sign-off runs it, gives the layout before it,
+# and the last extraction is the final one.
+ECO2_INPUTS := flow/eco_timing.tcl flow/settings.tcl flow/corners.tcl $(SDC) $(PNR_HOOKS)
+EXTRACT = openroad -no_init -exit -threads $(PNR_THREADS) flow/extract.tcl
+
+$(PNR_DIR)/7_eco2_start.spef: $(ECO1_BUILD)/pnr/final.def flow/extract.tcl flow/settings.tcl
+	@mkdir -p $(PNR_DIR)
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(EXTRACT) > $(PNR_DIR)/7_eco2_start_extract.log 2>&1 \
+		|| { tail -n 30 $(PNR_DIR)/7_eco2_start_extract.log; exit 1; }
+
+$(PNR_DIR)/7_eco2_first.odb: $(ECO1_BUILD)/pnr/final.odb $(PNR_DIR)/7_eco2_start.spef $(ECO2_INPUTS)
+	ECO_ROUND=first START_DIR=$(abspath $(ECO1_BUILD)/pnr) PNR_THREADS=$(ECO_THREADS) $(PNR) flow/eco_timing.tcl \
+		> $(PNR_DIR)/7_eco2_first.log 2>&1 || { tail -n 30 $(PNR_DIR)/7_eco2_first.log; exit 1; }
+
+$(PNR_DIR)/7_eco2_first.spef: $(PNR_DIR)/7_eco2_first.odb flow/extract.tcl
+	EXTRACT_DEF=$(PNR_DIR)/7_eco2_first.def EXTRACT_SPEF=$@ $(EXTRACT) > $(PNR_DIR)/7_eco2_first_extract.log 2>&1 \
+		|| { tail -n 30 $(PNR_DIR)/7_eco2_first_extract.log; exit 1; }
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/7_eco2_first.odb $(PNR_DIR)/7_eco2_first.spef flow/extract.tcl $(ECO2_INPUTS)
+	ECO_ROUND=second START_DIR=$(abspath $(ECO1_BUILD)/pnr) PNR_THREADS=$(ECO_THREADS) $(PNR) flow/eco_timing.tcl \
+		> $(PNR_DIR)/7_eco2_second.log 2>&1 || { tail -n 30 $(PNR_DIR)/7_eco2_second.log; exit 1; }
+	EXTRACT_DEF=$(PNR_DIR)/final.def EXTRACT_SPEF=$(PNR_DIR)/final.spef $(EXTRACT) > $(PNR_DIR)/final_extract.log 2>&1 \
+		|| { tail -n 30 $(PNR_DIR)/final_extract.log; exit 1; }
+	ECO_ROUND=report PNR_THREADS=$(ECO_THREADS) $(PNR) flow/eco_timing.tcl \
+		> $(PNR_DIR)/eco2_report.log 2>&1 || { tail -n 30 $(PNR_DIR)/eco2_report.log; exit 1; }
 else
 # ECO 1 starts from release 1.0's final database, which must already be
 # built in RELEASE_BUILD, and writes the same files as the release flow.
@@ -274,6 +313,7 @@ early-check: $(PNR_DIR)/2_place.def
 ci: bench-check bench-internal check-floorplan early-check flow-check shift-exceptions
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/final.v
 	$(MAKE) eco1-ci
+	$(MAKE) eco2-ci
 
 # ECO 1
 # eco1 builds the ECO's layout in $(BUILD)/eco1 from the release layout in
@@ -320,6 +360,26 @@ sync-search: scripts/sync_search.py
 	python3 scripts/sync_search.py --rtl $(SYNC_SEARCH_DIR)/no_threshold; \
 		test $$? -eq 2 || { echo "sync search: a missing threshold must stop the search"; exit 1; }
 
+# ECO 2
+# eco2 builds the timing ECO's layout in $(BUILD)/eco2 from ECO 1's in
+# $(BUILD)/eco1; eco2-ci adds its flow checks, clock report, shift
+# exceptions and equivalence with the patched RTL. Its RTL and bench are
+# ECO 1's, whose bench, mutant, coverage and bound checks eco1-ci runs.
+ECO2_MAKE = $(MAKE) BUILD=$(BUILD)/eco2 LAYOUT=eco2 RELEASE_BUILD=$(BUILD)
+ECO_THREADS ?= 8
+
+.PHONY: eco2 eco2-ci signoff-eco2
+
+eco2: eco1
+	$(ECO2_MAKE) synth gds
+
+eco2-ci: eco2
+	$(ECO2_MAKE) flow-check shift-exceptions clock-report
+	$(ECO2_MAKE) equiv EQUIV_NETLIST=$(BUILD)/eco2/pnr/final.v
+
+signoff-eco2: eco2
+	$(ECO2_MAKE) signoff
+
 # SIGNOFF_ARGS takes --record, which writes runs/signoff.csv, or --release.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 6
@@ -332,11 +392,11 @@ ifneq ($(LAYOUT),release)
 PROJECT_CHECKS += layout-changes
 endif
 
-# What the ECO changed against the release layout, cell by cell and net by
-# net; fill and decap cells are counted apart.
+# What the ECO changed against the layout it started from, cell by cell and
+# net by net; fill and decap cells are counted apart.
 .PHONY: layout-changes
 layout-changes: $(PNR_DIR)/final.def scripts/def_changes.py
-	python3 scripts/def_changes.py $(RELEASE_BUILD)/pnr/final.def $(PNR_DIR)/final.def > $(PNR_DIR)/layout_changes.txt
+	python3 scripts/def_changes.py $(START_BUILD)/pnr/final.def $(PNR_DIR)/final.def > $(PNR_DIR)/layout_changes.txt
 	grep -v '^  net ' $(PNR_DIR)/layout_changes.txt
 
 .PHONY: project-checks signoff-run
