@@ -363,8 +363,9 @@ sync-search: scripts/sync_search.py
 # ECO 2
 # eco2 builds the timing ECO's layout in $(BUILD)/eco2 from ECO 1's in
 # $(BUILD)/eco1; eco2-ci adds its flow checks, clock report, shift
-# exceptions and equivalence with the patched RTL. Its RTL and bench are
-# ECO 1's, whose bench, mutant, coverage and bound checks eco1-ci runs.
+# exceptions, hand-off SDC and equivalence with the patched RTL. Its RTL and
+# bench are ECO 1's, whose bench, mutant, coverage and bound checks eco1-ci
+# runs.
 ECO2_MAKE = $(MAKE) BUILD=$(BUILD)/eco2 LAYOUT=eco2 RELEASE_BUILD=$(BUILD)
 ECO_THREADS ?= 8
 
@@ -374,7 +375,7 @@ eco2: eco1
 	$(ECO2_MAKE) synth gds
 
 eco2-ci: eco2
-	$(ECO2_MAKE) flow-check shift-exceptions clock-report
+	$(ECO2_MAKE) flow-check shift-exceptions clock-report handoff-sdc
 	$(ECO2_MAKE) equiv EQUIV_NETLIST=$(BUILD)/eco2/pnr/final.v
 
 signoff-eco2: eco2
