@@ -269,3 +269,102 @@ by ECO 1.
        14 words apart under any traffic.
      - bench run gathers (saturated phase, sync histogram), on ECO 1's
        bench; on release 1.0 a listed miss
+
+ECO 2
+-----
+
+The timing ECO (ECO 2: setup and hold margin) was reviewed once before its
+final build, by working cases through its design against its trial of
+round 7 (runs/eco-timing.rst), sign-off's timing of that trial and of
+release 1.1, and the clock report of the trial at SS and FF. Each row names
+the run that covers it; "record run" is the ECO's record run of its final
+build (runs/eco-timing.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Round one's hold repair put a hold cell on the D pin of
+       g_core[2].u_slice.g_lane[1].u_lane.groups_m1_q[0] (hold +5.75 ps,
+       under the 6 ps margin) and took its setup from 32 to 19.5 ps in
+       sign-off's reading, under the 20 ps target.
+     - high
+     - Hold repair keeps setup above a 25 ps floor (trial 8 on).
+     - sign-off slack of trial 8 and the record run (its setup +31.9 ps)
+   * - T2
+     - 53 moved memory registers lay at 380.8 to 391.3 ps at SS, outside
+       the insertion window, behind the three buffers with the most sinks
+       (28, 14 and 11; 41.6 ps of delay on the largest).
+     - high
+     - A drain buffer drives at most twelve sinks and is sized up while a
+       sink lies above 376 ps, in both rounds.
+     - make clock-report on trial 9 and the record run (no sink outside
+       320 to 380 ps)
+   * - T3
+     - Release 1.1's clock report was read with the router's parasitics.
+       On sign-off's, 11 SRAM clock pins of release 1.1 sit at 380.4 to
+       385.8 ps at SS.
+     - medium
+     - ECO 2 retrims the bank regions to 360 ps on sign-off's parasitics
+       (2 to 4 flavour swaps each), and its clock report reads that
+       extraction. Release 1.1 stays as released; the miss is listed.
+     - make clock-report of the ECO 2 layout; README, Open
+   * - T4
+     - Every path that the drain move touches: read mux, write enables and
+       pointers, scan-in from unmoved registers, lockup latches, own
+       enable feedback, crossing to fab_clk, in func and shift.
+     - none
+     - Only the scan-in hold loses the move (14.7 to 6.7 ps at FF on the
+       trial); hold repair pads it.
+     - sign-off slack of the record run
+   * - T5
+     - A moved word launches up to 40 ps after the Gray pointer that
+       qualifies it, and the crossing's max delay ignores clock latency.
+     - low
+     - Stated in the design: the worst word path takes 438 of 654 ps with
+       it.
+     - ECO 2 design, Changes
+   * - T6
+     - A core input hold cell costs 26 to 55 ps of setup at SS, more than
+       the 40 ps reserve of the selection, so a cell could leave a pin under
+       the setup target.
+     - medium
+     - Each pin is timed again after its cell goes in, and a cell that
+       leaves it under 30 ps is taken out.
+     - the ECO's log (cells taken out), sign-off slack of the record run
+   * - T7
+     - The shift-to-func hold offset of 11.75 ps was put down to where the
+       skid entries sit; it is the same at every core input register, as
+       scan_clk reaches all of them 70.09 ps after core_clk.
+     - low
+     - The design gives the measured cause (11.786 ps on the trial).
+     - ECO 2 design, Core input hold in shift
+   * - T8
+     - The router reads the packer's writes into the SRAMs about 14 ps
+       worse than sign-off (clock reconvergence credit of a falling launch
+       and a rising capture), and its FF view of 240 RVT XOR2, XNOR2 and
+       HAxp5 cells is passed by in two-corner sessions.
+     - medium
+     - Both are written in the design; sign-off judges every round.
+     - sign-off slack of each judged trial
+   * - T9
+     - The mean core_clk arrival and sign-off's reference register for the
+       port budgets move with the ECO (0.24 to 0.48 ps), so the hand-off
+       SDC of release 1.1 does not fit the ECO 2 layout.
+     - low
+     - The hand-off SDC is written again from the ECO 2 layout and read
+       back, in make signoff-eco2 and in CI (eco2-ci runs handoff-sdc).
+     - make handoff-sdc and make readback on the ECO 2 layout
+   * - T10
+     - The design's counts of endpoints were the router's, given as
+       sign-off's (223, 15, 20 and 576 in sign-off against 250, 14, 22
+       and 577).
+     - low
+     - The design gives sign-off's counts and says whose they are.
+     - ECO 2 design, Where the margin goes

@@ -148,3 +148,89 @@ so its pins are listed and not judged.
      - 261.3
      -
      - 294.7
+
+ECO 2 layout
+------------
+
+ECO 2 (ECO 2: setup and hold margin) trims each bank region again to its
+360 ps mean, now on the parasitics that sign-off extracts, by flavour swaps
+of the bank trunks' own clock cells (22 cells in all), and hangs 14 added
+buffers on the packer gate's leaf nets in front of 55 drain memory
+registers. The figures below come from make clock-report on the ECO 2
+build of commit 90ae3cd, read with OpenROAD's extraction, which equals
+sign-off's. The release 1.0 figures above were read with the router's own
+extraction; on sign-off's, release 1.1's SRAM clock pins reach 385.8 ps at
+SS.
+
+.. list-table:: core_clk per region, ECO 2
+   :header-rows: 1
+
+   * - region
+     - sinks
+     - SS mean (ps)
+     - SS min to max (ps)
+     - SS skew (ps)
+     - FF mean (ps)
+     - FF skew (ps)
+   * - banks 0 to 7 (SRAM pins)
+     - 4 each
+     - 354.5 to 359.7
+     - 340.2 to 374.4
+     - 28.3 to 29.8
+     - 236.8 to 246.4
+     - 27.3 to 28.6
+   * - packer (drain buffers included)
+     - 9,412
+     - 347.7
+     - 334.8 to 376.4
+     - 41.6
+     - 228.6
+     - 32.5
+   * - slice 0
+     - 2,672
+     - 356.5
+     - 352.9 to 359.1
+     - 6.2
+     - 235.0
+     - 6.5
+   * - slice 1
+     - 2,672
+     - 352.5
+     - 350.3 to 355.0
+     - 4.7
+     - 234.6
+     - 5.9
+   * - slice 2
+     - 2,671
+     - 360.2
+     - 358.2 to 361.9
+     - 3.8
+     - 241.9
+     - 5.2
+   * - slice 3
+     - 2,671
+     - 357.5
+     - 354.7 to 360.4
+     - 5.6
+     - 238.3
+     - 5.6
+   * - ungated branch
+     - 108
+     - 351.6
+     - 341.4 to 362.4
+     - 21.0
+     - 229.9
+     - 15.3
+   * - all
+     - 20,238
+     - 352.5
+     - 334.8 to 376.4
+     - 41.6
+     - 233.3
+     - 42.0
+
+No sink lies outside 320 to 380 ps at SS. The gated share is unchanged at
+99.5%. fab_clk reaches its sinks in at most 266.3 ps at SS (37.4 ps skew)
+and 166.0 ps at FF (25.3 ps skew). Pulse width slack is at least 260.9 ps
+at SS and 294.6 ps at FF behind the gates. SLVT cells are 24.7% of all
+cells.

@@ -268,3 +268,53 @@ folder.
      - 0
      - 18,352 (cells, routed)
      - signoff-release
+   * - ECO 2 trial 2: drain memory clock buffers, repair timed on the router's own extraction, sign-off --only slack
+     - 1505a33 (working tree)
+     - ECO step and sign-off slack
+     - +16.2 (flow), +5.8 (sign-off)
+     - 0
+     - +4.5 (sign-off, shift, FF)
+     - 0
+     - 0
+     - not read
+     - eco-timing
+   * - ECO 2 trial 7: OpenROAD's extraction, hold cells at core input register pins, sign-off --only slack
+     - 1505a33 (working tree)
+     - ECO step and sign-off slack
+     - +14.6 (flow, core inputs read 8 ps low), +19.5 (sign-off)
+     - 0
+     - +6.7 (sign-off, FF)
+     - 0
+     - 0
+     - not read
+     - eco-timing
+   * - ECO 2 trial 8: hold repair with a setup floor, sign-off --only slack
+     - fe3b29d
+     - ECO step and sign-off slack, PASS
+     - +14.7 (flow, core inputs read 8 ps low), +22.6 (sign-off)
+     - 0
+     - +6.7 (sign-off, FF)
+     - 0
+     - 0
+     - not read
+     - eco-timing
+   * - ECO 2 trial 9: bank trim, drain buffers held under 376 ps, sign-off --only slack
+     - fe3b29d (working tree)
+     - ECO step and sign-off slack
+     - +13.8 (flow, SRAM writes read 14 ps low), +19.5 (sign-off)
+     - 0
+     - +6.0 (sign-off, shift, FF)
+     - 0
+     - 0
+     - not read
+     - eco-timing
+   * - ECO 2 trial 10, the final build: sign-off --only slack
+     - 90ae3cd
+     - ECO step and sign-off slack, PASS
+     - +13.5 (flow), +22.2 (sign-off)
+     - 0
+     - +5.9 (sign-off, shift, FF)
+     - 0
+     - 0
+     - not read
+     - eco-timing

@@ -15,8 +15,7 @@ doc/interface.rst, the review of the plan is doc/design_review.rst, the
 clock trunk as built is doc/trunk.rst, chip integration is in
 doc/integration.rst, and ECO 1 on release 1.0 is doc/eco-sync.rst.
 
-**Status: release 1.1 is commit 3d0deaf, tagged `release-1.1`, signed
-off.** Release 1.1 is release 1.0's routed layout with ECO 1, which moves
+**Status: release 1.1 is commit 3d0deaf, signed off.** Release 1.1 is release 1.0's routed layout with ECO 1, which moves
 each word assembler's sync request from eight words to four
 (doc/eco-sync.rst), and the checks added since release 1.0. One
 `make signoff-eco1 SIGNOFF_ARGS=--release` from a fresh clone of commit
@@ -24,8 +23,10 @@ each word assembler's sync request from eight words to four
 release bars, with every project check passing (runs/signoff-release.rst,
 Release 1.1). The release layout that the run rebuilt first equals release
 1.0's byte for byte, and the ECO step took 5 logic cells out and put 8 in,
-moving none. Release 1.0 (commit 64dfc67, tag `release-1.0`) stays as it
-was released; its sync spacing miss stands in signoff/pending.
+moving none. Release 1.0 (commit 64dfc67) stays as it was released; its
+sync spacing miss stands in signoff/pending. ECO 2, a timing ECO on
+release 1.1's layout that buys setup and hold margin (doc/eco-timing.rst),
+is built and measured below; release 1.2 is not made yet.
 
 ## Targets and results
 
@@ -75,10 +76,34 @@ eco/rtl.patch applied.
 | constraints audit | sdc, clocks, constrained, exceptions pass | pass (sdc 23, clocks 16, constrained 19, exceptions 3 items) | sign-off timing audit |
 | cells | planned 106,000 (locked ceiling 160,000 x 1.5) | 107,653 synthesized from the patched RTL (107,445 without buffers and ties); the layout keeps release 1.0's cells, less 5 and plus 8 | sign-off size |
 
+## ECO 2
+
+ECO 2 (doc/eco-timing.rst) buys setup and hold margin on release 1.1's
+routed layout at the same clock, function, outline and pins: the bank
+clock trunks are trimmed back inside the insertion window, 55 drain
+memory registers are clocked later through 14 added buffers, 939 register
+pins behind the core inputs get a hold cell, and setup and hold repair
+size cells and add buffers. Its figures below come from commit 90ae3cd,
+`signoff run signoff/vte_eco2.toml --only slack` and make clock-report on
+its build (runs/eco-timing.rst, trial 10); its record run is in
+runs/table.rst. Release 1.2 is not made: its release run has not been
+run.
+
+| target (the project's, goals in signoff/vte_eco2.toml) | release 1.1 | ECO 2 |
+|---|---|---|
+| setup, func at SS, at least +20 ps | +5.06 ps | +22.2 ps |
+| setup, shift at SS, at least +20 ps | +568.2 ps | +568.2 ps |
+| hold, func at SS and FF, at least +5 ps | +27.5, +5.7 ps | +25.9, +6.3 ps |
+| hold, shift at SS and FF, at least +5 ps | +27.5, +2.0 ps | +25.9, +5.9 ps |
+| core_clk insertion at SS, sign-off's parasitics | 11 SRAM pins at 380.4 to 385.8 ps (a miss, below) | 334.8 to 376.4 ps |
+| core_clk skew, SS and FF | 51.0 ps at SS on sign-off's parasitics | 41.6, 42.0 ps |
+| SLVT share | 20.1% | 24.7% |
+| cells added, resized against release 1.1 | | 4,301, 9,065 |
+
 ## Release 1.1
 
-Release 1.1 is commit 3d0deaf, tagged `release-1.1`. Its release run is
-recorded in runs/signoff-release.rst. It ships the same kinds of view as
+Release 1.1 is commit 3d0deaf. Its release run is recorded in
+runs/signoff-release.rst (Release 1.1). It ships the same kinds of view as
 release 1.0, which
 `make BUILD=build/eco1 LAYOUT=eco1 RELEASE_BUILD=build handoff` builds in
 build/eco1/handoff from the ECO's layout (after `make eco1`):
@@ -107,9 +132,9 @@ and layout scripts are unchanged, so that make still rebuilds release 1.0.
 
 ## Release 1.0
 
-Release 1.0 is commit 64dfc67, tagged `release-1.0`, signed off in its
-release run (runs/signoff-release.rst). `make handoff` at the tag builds
-its views in build/handoff (about 20 minutes at the pinned thread counts).
+Release 1.0 is commit 64dfc67, signed off in its release run
+(runs/signoff-release.rst). `make handoff` in a checkout of that commit
+builds its views in build/handoff (about 20 minutes at the pinned thread counts).
 In its three release runs, and in the release 1.1 run that rebuilt it
 first, the routed DEF, netlist and SPEF came out equal byte for byte (and
 the LEF, Liberty and SDC in the runs that built them), the GDS differing
@@ -195,14 +220,24 @@ Closed:
 Open:
 
 * The bound of 14 words on sync spacing after ECO 1 rests on an
-  exhaustive search over a model of the assembler that the project does
-  not keep, and on the bench, not on a proof. Under sparse traffic the ECO
+  exhaustive search over a model of the assembler (make sync-search,
+  outside CI; it fails release 1.0's RTL with 18 words and passes ECO 1's
+  with 5 to 14, at commit 2ae277b's working tree) and on the bench, not on
+  a proof. The model was written from the RTL and not compared with a
+  simulation. Under sparse traffic the ECO
   costs about 10% of the buffer's history (a sync item every 5 words
   instead of every 9; the latency run writes 75 words where release 1.0
   writes 69, sign-off bench of commit a391192).
-* The margins are thin: setup +5.1 ps on an SRAM read into the drain and
-  hold +2.0 ps on a core input in shift at FF in release 1.1's run (+1.5
-  ps in release 1.0's), in sign-off's reading. The SRAM read paths lost
+* Release 1.1's margins are thin: setup +5.1 ps on an SRAM read into the
+  drain and hold +2.0 ps on a core input in shift at FF in its run (+1.5
+  ps in release 1.0's), in sign-off's reading. ECO 2 reaches +22.2 ps and
+  +5.9 ps (above), but release 1.2 is not made, and its hold margin at FF
+  is 0.9 ps over the target.
+* Release 1.1's insertion window: its clock report read the layout with
+  the router's own parasitics. On sign-off's, 11 SRAM clock pins of
+  release 1.1 lie at 380.4 to 385.8 ps at SS, above the 380 ps limit
+  (found in the review of ECO 2, row T3 of the design review). ECO 2's
+  clock report reads sign-off's extraction and passes. The SRAM read paths lost
   about 10 ps between the layout of commit 4e702da and the release layout
   (the release run of commit e1269a3, same layout, against a rebuild of
   4e702da; runs/sram-read-path.rst): the clocks at both ends moved together, the
@@ -249,7 +284,7 @@ read from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, mutant and coverage checks; the bound checks of make bench-internal; synthesis, floorplan, placement and the floorplan and scan rules; early sign-off of the placed DEF; clock tree, routing, ECO and the final flow checks of both modes against signoff/pending; the proof of the shift-mode false paths; equivalence of the routed netlist with the RTL; then ECO 1 with its sign-off lock, design, bench, mutant and coverage checks (which the release's configuration cannot measure while its gathers run fails), bound checks, flow checks, shift exceptions and equivalence with the patched RTL |
+| `make ci` | the test command: sign-off lock, design, bench, mutant and coverage checks; the bound checks of make bench-internal; synthesis, floorplan, placement and the floorplan and scan rules; early sign-off of the placed DEF; clock tree, routing, ECO and the final flow checks of both modes against signoff/pending; the proof of the shift-mode false paths; equivalence of the routed netlist with the RTL; then ECO 1 with its sign-off lock, design, bench, mutant and coverage checks (which the release's configuration cannot measure while its gathers run fails), bound checks, flow checks, shift exceptions and equivalence with the patched RTL; then ECO 2 with its flow checks, clock report, shift exceptions, hand-off SDC and equivalence |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds` | the flow stages; synthesis and placement are redone when their inputs' content changes |
 | `make clock-report` | insertion, skew and pulse width per region, gated share, SLVT share and utilization, at SS and FF |
 | `make scan-shift`, `make reset-x`, `make equiv` | scan shift simulation, four-state reset simulation, equivalence |
@@ -259,6 +294,8 @@ read from `$FLOW_HOME/platforms/asap7`.
 | `make picture` | the layout picture by region, from the routed DEF |
 | `make signoff` | the flow to GDS, then the full `signoff run signoff/vte.toml` with every target above run beside it (SIGNOFF_ARGS takes `--record` or `--release`) |
 | `make eco1`, `make signoff-eco1` | ECO 1 on the release layout in build/eco1 (patched RTL and bench in build/eco1/src, synthesis of the patched RTL, the scripted ECO step, GDS), and `make signoff` on it with signoff/vte_eco1.toml |
+| `make eco2`, `make signoff-eco2` | ECO 2 on ECO 1's layout in build/eco2 (its two rounds, each timed with OpenROAD's extraction of the layout before it, then GDS), and `make signoff` on it with signoff/vte_eco2.toml |
+| `make sync-search` | the exhaustive search behind ECO 1's bound on sync spacing (outside CI, about two minutes): fails release 1.0's RTL with 18 words, passes ECO 1's with 5 to 14 |
 
 tests/cases holds the bad inputs on which the project's own checks were
 seen to fail, one script a case, each run by hand and recorded in runs/.
