@@ -176,3 +176,46 @@ the record run of the final build covers (runs/table.rst). The hold margin
 left at shift FF is 0.9 ps over the target. Setup repair in trial 10
 resized 9,065 cells against 34 in trial 9, because the uncredited core
 inputs and the SRAM writes both read low in the router's timer.
+
+Record run
+----------
+
+``make signoff-eco2 SIGNOFF_ARGS="--record --only ..."`` at commit 90ae3cd
+on the build of trial 10, with every check but the timing audit (sdc,
+constrained, exceptions and clocks, which took 3 h 27 min in release
+1.1's run and did not fit this session):
+
+::
+
+    PASS  frozen       5 of 5 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        10 of 10 items passed
+    N/A   record       12 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PARTIAL vte_eco2 (not signed off): 25 passed; not applicable: antenna,
+      rebuilt, levels, faults, record; not run: clocks, sdc, constrained, exceptions
+
+Figures of its report.json: cells added 4,301, removed 0, resized 9,065,
+moved 2,204, nets rerouted 23,166; power 121.42 mW (120.62 on release
+1.1); IR drop 0.51% (3.58 mV); die 64,120.7 um2; router and DRC
+violations 0; lines 100%, branches 98.529%, mutants 29 of 30 and 20 of 20.
+
+The project's checks beside it: bench-internal, the hand-off views and
+SDC, read-back (model within 1.3 ps of the flat reading at SS, 0.3 ps at
+FF), the picture (runs/eco-timing-layout.png), the clock report (no sink
+outside 320 to 380 ps), reset-x, scan-shift and shift-exceptions passed.
+flow-check failed on shift hold at FF (-4.6 ps, the router's reading of the
+drain_data outputs against a moved memory register); it is listed in
+signoff/pending (flow_shift_hold_slack) with sign-off's +41.0 ps on that
+output, and passes as OPEN since commit 851ee04. layout-changes gives 4,301
+logic cells added, none removed, 9,543 moved or changed and 18,995 nets
+rerouted. make equiv did not run after the failed flow check; sign-off's
+equiv and rtl checks passed.
+
+Not checked: the timing audit, and why sign-off counts 2,204 moved cells
+while the script locks every cell that keeps its size (the frozen table
+does not keep placement, so the check passes).

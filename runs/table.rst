@@ -318,3 +318,13 @@ folder.
      - 0
      - not read
      - eco-timing
+   * - ECO 2 record run, make signoff-eco2 --record, every check but the timing audit
+     - 90ae3cd
+     - sign-off PARTIAL, 25 passed
+     - +13.5 (flow), +22.2 (sign-off)
+     - 0
+     - +5.9 (sign-off, shift, FF)
+     - 0
+     - 0
+     - 18,790 (cells, routed)
+     - eco-timing
