@@ -31,6 +31,20 @@ budgets differ from release 1.0's by up to 1.3 ps (under 0.1 ps at TT and
 FF). make handoff-sdc found every port of both modes at each corner
 reading the committed constraints' slack.
 
+ECO 2 (commit 90ae3cd; ECO 2: setup and hold margin) is release 1.1's
+layout with the bank clock trunks trimmed again, 14 clock buffers in front
+of drain memory registers, hold cells behind the core inputs and repair.
+It is not a release yet. Its views come from ``make BUILD=build/eco2
+LAYOUT=eco2 RELEASE_BUILD=build handoff`` after ``make eco2``; in its
+record run they were built and read back within 1.3 ps at SS and 0.3 ps at
+FF, with the same pins, outline and scan chain order. Figures that move
+for a level above: the block's own margins (setup +22.2 ps, hold +5.9 ps
+at FF in shift), the SRAM clock pins 8 to 15 ps earlier, core_clk
+insertion 334.8 to 376.4 ps at SS on sign-off's parasitics (Clock
+trunk as built, ECO 2 layout), power 121.42 mW, and the hand-off SDC,
+whose port budgets count from the register nearest the new mean arrival.
+Its written budgets were not compared with release 1.1's in this run.
+
 Hand-off set
 ------------
 

@@ -13,7 +13,8 @@ and `shift`.
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review of the plan is doc/design_review.rst, the
 clock trunk as built is doc/trunk.rst, chip integration is in
-doc/integration.rst, and ECO 1 on release 1.0 is doc/eco-sync.rst.
+doc/integration.rst, ECO 1 on release 1.0 is doc/eco-sync.rst, and ECO 2
+on release 1.1 is doc/eco-timing.rst.
 
 **Status: release 1.1 is commit 3d0deaf, signed off.** Release 1.1 is release 1.0's routed layout with ECO 1, which moves
 each word assembler's sync request from eight words to four
@@ -83,11 +84,12 @@ routed layout at the same clock, function, outline and pins: the bank
 clock trunks are trimmed back inside the insertion window, 55 drain
 memory registers are clocked later through 14 added buffers, 939 register
 pins behind the core inputs get a hold cell, and setup and hold repair
-size cells and add buffers. Its figures below come from commit 90ae3cd,
-`signoff run signoff/vte_eco2.toml --only slack` and make clock-report on
-its build (runs/eco-timing.rst, trial 10); its record run is in
-runs/table.rst. Release 1.2 is not made: its release run has not been
-run.
+size cells and add buffers. Its figures below come from the record run of
+commit 90ae3cd's build (`make signoff-eco2 SIGNOFF_ARGS=--record` with
+every check but the timing audit: SIGNOFF PARTIAL, 25 passed, goals 10 of
+10; runs/eco-timing.rst). Release 1.2 is not made: its release run, in a
+session of its own, has not been run, and the timing audit (sdc, clocks,
+constrained, exceptions) has not run on ECO 2's layout.
 
 | target (the project's, goals in signoff/vte_eco2.toml) | release 1.1 | ECO 2 |
 |---|---|---|
@@ -98,7 +100,10 @@ run.
 | core_clk insertion at SS, sign-off's parasitics | 11 SRAM pins at 380.4 to 385.8 ps (a miss, below) | 334.8 to 376.4 ps |
 | core_clk skew, SS and FF | 51.0 ps at SS on sign-off's parasitics | 41.6, 42.0 ps |
 | SLVT share | 20.1% | 24.7% |
-| cells added, resized against release 1.1 | | 4,301, 9,065 |
+| cells added, resized, moved against release 1.1 (sign-off frozen) | | 4,301, 9,065, 2,204 |
+| power at TT on the workload, IR drop | 120.62 mW, 0.51% | 121.42 mW, 0.51% |
+| DRC, LVS, equivalence, gate-level runs, mutants | pass | pass (sign-off drc, lvs, equiv, rtl, gatesim 24 of 24, mutants 29 of 30 and 20 of 20) |
+| hand-off views read back | 1.2, 0.3 ps | 1.3 ps (SS), 0.3 ps (FF) |
 
 ## Release 1.1
 
@@ -233,6 +238,15 @@ Open:
   ps in release 1.0's), in sign-off's reading. ECO 2 reaches +22.2 ps and
   +5.9 ps (above), but release 1.2 is not made, and its hold margin at FF
   is 0.9 ps over the target.
+* ECO 2 is not yet a release: the timing audit has not run on its layout,
+  and the flow's own check reads shift hold at FF at -4.6 ps on the
+  drain_data outputs, against a moved memory register that the router's
+  timer takes as the outputs' reference (sign-off reads +41.0 ps there;
+  listed in signoff/pending as flow_shift_hold_slack). Sign-off counts
+  2,204 moved cells, while the ECO's script locks every cell that keeps
+  its size; the difference was not traced. make equiv was not run on its
+  layout (sign-off's equiv and rtl passed). CI of commit 851ee04 was
+  started but its result was not seen before this landing.
 * Release 1.1's insertion window: its clock report read the layout with
   the router's own parasitics. On sign-off's, 11 SRAM clock pins of
   release 1.1 lie at 380.4 to 385.8 ps at SS, above the 380 ps limit
