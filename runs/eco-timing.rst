@@ -199,6 +199,27 @@ constrained, exceptions and clocks, which took 3 h 27 min in release
     SIGNOFF PARTIAL vte_eco2 (not signed off): 25 passed; not applicable: antenna,
       rebuilt, levels, faults, record; not run: clocks, sdc, constrained, exceptions
 
+Excerpts of its reports (build/eco2/signoff/vte_eco2):
+
+::
+
+    frozen: ports, pins, pin_order, outline, logic         pass (5 of 5)
+    goals: setup_slack_func_SS_ns, setup_slack_shift_SS_ns, hold_slack_func_SS_ns,
+           hold_slack_func_FF_ns, hold_slack_shift_SS_ns, hold_slack_shift_FF_ns,
+           die_area_um2 and the three bench goals           pass (10 of 10)
+
+    timing/func/SS/setup.rpt, worst core_clk path
+    Startpoint: g_core[0].u_assembler.word_valid_q$_SDFF_PP0_
+    Endpoint: u_clock_ctrl.enable_q[4]$_SDFF_PP1_
+                                            0.0222   slack (MET)
+
+    timing/shift/FF/hold.rpt, worst path
+    Startpoint: cpu3_trace_pred[18] (input port clocked by scan_clk)
+    Endpoint: g_core[3].u_slice.u_trace_skid.entry[0][90]$_DFFE_PP_
+                                            0.3447   data arrival time
+                                            0.3388   data required time
+                                            0.0059   slack (MET)
+
 Figures of its report.json: cells added 4,301, removed 0, resized 9,065,
 moved 2,204, nets rerouted 23,166; power 121.42 mW (120.62 on release
 1.1); IR drop 0.51% (3.58 mV); die 64,120.7 um2; router and DRC

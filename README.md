@@ -89,7 +89,15 @@ commit 90ae3cd's build (`make signoff-eco2 SIGNOFF_ARGS=--record` with
 every check but the timing audit: SIGNOFF PARTIAL, 25 passed, goals 10 of
 10; runs/eco-timing.rst). Release 1.2 is not made: its release run, in a
 session of its own, has not been run, and the timing audit (sdc, clocks,
-constrained, exceptions) has not run on ECO 2's layout.
+constrained, exceptions) has not run on ECO 2's layout. The release 1.1
+column is its release run (commit 3d0deaf), except the insertion and skew
+on sign-off's parasitics, which come from OpenROAD's timing of release
+1.1's layout with the SPEF of that run, in the review of ECO 2 (design
+review, row T3). ECO 2's insertion and skew are make clock-report in the
+record run; its cell counts, power and IR are the sign-off's frozen,
+power and ir checks of that run; its read-back is make readback there.
+Its layout picture, drawn by make picture in the record run, is
+runs/eco-timing-layout.png.
 
 | target (the project's, goals in signoff/vte_eco2.toml) | release 1.1 | ECO 2 |
 |---|---|---|
@@ -188,6 +196,13 @@ Closed:
 * Release 1.1: SIGNOFF PASS in the release run of commit 3d0deaf
   (runs/signoff-release.rst, Release 1.1), with every project check
   passing on the ECO's layout.
+* ECO 2 (doc/eco-timing.rst): designed, reviewed once (rows T1 to T10),
+  built by make eco2 and run through every sign-off check but the timing
+  audit (record run of commit 90ae3cd's build: SIGNOFF PARTIAL, 25 passed,
+  its six margin goals met; runs/eco-timing.rst). runs/signoff.csv holds
+  its figures as vte_eco2.
+* The sync spacing search is kept (make sync-search, run at the working
+  tree of commit 2ae277b, doc/eco-sync.rst).
 * Sync item spacing: under saturated 8-element gathers of the longest
   deltas and records of the longest mask code, release 1.0's sync items
   of a core start up to 18 words apart (17 between, where the
@@ -236,7 +251,7 @@ Open:
 * Release 1.1's margins are thin: setup +5.1 ps on an SRAM read into the
   drain and hold +2.0 ps on a core input in shift at FF in its run (+1.5
   ps in release 1.0's), in sign-off's reading. ECO 2 reaches +22.2 ps and
-  +5.9 ps (above), but release 1.2 is not made, and its hold margin at FF
+  +5.9 ps (above, record run of commit 90ae3cd's build), but release 1.2 is not made, and its hold margin at FF
   is 0.9 ps over the target.
 * ECO 2 is not yet a release: the timing audit has not run on its layout,
   and the flow's own check reads shift hold at FF at -4.6 ps on the
@@ -250,7 +265,8 @@ Open:
 * Release 1.1's insertion window: its clock report read the layout with
   the router's own parasitics. On sign-off's, 11 SRAM clock pins of
   release 1.1 lie at 380.4 to 385.8 ps at SS, above the 380 ps limit
-  (found in the review of ECO 2, row T3 of the design review). ECO 2's
+  (OpenROAD's timing of release 1.1's layout with the SPEF of its release
+  run, in the review of ECO 2, row T3 of the design review). ECO 2's
   clock report reads sign-off's extraction and passes. The SRAM read paths lost
   about 10 ps between the layout of commit 4e702da and the release layout
   (the release run of commit e1269a3, same layout, against a rebuild of
@@ -319,10 +335,13 @@ runs and a record of each run that decided something. runs/signoff.csv is
 the sign-off command's record: vte's figures from the signed-off run of
 commit 4e702da (runs/signoff-final.rst), its slacks renewed from release
 1.0's layout (runs/verification-checks.rst), and vte_eco1's figures from
-the ECO's record run (runs/eco-sync.rst). runs/signoff-release.rst keeps
+the ECO's record run (runs/eco-sync.rst), and vte_eco2's from ECO 2's
+record run of commit 90ae3cd's build (runs/eco-timing.rst).
+runs/signoff-release.rst keeps
 the release runs of release 1.1 and release 1.0, and the two earlier
 release runs, of commits e1269a3 and f564841, which were stopped in the
 timing audit. The picture above, runs/eco-sync-layout.png, was drawn by
 `make picture` in the release run of commit 3d0deaf and is the same image
 as in the ECO's build of commit a391192; release 1.0's layout, drawn in
-its release run, is doc/layout.png.
+its release run, is doc/layout.png, and ECO 2's, drawn in its record run,
+is runs/eco-timing-layout.png.
