@@ -30,6 +30,10 @@ RESET_X = THREADS=$(THREADS) WORK=$(BUILD)/reset_x tools/reset_x.sh
 # SCAN SHIFT SIMULATION
 SCAN_SHIFT = THREADS=$(THREADS) WORK=$(BUILD)/scan_shift tools/scan_shift.sh
 
+# UNIT BENCH
+# One unit's bench in the four-state simulator: WORK TOP FILE... [+PLUSARG...]
+SIM_UNIT = tools/sim_unit.sh
+
 # FOUR-STATE BENCH
 # The bench on the RTL in the four-state simulator; BENCH_EXTRA adds files.
 BENCH_FOURSTATE = POPPY_WORK=$(BUILD)/bench_internal DESIGN_JSON=$(DESIGN_JSON) tools/sim_fourstate.sh
