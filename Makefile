@@ -360,6 +360,23 @@ sync-search: scripts/sync_search.py
 	python3 scripts/sync_search.py --rtl $(SYNC_SEARCH_DIR)/no_threshold; \
 		test $$? -eq 2 || { echo "sync search: a missing threshold must stop the search"; exit 1; }
 
+# SYNC MODEL CHECK
+# The sync search's assembler model is stepped beside a simulation of the word assembler alone and must agree
+# with it after every cycle, on release 1.0's RTL and on ECO 1's patched RTL. The model with a request threshold
+# one too high, and a copy of rtl/ whose sync count steps by two, must both fail.
+SYNC_MODEL_DIR := $(BUILD)/sync_model
+
+.PHONY: sync-model-check
+
+sync-model-check: scripts/sync_model_check.py scripts/sync_search.py tests/sync_model/assembler_tb.sv tools/sim_unit.sh
+	$(ECO1_MAKE) $(BUILD)/eco1/src/applied
+	python3 scripts/sync_model_check.py --simulator $(SIM_UNIT) --rtl rtl --work $(SYNC_MODEL_DIR)/release
+	python3 scripts/sync_model_check.py --simulator $(SIM_UNIT) --rtl $(BUILD)/eco1/src/rtl --work $(SYNC_MODEL_DIR)/eco1
+	WORK=$(SYNC_MODEL_DIR)/perturbed tests/cases/sync_model_perturbed.sh > $(SYNC_MODEL_DIR)/perturbed.txt; \
+		status=$$?; tail -n 1 $(SYNC_MODEL_DIR)/perturbed.txt; test $$status -eq 0
+	WORK=$(SYNC_MODEL_DIR)/count_step tests/cases/sync_model_count_step.sh > $(SYNC_MODEL_DIR)/count_step.txt; \
+		status=$$?; tail -n 1 $(SYNC_MODEL_DIR)/count_step.txt; test $$status -eq 0
+
 # ECO 2
 # eco2 builds the timing ECO's layout in $(BUILD)/eco2 from ECO 1's in
 # $(BUILD)/eco1; eco2-ci adds its flow checks, clock report, shift
