@@ -90,9 +90,26 @@ stall. Each run takes under a minute. The model lets every cycle present
 any segment length that the item formats allow, so it can overstate the
 spacing but not understate it. It leaves out the packer's clock gate,
 which closes only on an empty assembler and so changes nothing that the
-model counts. The model was written from the RTL and has not been compared
-with a simulation of it, so the bound below rests on the search and on the
-bench's check, not on a proof.
+model counts. The bound below rests on the search and on the bench's
+check, not on a proof.
+
+The model's assembler step is compared with a simulation of the RTL by
+make sync-model-check, outside CI. A unit testbench
+(tests/sync_model/assembler_tb.sv) drives one word assembler alone with
+random segment streams whose lengths come from the model's own sets, with
+idle, saturated and boundary runs, and scripts/sync_model_check.py steps
+the model beside it and compares base_q, word_valid_q, stall_q, the slot
+ages, since_sync_q and sync_request_q after every cycle. At commit 4e7a374
+the two agreed in all 61,001 cycles of 24 streams on release 1.0's RTL and
+in all 60,923 on ECO 1's patched copy. A model with the request threshold
+one too high fails at cycle 9, and an RTL copy whose count steps by two
+fails at cycle 1 (tests/cases/sync_model_perturbed.sh and
+sync_model_count_step.sh). Only the assembler step is compared: the
+slice's part of the model (the sync item's path, the beat position and
+the slice's clock gate) and the search's spacing bound are not, the
+packer's clock gate is not in the unit bench, and the segment lengths
+come from the same parser as the model, so a length that the parser
+missed would go unseen by both.
 
 The distance between the starting words of two sync items, with a request
 threshold T (words after the sync word), is therefore

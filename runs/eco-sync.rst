@@ -239,3 +239,43 @@ byte for byte to the build above (runs/signoff-release.rst, Release 1.1).
 The picture of the ECO's layout, drawn by make picture in the build of
 commit a391192, is runs/eco-sync-layout.png. It differs from release
 1.0's (doc/layout.png) only where the new gates and their fill sit.
+
+The sync model against the RTL
+------------------------------
+
+make sync-model-check at commit 4e7a374 (host of 15 cores, one thread,
+6 s) stepped the sync search's assembler model beside a simulation of one
+word assembler, on 24 streams of 2,500 random segment offers each, and
+compared the model's state with the RTL's registers after every cycle.
+From its log:
+
+.. code-block:: text
+
+   sync model check on rtl: request at since_sync >= 8, 216 plain and 217 sync lengths, ...
+   streams: 24, cycles compared: 61001, offers: 60000
+   PASS sync model: 61001 cycles in 24 streams agree with the RTL
+   sync model check on build/eco1/src/rtl: request at since_sync >= 4, 216 plain and 217 sync lengths, ...
+   streams: 24, cycles compared: 60923, offers: 60000
+   PASS sync model: 60923 cycles in 24 streams agree with the RTL
+   CASE PASS: FAIL sync model: stream 0, cycle 9 of the stream (trace cycle 9)
+   CASE PASS: FAIL sync model: stream 0, cycle 1 of the stream (trace cycle 1)
+
+Each stream reached the boundaries that the model's rules turn on: takes
+that leave the fill one below, at and one above a full word and the stall
+fill, sync takes at the base where the sync item changes slot, partial
+words that leave by age, and the count at saturation. The two bad inputs
+are a model whose request threshold is one too high (sync_request_q
+differs at cycle 9) and an RTL copy whose count since the last sync steps
+by two (since_sync_q differs at cycle 1). Changing each of the model's
+other numbers by one was tried once by hand: FULL_FILL, STALL_FILL,
+SLOT_SIZE, AGE_LIMIT, COUNT_SECOND, both count resets, SATURATION, SLOTS
+and one bit less of base_q are caught. A bit more of base_q or of fill_q,
+the count's width and the age ceiling are not, since no reachable state
+comes near them (base_q stays under 285, the count within -2 to 8, the
+ages at most 2, 1 and 0, which the search's 10,177 assembler states
+confirm). What is not compared: the slice's part of the model and the
+search's bound, the packer's clock gate, and the registers that the model
+does not hold (the accumulator, item starts and word contents). The
+streams place sync segments anywhere, back to back too, which the slice
+never does, and the segment lengths come from the same parser as the
+model.
