@@ -267,7 +267,8 @@ words that leave by age, and the count at saturation. The two bad inputs
 are a model whose request threshold is one too high (sync_request_q
 differs at cycle 9) and an RTL copy whose count since the last sync steps
 by two (since_sync_q differs at cycle 1). Changing each of the model's
-other numbers by one was tried once by hand: FULL_FILL, STALL_FILL,
+other numbers by one (scripts/sync_model_check.py --perturb, run once
+outside the make target): FULL_FILL, STALL_FILL,
 SLOT_SIZE, AGE_LIMIT, COUNT_SECOND, both count resets, SATURATION, SLOTS
 and one bit less of base_q are caught. A bit more of base_q or of fill_q,
 the count's width and the age ceiling are not, since no reachable state
