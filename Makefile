@@ -398,6 +398,21 @@ eco2-ci: eco2
 signoff-eco2: eco2
 	$(ECO2_MAKE) signoff
 
+# A probe outside CI: the cells that ECO 2's setup repair moves by itself,
+# before any placement step (scripts/eco2_repair_moves.tcl), against those
+# that the whole ECO moved (runs/eco-timing.rst, Cells moved).
+REPAIR_MOVES_DIR = $(BUILD)/eco2/repair_moves
+.PHONY: eco2-repair-moves
+eco2-repair-moves: eco2 scripts/eco2_repair_moves.tcl scripts/cell_moves.py
+	@mkdir -p $(REPAIR_MOVES_DIR)
+	START_DIR=$(abspath $(BUILD)/eco1/pnr) START_SPEF=$(abspath $(BUILD)/eco2/pnr/7_eco2_start.spef) \
+		PNR_DIR=$(abspath $(REPAIR_MOVES_DIR)) PNR_THREADS=$(ECO_THREADS) $(PNR) scripts/eco2_repair_moves.tcl \
+		> $(REPAIR_MOVES_DIR)/repair.log 2>&1 || { tail -n 30 $(REPAIR_MOVES_DIR)/repair.log; exit 1; }
+	python3 scripts/cell_moves.py $(BUILD)/eco1/pnr/final.def $(REPAIR_MOVES_DIR)/after_repair.def \
+		| tee $(REPAIR_MOVES_DIR)/repair_moves.txt
+	python3 scripts/cell_moves.py $(BUILD)/eco1/pnr/final.def $(BUILD)/eco2/pnr/final.def \
+		| tee $(REPAIR_MOVES_DIR)/eco2_moves.txt
+
 # SIGNOFF_ARGS takes --record, which writes runs/signoff.csv, or --release.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 6
