@@ -17,6 +17,8 @@ def read_components(path):
     components = {}
     units = None
     section = False
+    declared = None
+    ended = False
     text = ""
     with open(path) as handle:
         for line in handle:
@@ -24,8 +26,10 @@ def read_components(path):
                 units = int(line.split()[3])
             if line.startswith("COMPONENTS "):
                 section = True
+                declared = int(line.split()[1])
                 continue
             if line.startswith("END COMPONENTS"):
+                ended = True
                 break
             if not section:
                 continue
@@ -40,8 +44,9 @@ def read_components(path):
                 raise SystemExit(f"{path}: component without a placement: {fields[1]}")
             components[fields[1]] = (fields[2], int(place.group(2)), int(place.group(3)), place.group(4))
             text = ""
-    if not components or units is None:
-        raise SystemExit(f"{path}: no COMPONENTS section or no UNITS read")
+    if not ended or units is None or declared != len(components):
+        raise SystemExit(f"{path}: COMPONENTS section or UNITS not read in full "
+                         f"({len(components)} components of {declared})")
     return components, units
 
 
