@@ -6,8 +6,9 @@ hold (shift, FF). A top level that places the block with its own wires,
 derates and clock arrival has nothing left to absorb at those figures.
 ECO 2 buys margin at the same clock, function, outline and pins, as a
 timing ECO on release 1.1's routed database (ECO 1's layout). It changes no
-RTL: only buffers are added and cells resized, and no cell of release 1.1
-moves unless it is resized.
+RTL: only buffers are added and cells resized. Cells that keep their size
+stay in place, but for the neighbours that the repair shifts as it
+legalises each new or resized cell (478 cells, most by one site; Flow).
 
 Targets
 -------
@@ -256,8 +257,8 @@ Not taken, with the reason:
 What does not change: RTL, ports, pins and their order, outline, the
 registers and their names, the scan chains and their order, the clock
 tree's cells and wires outside the bank trims (flavours only) and the
-added drain buffers, and the placement of every cell of release 1.1 that
-keeps its size.
+added drain buffers, and the placement of the cells of release 1.1 that
+keep their size, apart from the neighbours that the repair shifts (Flow).
 
 Flow
 ----
@@ -267,8 +268,22 @@ extraction that flow/extract.tcl writes from the layout before it; the
 bank trim, the drain buffers and the core input hold cells are placed in
 the first round, and the second round resizes a drain buffer again where
 the extracted wires put a sink above the limit. make eco2 builds it from
-ECO 1's routed database, rebuilt from committed files. New and resized cells are legalised with every other cell locked,
-the changed nets are routed incrementally, then fill is placed. Its
+ECO 1's routed database, rebuilt from committed files. New and resized
+cells are legalised with every other cell locked, the changed nets are
+routed incrementally, then fill is placed.
+
+The lock holds only around the legalisation. The router's setup and hold
+repair already places each cell that it adds or resizes as it goes, and
+shifts the neighbours in its way, so the legalisation moves nothing
+(displacement 0.0 in both rounds). Against ECO 1's layout, 478 cells that
+keep their size moved: 360 by one site (0.054 um), 36 to another row, at
+most 4.7 um; 471 of them in the first round and 7 in the second. make
+eco2-repair-moves shows the first round's setup repair alone moving 405
+such cells before any placement command (runs/eco-timing.rst, Cells
+moved). Locking the cells before the repair was not tried. The moves are
+small, the frozen table does not keep placement, and the moved cells'
+nets were routed again with the rest (router DRC 0, LVS clean in the
+record run) and timed in sign-off's reading. Its
 sign-off configuration, signoff/vte_eco2.toml, includes the locked limits,
 reads the same patched RTL and bench as ECO 1, keeps ports, pins, pin
 order, outline and logic frozen against ECO 1's final DEF, and holds the

@@ -237,6 +237,57 @@ logic cells added, none removed, 9,543 moved or changed and 18,995 nets
 rerouted. make equiv did not run after the failed flow check; sign-off's
 equiv and rtl checks passed.
 
-Not checked: the timing audit, and why sign-off counts 2,204 moved cells
-while the script locks every cell that keeps its size (the frozen table
-does not keep placement, so the check passes).
+Not checked in this run: the timing audit. The 2,204 moved cells are
+traced below (Cells moved).
+
+Cells moved
+-----------
+
+Sign-off's frozen check counted 2,204 cells of ECO 1's layout at another
+place in ECO 2's, although flow/eco_timing.tcl locks every cell that keeps
+its size. scripts/cell_moves.py sorts the logic cells of two DEF files by
+what happened to them. On ECO 1's final DEF against ECO 2's (the build of
+commit 90ae3cd, equal to the release run's build below):
+
+.. code-block:: text
+
+   kept: 124916
+   resized in place: 7339
+   resized and moved: 1726
+   resized and moved, other row: 1034
+   moved, master kept: 478
+   moved, master kept, other row: 36
+   added: 4301
+   moved, master kept, distance (x plus y): most often 0.054 um 360, 0.108 um 56, 0.216 um 12, 0.270 um 11, 0.540 um 5; largest 4.698 um
+
+So 1,726 of the 2,204 are resized cells, which the script lets move, and
+478 kept their size. 471 of those moved in the first round and 7 in the
+second (the same script between the rounds' DEF files). The legalisation
+in both rounds reports a displacement of 0.0 um: the cells had moved
+before it. make eco2-repair-moves loads ECO 1's routed database with the
+first round's parasitics, runs only the first round's setup repair and
+writes the DEF before any placement command. Its two commands, run on
+the build of release 1.2's release run (commit 9004f4e, eight threads,
+19 s), gave:
+
+.. code-block:: text
+
+   kept: 124952
+   resized in place: 6967
+   resized and moved: 2135
+   moved, master kept: 405
+   moved, master kept, other row: 27
+   added: 2697
+   moved, master kept, distance (x plus y): most often 0.054 um 223, 0.108 um 135, 0.216 um 8, 0.270 um 8, 0.162 um 7; largest 5.562 um
+
+The repair alone, with -skip_cell_moves and with no placement command
+after it, moved 405 cells whose size it kept, and moved 2,135 of the
+cells that it resized.
+
+The router's repair places each cell that it resizes or adds, and shifts
+the neighbours in its way, mostly by one site, whatever the lock around
+the later legalisation says. The moved cells' nets were routed again with
+the changed ones, and the record run's DRC, LVS and timing read the
+layout as moved. Locking the unchanged cells before the repair was not
+tried; it would change ECO 2's layout.
+
