@@ -34,16 +34,26 @@ reading the committed constraints' slack.
 ECO 2 (commit 90ae3cd; ECO 2: setup and hold margin) is release 1.1's
 layout with the bank clock trunks trimmed again, 14 clock buffers in front
 of drain memory registers, hold cells behind the core inputs and repair.
-It is not a release yet. Its views come from ``make BUILD=build/eco2
-LAYOUT=eco2 RELEASE_BUILD=build handoff`` after ``make eco2``; in its
-record run they were built and read back within 1.3 ps at SS and 0.3 ps at
-FF, with the same pins, outline and scan chain order. Figures that move
-for a level above: the block's own margins (setup +22.2 ps, hold +5.9 ps
-at FF in shift), the SRAM clock pins 8 to 15 ps earlier, core_clk
-insertion 334.8 to 376.4 ps at SS on sign-off's parasitics (Clock
-trunk as built, ECO 2 layout), power 121.42 mW, and the hand-off SDC,
-whose port budgets count from the register nearest the new mean arrival.
-Its written budgets were not compared with release 1.1's in this run.
+It is not a release: its release run of commit 9004f4e passed every
+check but the sign-off's record (the README, Closed and open). Its views
+come from ``make BUILD=build/eco2 LAYOUT=eco2 RELEASE_BUILD=build
+handoff`` after ``make eco2``; in its record run and again in its release
+run they were built, equal byte for byte, and read back within 1.3 ps at
+SS and 0.3 ps at FF, with the same pins, outline, grid and scan chain
+order. Figures that move for a level above: the block's own margins
+(setup +22.2 ps at SS, hold +5.9 ps at FF in shift), the SRAM clock pins
+8 to 15 ps earlier, core_clk insertion 334.8 to 376.4 ps at SS on
+sign-off's parasitics (Clock trunk as built, ECO 2 layout), fab_clk
+insertion 266.3 ps at SS, power 121.42 mW, and the hand-off SDC. Its port
+budgets count from the register nearest the mean arrival of ECO 2's
+layout, at SS g_core[1].u_slice.u_mask_coder.s1_pred[30], 315.4 ps early
+and 372.2 ps late (310.6 and 366.9 ps on release 1.1). Compared file by
+file with release 1.1's views from its release run, its written budgets
+differ by up to 5.3 ps on the core ports, 4.3 ps on the drain ports and
+0.1 ps on the ring ports in func, and by up to 8.0 ps on the scan ports
+in shift, at SS (5.2, 3.1, 0.04 and 7.0 ps at TT; 5.1, 3.1, 0.07 and
+7.1 ps at FF). make handoff-sdc found every port of both modes at each
+corner reading the committed constraints' slack.
 
 Hand-off set
 ------------

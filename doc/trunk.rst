@@ -158,7 +158,8 @@ of the bank trunks' own clock cells (22 cells in all), and hangs 14 added
 buffers on the packer gate's leaf nets in front of 55 drain memory
 registers. The figures below come from make clock-report on the ECO 2
 build of commit 90ae3cd, read with OpenROAD's extraction, which equals
-sign-off's. The release 1.0 figures above were read with the router's own
+sign-off's. ECO 2's release run (commit 9004f4e) rebuilt the same layout
+and wrote the same clock report byte for byte. The release 1.0 figures above were read with the router's own
 extraction; on sign-off's, release 1.1's SRAM clock pins reach 385.8 ps at
 SS.
 

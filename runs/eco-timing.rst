@@ -237,8 +237,12 @@ logic cells added, none removed, 9,543 moved or changed and 18,995 nets
 rerouted. make equiv did not run after the failed flow check; sign-off's
 equiv and rtl checks passed.
 
-Not checked in this run: the timing audit. The 2,204 moved cells are
-traced below (Cells moved).
+Not checked in this run: the timing audit. Because the audit did not
+run, --record wrote vte_eco2's row of runs/signoff.csv without the four
+figures that only the audit measures (timed_endpoints, exceptions,
+excepted_endpoints, max_delays_ns), and ECO 2's release run of commit
+9004f4e failed its record check on them (runs/signoff-release.rst). The
+2,204 moved cells are traced below (Cells moved).
 
 Cells moved
 -----------

@@ -1,13 +1,230 @@
 Release runs
 ============
 
-Four release runs in a fresh clone beside the locked limits. The run of
-commit 3d0deaf, ``make signoff-eco1 SIGNOFF_ARGS=--release``, ended in
-SIGNOFF PASS and makes release 1.1. The three runs before it,
+Five release runs in a fresh clone beside the locked limits. The run of
+commit 9004f4e, ``make signoff-eco2 SIGNOFF_ARGS=--release``, ended in
+SIGNOFF FAIL on the record check alone, so release 1.2 is not made. The
+run of commit 3d0deaf, ``make signoff-eco1 SIGNOFF_ARGS=--release``, ended
+in SIGNOFF PASS and makes release 1.1. The three runs before it,
 ``make signoff SIGNOFF_ARGS=--release``, built the same release layout.
 The third, of commit 64dfc67, ended in SIGNOFF PASS and makes release
 1.0. The first two were stopped in the sign-off command's timing audit
 when the time available for them ran out.
+
+ECO 2, commit 9004f4e: SIGNOFF FAIL, release 1.2 not made
+---------------------------------------------------------
+
+Run: ``make signoff-eco2 SIGNOFF_ARGS=--release`` in a fresh clone of
+commit 9004f4e beside the locked limits, build folder of its own, on a
+host with 15 cores and 47 GB (sign-off at -j 6), started at 02:25 with
+nothing else heavy beside it. The make rebuilt the release layout from
+synthesis to its ECO steps, ECO 1's layout (patched RTL and bench,
+synthesis, the ECO step, GDS) and ECO 2's (its extraction, two rounds and
+report, GDS), so that ``signoff run signoff/vte_eco2.toml -D build=build
+-j 6 --release`` began at 02:44, 18 minutes in. The project's checks ran
+beside it from 02:44 to 03:01, all passing but the flow check's shift
+hold at FF, which passed as OPEN through its row in signoff/pending
+(below). The run ended at 06:05, 3 hours 39 minutes after it began
+(``signoff run`` 3 hours 21 minutes), in SIGNOFF FAIL on the record check
+alone.
+
+Layouts against the earlier builds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release layout that the run rebuilt equals release 1.0's byte for
+byte, and ECO 1's layout equals release 1.1's (md5 against the tables of
+Release 1.1 below):
+
+.. code-block:: text
+
+   a4f060a663a6bf563fd8ff1404fb89d6  synth/vte.v
+   4a299f67f5e69f77e9ab6a7cfe494ca6  pnr/final.def
+   982bf0a7c3dd4037971fe1e4d95d5c4f  pnr/final.v
+   5e13831aa3ef9e65895ade57a4729b7d  pnr/final.spef
+   39c4bb0132de7e7b3326c3defc83ad1e  pnr/scan_chains.txt
+   2baeb814f8eaadfbfb1ef5b104f0fa85  eco1/pnr/final.def
+   56581a3c10a462c0c21f7030c45d0558  eco1/pnr/final.v
+   fa36a768695e2846c06123ad1bec6fbb  eco1/pnr/final.spef
+   70feb39168cf0e62a9813ba53a06f602  eco1/synth/vte.v
+
+ECO 1's GDS equals release 1.1's but for the dates in its headers
+(scripts/gds_compare.py: 22,315,641 records, 296 header dates differ).
+
+ECO 2's layout equals the build that ECO 2's record run read (commit
+90ae3cd's build, runs/eco-timing.rst): the routed DEF, netlist, scan chains and the
+first round's DEF byte for byte, the three SPEF files (the start, the
+first round's and the final one) but for their date line, and the GDS but
+for header dates (22,739,876 records, 302 header dates differ). The clock
+report, both flow check reports, the shift-exception proof, the list of
+layout changes, the picture, the hand-off LEF, Liberty models, netlist,
+SDC and scan chains are equal byte for byte, and the read-back reports
+differ only in the path of the folder they read.
+
+.. code-block:: text
+
+   97b3220ff18bc8cb9403a1093216c26a  eco2/pnr/final.def
+   1f6e7b76afae1823a6f56baf190b7790  eco2/pnr/final.v
+   39c4bb0132de7e7b3326c3defc83ad1e  eco2/pnr/scan_chains.txt
+   4768ca9cfa965976c80d2d9c84802362  eco2/pnr/7_eco2_first.def
+   70feb39168cf0e62a9813ba53a06f602  eco2/synth/vte.v
+   06f14d5f8c4dbdf4ed3347a8d9f67b93  eco2/pnr/layout.png
+
+make layout-changes, from the run's log:
+
+.. code-block:: text
+
+   components: 276932 before, 280852 after
+   removed: 10324, of which fill and decap 10324, logic 0
+   added: 14244, of which fill and decap 9943, logic 4301
+   moved or changed: 15815, of which fill and decap 6272, logic 9543
+   nets: 139688 before, 143989 after
+   nets removed: 0
+   nets added: 4301
+   nets rerouted: 18995
+
+Verdict
+~~~~~~~
+
+::
+
+    SIGNOFF FAIL vte_eco2 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 67 s
+   PASS  placement    4 of 4 items passed, 96 s
+   PASS  design       14 of 14 items passed, 113 s
+   PASS  structure    7 of 7 items passed, 120 s
+   PASS  grid         7 of 7 items passed, 151 s
+   PASS  coverage     3 of 3 items passed, 303 s
+   PASS  frozen       5 of 5 items passed, 498 s
+   PASS  bench        18 of 18 items passed, 591 s
+   PASS  macros       7 of 7 items passed, 591 s
+   PASS  parasitics   3 of 3 items passed, 620 s
+   PASS  electrical   13 of 13 items passed, 622 s
+   PASS  slack        36 of 36 items passed, 633 s
+   PASS  corners      11 of 11 items passed, 638 s
+   PASS  crossings    9 of 9 items passed, 676 s
+   PASS  lvs          7 of 7 items passed, 724 s
+   PASS  power        5 of 5 items passed, 1524 s
+   PASS  ir           2 of 2 items passed, 2165 s
+   PASS  routing      6 of 6 items passed, 2404 s
+   PASS  rtl          6 of 6 items passed, 2476 s
+   PASS  equiv        6 of 6 items passed, 2479 s
+   PASS  gatesim      24 of 24 items passed, 2490 s
+   PASS  mutants      2 of 2 items passed, 3482 s
+   PASS  drc          3 of 3 items passed, 3487 s
+   PASS  exceptions   3 of 3 items passed, 12051 s
+   PASS  constrained  19 of 19 items passed, 12051 s
+   PASS  clocks       16 of 16 items passed, 12052 s
+   PASS  sdc          23 of 23 items passed, 12053 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       13 of 14 items passed, 0 s
+
+The failed item, from report.json:
+
+.. code-block:: text
+
+   record listed  4 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints, exceptions, max_delays_ns, timed_endpoints
+
+ECO 2's record run (runs/eco-timing.rst, Record run) ran every check but
+the timing audit, so its --record wrote vte_eco2's row without the four
+figures that only the audit measures, and the release bars ask for every
+listed figure to be recorded. The twelve figures that were recorded all
+lie within their bounds of this run's (setup 0.022172 ns, hold 0.005908 ns,
+power 121.42 mW, recorded as the same). The fault is the project's
+record, not the layout, and this run cannot make release 1.2.
+
+Report excerpts
+~~~~~~~~~~~~~~~
+
+From the run's report.json:
+
+.. code-block:: text
+
+   verdict  FAIL, release true, not_run []
+   slack setup/func/SS   0.022172 ns (at least 0), g_core[0].u_assembler.word_valid_q$_SDFF_PP0_/QN to u_clock_ctrl.enable_q[4]$_SDFF_PP1_/D
+   slack hold/func/SS    0.025946 ns (at least 0), u_drain.memory[725]$_DFFE_PP_/QN to u_drain.memory[1220]$_DFFE_PP_/SI
+   slack hold/func/FF    0.006322 ns (at least 0), u_drain.memory[725]$_DFFE_PP_/QN to u_drain.memory[1220]$_DFFE_PP_/SI
+   slack setup/shift/SS  0.56819 ns (at least 0), core_rst_n to u_clock_ctrl.u_core_rst_sync.meta$_DFF_P_/D
+   slack hold/shift/FF   0.005908 ns (at least 0), cpu3_trace_pred[18] to g_core[3].u_slice.u_trace_skid.entry[0][90]$_DFFE_PP_/D
+   slack output_hold/shift/FF  0.040958 ns (at least 0), u_drain.drain_data[103]$_DFFE_PP_/QN to drain_data[103]
+   slack pulse_width/func/SS  0.26091 ns (at least 0), u_packer.sram_wd[845]$_DFF_N_/CLK
+   ir drop/VDD  0.51129 % (at most 3), 3.58 mV at clk_core_root (173.934, 179.55)
+   ir drop/VSS  0.47529 % (at most 3), 3.33 mV at clk_core_west (89.316, 122.58)
+   size cells   1.0744e+05 cells (at most 2.4e+05), buffers and ties aside; 160000 planned
+   power total  121.4 mW on the run test=workload, mode func, corner TT
+   coverage lines 100 % (at least 90), 633 of 633 covered
+   coverage branches 98.529 % (at least 90), 268 of 272 covered
+   mutants all  96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
+   mutants control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   frozen ports, pins, pin_order, outline, logic: 0 changes each
+   goals setup_slack_func_SS_ns 0.022172 (at least 0.02), setup_slack_shift_SS_ns 0.56819 (at least 0.02)
+   goals hold_slack_func_SS_ns 0.025946, hold_slack_func_FF_ns 0.006322, hold_slack_shift_SS_ns 0.025946, hold_slack_shift_FF_ns 0.005908 (each at least 0.005)
+   goals die_area_um2  64121 (at most 64200)
+   figures: cells_added=4301 cells_removed=0 cells_resized=9065 cells_moved=2204 nets_rerouted=23166
+   figures: timed_endpoints=87638 exceptions=27 excepted_endpoints=1068 max_delays_ns=6.68
+   figures: synth_cells=107653 utilisation_pct=65.67 wire_length_um=1300056.824 power_mw=121.420
+
+The notes that the run printed are those of release 1.1's run: the false
+paths inside one clock at the shift constraints (line 79) need the
+project's proof or assertion, which make shift-exceptions gives on the
+routed netlist and no bench assertion checks; the DRC deck ran on 137 of
+the die's 684 windows; power and IR are estimates for the SRAMs, and
+paths through them rest on their typical-only view; the reset inputs are
+timed by set_max_delay alone; and one mutant survives, the same
+accumulator bit (g_core[3].u_assembler.acc_q[357]).
+
+The timing audit ran on ECO 2's layout for the first time. Its two
+processes started at 02:54 and 02:55 (their command files); mode func's
+progress file was last written at 05:12 and mode shift's at 06:04, so the
+audit took 3 hours 10 minutes (3 hours 27 minutes in release 1.1's run).
+sdc (23 items), clocks (16), constrained (19) and exceptions (3) passed.
+
+Project checks
+~~~~~~~~~~~~~~
+
+From the run's log, make project-checks on ECO 2's layout:
+
+.. code-block:: text
+
+   INTERNAL CHECKS PASS: 12 runs
+   PASS reset_fab_ring: drain 301 acknowledges (1 on an earlier clear), 19020 reads; four assemblers bound
+   PASS model against the router's flat reading: largest gap 1.3 ps (ring_out setup), at most 3.0
+   PASS model against the router's flat reading: largest gap 0.3 ps (drain_out setup), at most 3.0
+   PASS core_clk skew 41.6 ps at ss (at most 60)
+   PASS core_clk mean insertion 352.5 ps at ss (350, within 10)
+   PASS core_clk sinks outside 320 to 380 ps at ss: 0 of 20238
+   PASS core_clk flops behind regional gates 99.5% (20098 of 20206, at least 85%)
+   PASS fab_clk insertion 266.3 ps at ss (at most 380)
+   PASS fab_clk skew 37.4 ps at ss (at most 60)
+   PASS core_clk skew 42.0 ps at ff (at most 60)
+   PASS pulse width at 20098 clock pins behind the regional gates at ss: worst slack 260.9 ps at u_packer.sram_wd[845]$_DFF_N_/CLK (low)
+   PASS SLVT share 24.7% (34257 of 138728 cells, at most 32%)
+   PASS reset-x rtl_rtl (0 s)
+   PASS reset-x netlist_vte (0 s)
+   SCAN-INFO PASS: 16 chains, 20552 flops, 44 lockup latches
+   SCAN PASS
+   PASS shift exceptions: 5 patterns, 334 pins proved
+   PASS setup_wns_ps_ss 13.5
+   PASS hold_wns_ps_ff 6.3
+   PASS shift_hold_wns_ps_ss 17
+   OPEN shift_hold_wns_ps_ff -4.6 (listed as flow_shift_hold_slack)
+   EQUIV PASS
+
+make equiv ran on ECO 2's routed netlist for the first time and proved it
+equal to the patched RTL. Against release 1.1's hand-off SDC from its
+release run, the budgets that ECO 2's views write differ by up to 5.3 ps
+on the core ports, 4.3 ps on the drain ports and 0.1 ps on the ring ports
+(func, SS), and 8.0 ps on the scan ports (shift, SS): the register nearest
+the mean arrival, which they count from, is a later one on ECO 2's layout
+(doc/integration.rst).
+
 
 Release 1.1, commit 3d0deaf
 ---------------------------

@@ -328,3 +328,13 @@ folder.
      - 0
      - 18,790 (cells, routed)
      - eco-timing
+   * - release run of ECO 2 (release 1.2 not made), make signoff-eco2 --release
+     - 9004f4e
+     - sign-off, SIGNOFF FAIL (record: four audit figures not recorded), 29 passed
+     - +13.5 (flow), +22.2 (sign-off)
+     - 0
+     - +5.9 (sign-off, shift, FF)
+     - 0
+     - 0
+     - 18,790 (cells, routed)
+     - signoff-release

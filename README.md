@@ -27,7 +27,13 @@ Release 1.1). The release layout that the run rebuilt first equals release
 moving none. Release 1.0 (commit 64dfc67) stays as it was released; its
 sync spacing miss stands in signoff/pending. ECO 2, a timing ECO on
 release 1.1's layout that buys setup and hold margin (doc/eco-timing.rst),
-is built and measured below; release 1.2 is not made yet.
+is not a release: its release run, `make signoff-eco2
+SIGNOFF_ARGS=--release` from a fresh clone of commit 9004f4e, ended in
+SIGNOFF FAIL on one item. The record check found four figures of the
+timing audit missing from runs/signoff.csv, because ECO 2's record run
+had left the audit out. Every other check of that run passed, the timing
+audit on ECO 2's layout included, with ECO 2's six margin goals met
+(below, and runs/signoff-release.rst).
 
 ## Targets and results
 
@@ -84,20 +90,18 @@ routed layout at the same clock, function, outline and pins: the bank
 clock trunks are trimmed back inside the insertion window, 55 drain
 memory registers are clocked later through 14 added buffers, 939 register
 pins behind the core inputs get a hold cell, and setup and hold repair
-size cells and add buffers. Its figures below come from the record run of
-commit 90ae3cd's build (`make signoff-eco2 SIGNOFF_ARGS=--record` with
-every check but the timing audit: SIGNOFF PARTIAL, 25 passed, goals 10 of
-10; runs/eco-timing.rst). Release 1.2 is not made: its release run, in a
-session of its own, has not been run, and the timing audit (sdc, clocks,
-constrained, exceptions) has not run on ECO 2's layout. The release 1.1
-column is its release run (commit 3d0deaf), except the insertion and skew
-on sign-off's parasitics, which come from OpenROAD's timing of release
-1.1's layout with the SPEF of that run, in the review of ECO 2 (design
-review, row T3). ECO 2's insertion and skew are make clock-report in the
-record run; its cell counts, power and IR are the sign-off's frozen,
-power and ir checks of that run; its read-back is make readback there.
-Its layout picture, drawn by make picture in the record run, is
-runs/eco-timing-layout.png.
+size cells and add buffers. Its figures below come from its release run
+of commit 9004f4e (`make signoff-eco2 SIGNOFF_ARGS=--release`: SIGNOFF
+FAIL, 29 passed, failed: record; runs/signoff-release.rst), whose layout
+equals the build of its record run of commit 90ae3cd byte for byte, so
+that the two runs gave the same figures. ECO 2's insertion and skew are
+make clock-report in that run, its cell counts, power and IR are the
+sign-off's frozen, power and ir checks, and its read-back is make
+readback. The release 1.1 column is its release run (commit 3d0deaf),
+except the insertion and skew on sign-off's parasitics, which come from
+OpenROAD's timing of release 1.1's layout with the SPEF of that run, in
+the review of ECO 2 (design review, row T3). ECO 2's layout picture,
+drawn by make picture in both runs, is runs/eco-timing-layout.png.
 
 | target (the project's, goals in signoff/vte_eco2.toml) | release 1.1 | ECO 2 |
 |---|---|---|
@@ -108,9 +112,12 @@ runs/eco-timing-layout.png.
 | core_clk insertion at SS, sign-off's parasitics | 11 SRAM pins at 380.4 to 385.8 ps (a miss, below) | 334.8 to 376.4 ps |
 | core_clk skew, SS and FF | 51.0 ps at SS on sign-off's parasitics | 41.6, 42.0 ps |
 | SLVT share | 20.1% | 24.7% |
-| cells added, resized, moved against release 1.1 (sign-off frozen) | | 4,301, 9,065, 2,204 |
+| the flow's own reading (make flow-check) | setup +10.1 ps at SS, hold +8.6 ps at FF; shift hold +3.1 ps at FF | setup +13.5 ps, hold +6.3 ps; shift hold -4.6 ps at FF on the drain_data outputs (open, below) |
+| cells added, resized, moved against release 1.1 (sign-off frozen) | | 4,301, 9,065, 2,204 (1,726 of them resized; runs/eco-timing.rst, Cells moved) |
 | power at TT on the workload, IR drop | 120.62 mW, 0.51% | 121.42 mW, 0.51% |
-| DRC, LVS, equivalence, gate-level runs, mutants | pass | pass (sign-off drc, lvs, equiv, rtl, gatesim 24 of 24, mutants 29 of 30 and 20 of 20) |
+| DRC, LVS, equivalence, gate-level runs, mutants | pass | pass (sign-off drc, lvs, equiv, rtl, gatesim 24 of 24, mutants 29 of 30 and 20 of 20; make equiv) |
+| timing audit (sdc, clocks, constrained, exceptions) | pass | pass (23, 16, 19 and 3 items) |
+| record (runs/signoff.csv) | pass | FAIL: timed_endpoints, exceptions, excepted_endpoints and max_delays_ns not recorded |
 | hand-off views read back | 1.2, 0.3 ps | 1.3 ps (SS), 0.3 ps (FF) |
 
 ## Release 1.1
@@ -197,12 +204,19 @@ Closed:
   (runs/signoff-release.rst, Release 1.1), with every project check
   passing on the ECO's layout.
 * ECO 2 (doc/eco-timing.rst): designed, reviewed once (rows T1 to T10),
-  built by make eco2 and run through every sign-off check but the timing
-  audit (record run of commit 90ae3cd's build: SIGNOFF PARTIAL, 25 passed,
-  its six margin goals met; runs/eco-timing.rst). runs/signoff.csv holds
-  its figures as vte_eco2.
+  built by make eco2, recorded (record run of commit 90ae3cd's build,
+  every check but the timing audit; runs/eco-timing.rst), and run through
+  every sign-off check in the release run of commit 9004f4e, where all
+  passed but record (Open). Its six margin goals are met, the timing
+  audit passed on its layout, and make equiv proved its routed netlist
+  equal to the patched RTL. The layouts of that run equal release 1.0's,
+  release 1.1's and ECO 2's record build byte for byte (GDS and SPEF dates
+  aside). The cells that ECO 2 moved with their size kept are traced to
+  the router's repair (runs/eco-timing.rst, Cells moved).
 * The sync spacing search is kept (make sync-search, run at the working
-  tree of commit 2ae277b, doc/eco-sync.rst).
+  tree of commit 2ae277b, doc/eco-sync.rst), and its model's assembler
+  step agrees with a simulation of the RTL in every cycle of make
+  sync-model-check (commit 4e7a374, runs/eco-sync.rst).
 * Sync item spacing: under saturated 8-element gathers of the longest
   deltas and records of the longest mask code, release 1.0's sync items
   of a core start up to 18 words apart (17 between, where the
@@ -239,35 +253,52 @@ Closed:
 
 Open:
 
+* Release 1.2 is not made. ECO 2's release run (commit 9004f4e) ended in
+  SIGNOFF FAIL on the record check: runs/signoff.csv lacks vte_eco2's
+  timed_endpoints, exceptions, excepted_endpoints and max_delays_ns,
+  which only the timing audit measures and which ECO 2's record run,
+  having left the audit out, did not write. The item is listed in
+  signoff/pending (vte_eco2:record:listed) until a record run of the
+  audit (`signoff run signoff/vte_eco2.toml --only
+  sdc,clocks,constrained,exceptions --record`) writes them and the release
+  run is repeated in a session of its own.
 * The bound of 14 words on sync spacing after ECO 1 rests on an
   exhaustive search over a model of the assembler (make sync-search,
   outside CI; it fails release 1.0's RTL with 18 words and passes ECO 1's
   with 5 to 14, at commit 2ae277b's working tree) and on the bench, not on
-  a proof. The model was written from the RTL and not compared with a
-  simulation. Under sparse traffic the ECO
-  costs about 10% of the buffer's history (a sync item every 5 words
-  instead of every 9; the latency run writes 75 words where release 1.0
-  writes 69, sign-off bench of commit a391192).
+  a proof. make sync-model-check compares only the model's assembler step
+  with a simulation (commit 4e7a374, every cycle agreed); the slice's part
+  of the model and the search's bound are not compared with one. Under
+  sparse traffic the ECO costs about 10% of the buffer's history (a sync
+  item every 5 words instead of every 9; the latency run writes 75 words
+  where release 1.0 writes 69, sign-off bench of commit a391192).
 * Release 1.1's margins are thin: setup +5.1 ps on an SRAM read into the
-  drain and hold +2.0 ps on a core input in shift at FF in its run (+1.5
-  ps in release 1.0's), in sign-off's reading. ECO 2 reaches +22.2 ps and
-  +5.9 ps (above, record run of commit 90ae3cd's build), but release 1.2 is not made, and its hold margin at FF
-  is 0.9 ps over the target.
-* ECO 2 is not yet a release: the timing audit has not run on its layout,
-  and the flow's own check reads shift hold at FF at -4.6 ps on the
-  drain_data outputs, against a moved memory register that the router's
-  timer takes as the outputs' reference (sign-off reads +41.0 ps there;
-  listed in signoff/pending as flow_shift_hold_slack). Sign-off counts
-  2,204 moved cells, while the ECO's script locks every cell that keeps
-  its size; the difference was not traced. make equiv was not run on its
-  layout (sign-off's equiv and rtl passed). CI of commit 851ee04 was
-  started but its result was not seen before this landing.
+  drain and hold +2.0 ps on a core input in shift at FF, in sign-off's
+  reading. ECO 2 reaches +22.2 ps and +5.9 ps, but its hold at FF is
+  only 0.9 ps over its goal of +5 ps (+5.9 ps in shift, +6.3 ps in
+  func). The sign-off command's notes on closing report hold inside a
+  block read 4 to 6 ps worse in flat chip timing than alone, so a top
+  level may find little or none of it left.
+* The flow's own check reads shift hold at FF at -4.6 ps on ECO 2's
+  drain_data outputs, against a drain memory register that ECO 2 clocks
+  later and that the router's timer takes as the outputs' reference;
+  sign-off reads +41.0 ps on that output. It is listed in signoff/pending
+  as flow_shift_hold_slack and passed as OPEN in ECO 2's release run.
+* ECO 2 moved 478 cells of release 1.1 that kept their size, 360 of them
+  by one site and at most 4.7 um: the router's repair shifts the
+  neighbours of each cell that it adds or resizes, ahead of the lock that
+  the ECO's script sets around legalisation (runs/eco-timing.rst, Cells
+  moved; tools/README.rst). Locking them before the repair was not tried.
+  The reason of the [frozen] table in signoff/vte_eco2.toml still says
+  that only new and resized cells are placed; the configuration was left
+  as the release run read it.
 * Release 1.1's insertion window: its clock report read the layout with
   the router's own parasitics. On sign-off's, 11 SRAM clock pins of
   release 1.1 lie at 380.4 to 385.8 ps at SS, above the 380 ps limit
   (OpenROAD's timing of release 1.1's layout with the SPEF of its release
   run, in the review of ECO 2, row T3 of the design review). ECO 2's
-  clock report reads sign-off's extraction and passes. The SRAM read paths lost
+  clock report reads sign-off's extraction and passes (334.8 to 376.4 ps
+  in its release run). The SRAM read paths lost
   about 10 ps between the layout of commit 4e702da and the release layout
   (the release run of commit e1269a3, same layout, against a rebuild of
   4e702da; runs/sram-read-path.rst): the clocks at both ends moved together, the
@@ -326,6 +357,8 @@ read from `$FLOW_HOME/platforms/asap7`.
 | `make eco1`, `make signoff-eco1` | ECO 1 on the release layout in build/eco1 (patched RTL and bench in build/eco1/src, synthesis of the patched RTL, the scripted ECO step, GDS), and `make signoff` on it with signoff/vte_eco1.toml |
 | `make eco2`, `make signoff-eco2` | ECO 2 on ECO 1's layout in build/eco2 (its two rounds, each timed with OpenROAD's extraction of the layout before it, then GDS), and `make signoff` on it with signoff/vte_eco2.toml |
 | `make sync-search` | the exhaustive search behind ECO 1's bound on sync spacing (outside CI, about two minutes): fails release 1.0's RTL with 18 words, passes ECO 1's with 5 to 14 |
+| `make sync-model-check` | the search's assembler model stepped beside a unit bench of the word assembler, on release 1.0's and ECO 1's RTL, with two bad inputs that must fail (outside CI, seconds) |
+| `make eco2-repair-moves` | ECO 2's first setup repair alone on ECO 1's layout, and the cells that it and the whole ECO moved (outside CI, after make eco2) |
 
 tests/cases holds the bad inputs on which the project's own checks were
 seen to fail, one script a case, each run by hand and recorded in runs/.
@@ -338,10 +371,11 @@ commit 4e702da (runs/signoff-final.rst), its slacks renewed from release
 the ECO's record run (runs/eco-sync.rst), and vte_eco2's from ECO 2's
 record run of commit 90ae3cd's build (runs/eco-timing.rst).
 runs/signoff-release.rst keeps
-the release runs of release 1.1 and release 1.0, and the two earlier
+the release runs of release 1.1 and release 1.0, ECO 2's release run of
+commit 9004f4e, which failed on the record check, and the two earlier
 release runs, of commits e1269a3 and f564841, which were stopped in the
 timing audit. The picture above, runs/eco-sync-layout.png, was drawn by
 `make picture` in the release run of commit 3d0deaf and is the same image
 as in the ECO's build of commit a391192; release 1.0's layout, drawn in
-its release run, is doc/layout.png, and ECO 2's, drawn in its record run,
-is runs/eco-timing-layout.png.
+its release run, is doc/layout.png, and ECO 2's, drawn in its record run
+and again in its release run, the same image, is runs/eco-timing-layout.png.
