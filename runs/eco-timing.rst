@@ -264,6 +264,10 @@ commit 90ae3cd, equal to the release run's build below):
    added: 4301
    moved, master kept, distance (x plus y): most often 0.054 um 360, 0.108 um 56, 0.216 um 12, 0.270 um 11, 0.540 um 5; largest 4.698 um
 
+scripts/cell_moves.py stops on a DEF whose COMPONENTS section it cannot
+read in full: on ECO 1's DEF cut at 5 MB it printed ``COMPONENTS section
+or UNITS not read in full (56966 components of 276932)`` and exited 1.
+
 So 1,726 of the 2,204 are resized cells, which the script lets move, and
 478 kept their size. 471 of those moved in the first round and 7 in the
 second (the same script between the rounds' DEF files). The legalisation

@@ -54,7 +54,10 @@ ECO 2's layout equals the build that ECO 2's record run read (commit
 90ae3cd's build, runs/eco-timing.rst): the routed DEF, netlist, scan chains and the
 first round's DEF byte for byte, the three SPEF files (the start, the
 first round's and the final one) but for their date line, and the GDS but
-for header dates (22,739,876 records, 302 header dates differ). The clock
+for header dates (22,739,876 records, 302 header dates differ).
+scripts/gds_compare.py was seen to fail on bad inputs: on ECO 1's GDS
+against ECO 2's (``GDS DIFFER: record 62740 (type 0x06)``) and on a copy
+of ECO 2's GDS cut at 1 MB (``bad record length 6 at byte 999996``). The clock
 report, both flow check reports, the shift-exception proof, the list of
 layout changes, the picture, the hand-off LEF, Liberty models, netlist,
 SDC and scan chains are equal byte for byte, and the read-back reports
