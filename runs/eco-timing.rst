@@ -241,7 +241,8 @@ Not checked in this run: the timing audit. Because the audit did not
 run, --record wrote vte_eco2's row of runs/signoff.csv without the four
 figures that only the audit measures (timed_endpoints, exceptions,
 excepted_endpoints, max_delays_ns), and ECO 2's release run of commit
-9004f4e failed its record check on them (runs/signoff-release.rst). The
+9004f4e failed its record check on them (runs/signoff-release.rst); a
+record run of the audit alone has since written them. The
 2,204 moved cells are traced below (Cells moved).
 
 Cells moved

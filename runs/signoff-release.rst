@@ -143,6 +143,22 @@ lie within their bounds of this run's (setup 0.022172 ns, hold 0.005908 ns,
 power 121.42 mW, recorded as the same). The fault is the project's
 record, not the layout, and this run cannot make release 1.2.
 
+The four figures were then recorded by a run of the audit alone on this
+run's build, from the project's main checkout at commit e85d5c8:
+``signoff run signoff/vte_eco2.toml -D build=BUILD -j 6 --only
+sdc,clocks,constrained,exceptions --record``, from 06:05 to 08:55 with
+nothing else running. It passed sdc (23 items), clocks (16), constrained
+(19) and exceptions (3) and wrote the same figures as this run:
+
+.. code-block:: text
+
+   N/A   record       4 figures were written to runs/signoff.csv, not compared
+   figures: timed_endpoints=87638 exceptions=27 excepted_endpoints=1068 max_delays_ns=6.68
+   SIGNOFF PARTIAL vte_eco2 (not signed off): 4 passed; not applicable: record; not run: lock, design, ...
+
+runs/signoff.csv now holds vte_eco2's 16 figures. The release run has to
+be repeated before release 1.2 can be made.
+
 Report excerpts
 ~~~~~~~~~~~~~~~
 

@@ -37,9 +37,13 @@ vte_eco2,bench_records_per_cycle,4
 vte_eco2,cell_area_um2,18789.9
 vte_eco2,core_area_um2,62971.2
 vte_eco2,die_area_um2,64120.7
+vte_eco2,excepted_endpoints,1068
+vte_eco2,exceptions,27
 vte_eco2,hold_slack_ns,0.005908
+vte_eco2,max_delays_ns,6.68
 vte_eco2,period_ns,0.68
 vte_eco2,power_mw,121.42
 vte_eco2,setup_slack_ns,0.022172
 vte_eco2,synth_cells,107653
+vte_eco2,timed_endpoints,87638
 vte_eco2,wire_length_um,1.30006e+06

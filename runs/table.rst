@@ -338,3 +338,13 @@ folder.
      - 0
      - 18,790 (cells, routed)
      - signoff-release
+   * - ECO 2, record run of the timing audit alone, signoff --only sdc,clocks,constrained,exceptions --record, on the release run's build
+     - e85d5c8 (checkout), 9004f4e (build)
+     - sign-off PARTIAL, 4 passed, 4 figures recorded
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - signoff-release

@@ -117,7 +117,7 @@ drawn by make picture in both runs, is runs/eco-timing-layout.png.
 | power at TT on the workload, IR drop | 120.62 mW, 0.51% | 121.42 mW, 0.51% |
 | DRC, LVS, equivalence, gate-level runs, mutants | pass | pass (sign-off drc, lvs, equiv, rtl, gatesim 24 of 24, mutants 29 of 30 and 20 of 20; make equiv) |
 | timing audit (sdc, clocks, constrained, exceptions) | pass | pass (23, 16, 19 and 3 items) |
-| record (runs/signoff.csv) | pass | FAIL: timed_endpoints, exceptions, excepted_endpoints and max_delays_ns not recorded |
+| record (runs/signoff.csv) | pass | FAIL: timed_endpoints, exceptions, excepted_endpoints and max_delays_ns not recorded (written since by a record run of the audit) |
 | hand-off views read back | 1.2, 0.3 ps | 1.3 ps (SS), 0.3 ps (FF) |
 
 ## Release 1.1
@@ -257,11 +257,13 @@ Open:
   SIGNOFF FAIL on the record check: runs/signoff.csv lacks vte_eco2's
   timed_endpoints, exceptions, excepted_endpoints and max_delays_ns,
   which only the timing audit measures and which ECO 2's record run,
-  having left the audit out, did not write. The item is listed in
-  signoff/pending (vte_eco2:record:listed) until a record run of the
-  audit (`signoff run signoff/vte_eco2.toml --only
-  sdc,clocks,constrained,exceptions --record`) writes them and the release
-  run is repeated in a session of its own.
+  having left the audit out, did not write. A record run of the audit
+  alone (`signoff run signoff/vte_eco2.toml --only
+  sdc,clocks,constrained,exceptions --record` on the release run's build,
+  SIGNOFF PARTIAL, 4 passed) has since written them, equal to the release
+  run's (runs/signoff-release.rst), so runs/signoff.csv holds all 16 of
+  vte_eco2's figures. The release run is to be repeated, in a session of
+  its own, before release 1.2 can be made.
 * The bound of 14 words on sync spacing after ECO 1 rests on an
   exhaustive search over a model of the assembler (make sync-search,
   outside CI; it fails release 1.0's RTL with 18 words and passes ECO 1's
@@ -369,7 +371,9 @@ the sign-off command's record: vte's figures from the signed-off run of
 commit 4e702da (runs/signoff-final.rst), its slacks renewed from release
 1.0's layout (runs/verification-checks.rst), and vte_eco1's figures from
 the ECO's record run (runs/eco-sync.rst), and vte_eco2's from ECO 2's
-record run of commit 90ae3cd's build (runs/eco-timing.rst).
+record run of commit 90ae3cd's build (runs/eco-timing.rst) with its four
+audit figures from a record run of the audit alone
+(runs/signoff-release.rst).
 runs/signoff-release.rst keeps
 the release runs of release 1.1 and release 1.0, ECO 2's release run of
 commit 9004f4e, which failed on the record check, and the two earlier
