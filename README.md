@@ -276,18 +276,21 @@ Open:
   where release 1.0 writes 69, sign-off bench of commit a391192).
 * Release 1.1's margins are thin: setup +5.1 ps on an SRAM read into the
   drain and hold +2.0 ps on a core input in shift at FF, in sign-off's
-  reading. ECO 2 reaches +22.2 ps and +5.9 ps, but its hold at FF is
-  only 0.9 ps over its goal of +5 ps (+5.9 ps in shift, +6.3 ps in
-  func). The sign-off command's notes on closing report hold inside a
+  reading (its release run, commit 3d0deaf). ECO 2 reaches +22.2 ps and
+  +5.9 ps, but its hold at FF is only 0.9 ps over its goal of +5 ps
+  (+5.9 ps in shift, +6.3 ps in func; release run of commit 9004f4e). The sign-off command's notes on closing report hold inside a
   block read 4 to 6 ps worse in flat chip timing than alone, so a top
   level may find little or none of it left.
 * The flow's own check reads shift hold at FF at -4.6 ps on ECO 2's
-  drain_data outputs, against a drain memory register that ECO 2 clocks
+  drain_data outputs (make flow-check in the release run of commit
+  9004f4e), against a drain memory register that ECO 2 clocks
   later and that the router's timer takes as the outputs' reference;
   sign-off reads +41.0 ps on that output. It is listed in signoff/pending
   as flow_shift_hold_slack and passed as OPEN in ECO 2's release run.
 * ECO 2 moved 478 cells of release 1.1 that kept their size, 360 of them
-  by one site and at most 4.7 um: the router's repair shifts the
+  by one site and at most 4.7 um (scripts/cell_moves.py on the DEF files
+  of commit 90ae3cd's build, which the release run of commit 9004f4e
+  rebuilt byte for byte): the router's repair shifts the
   neighbours of each cell that it adds or resizes, ahead of the lock that
   the ECO's script sets around legalisation (runs/eco-timing.rst, Cells
   moved; tools/README.rst). Locking them before the repair was not tried.
@@ -307,6 +310,8 @@ Open:
   loss is in the data path and shows from the tree stage on, and the
   repair stops at its 10 ps margin, about 5 ps above sign-off's reading.
   What in the tree stage caused it was not traced, and no fix was run.
+  The insertion miss is listed in signoff/pending as
+  clock_release_1_1_sram_insertion.
 * The hand-off SPEF is one extraction: the kit's RC rules have one corner,
   and sign-off, which reads the same rules, uses one extraction for every
   corner too.
