@@ -238,7 +238,8 @@ module vte
     );
 
     vte_word_assembler #(
-      .CORE(c)
+      .CORE(c),
+      .LANES(LANES)
     ) u_assembler (
       .clk(packer_clk),
       .rst(core_rst),

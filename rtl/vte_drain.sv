@@ -167,8 +167,18 @@ module vte_drain
   assign output_free = !drain_valid || drain_ready;
   assign read = output_free && !fab_hold && (read_gray_q != write_gray_sync);
 
+  // The read pointer is cleared only while the core side is known to be
+  // flushing, with its request or acknowledge seen here, so that the cleared
+  // pointer reaches core_clk no later than one edge after the end of the
+  // request and so before the flush stops blocking reads and writes. On a
+  // fab_clk reset alone the pointer holds its value until then, and no read
+  // goes while fab_hold is high.
+  logic read_clear;
+
+  assign read_clear = fab_hold && (core_request_sync || core_acknowledge_sync);
+
   always_ff @(posedge fab_clk) begin
-    if (fab_hold) begin
+    if (read_clear) begin
       read_pointer_q <= 4'd0;
       read_gray_q <= 4'd0;
     end else if (read) begin

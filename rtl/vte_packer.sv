@@ -63,11 +63,20 @@ module vte_packer
   logic [2:0]               read_gap;
   logic [2:0]               in_flight;
   logic                     fifo_room;
+  logic                     fifo_room2;
   logic                     flush_block;
+  logic                     loss;
+  logic                     gap;
+  logic [PTR_W-1:0]         read_ptr;
+  logic                     read_ready;
   logic                     read_issue;
+  logic                     pair_issue;
   logic                     marker_issue;
+  logic                     marker_sent;
+  logic                     read_any;
 
   logic                     rd1_valid_q;
+  logic                     rd1_pair_q;      // a loss marker goes to the FIFO ahead of this read
   logic                     rd1_marker_q;
   logic [2:0]               rd1_bank_q;
   logic [31:0]              rd1_count_q;
@@ -132,30 +141,44 @@ module vte_packer
   // READ ISSUE
   // Nothing issues in the cycle of fifo_flush_done either, so that the
   // zero-count marker is the first word after the flush.
+  // A loss of this cycle leaves the oldest unread word at wptr_d, in a bank
+  // that no write of this cycle takes, so it can be read at once. A read
+  // after a loss, in this cycle or earlier, goes as a pair with the loss
+  // marker: the marker enters the FIFO from the first read stage while the
+  // second is empty, and the word follows it from the second, so that no
+  // loss between the marker and the read can come between them.
   assign read_gap = rptr_q[2:0] - wptr_q[2:0];
-  assign in_flight = 3'(rd1_valid_q) + 3'(rd2_valid_q);
+  assign in_flight = 3'(rd1_valid_q) + 3'(rd1_pair_q) + 3'(rd2_valid_q);
   assign fifo_room = fifo_free > {1'b0, in_flight};
+  assign fifo_room2 = fifo_free > {1'b0, in_flight} + 4'd1;
   assign flush_block = fifo_flushing || fifo_flush_done;
-  assign marker_issue = marker_pending_q && fifo_room && !flush_block;
-  assign read_issue = unread && (read_gap >= write_count) && fifo_room && !flush_block && !marker_issue;
+  assign loss = lost_now != 3'd0;
+  assign gap = marker_pending_q || loss;
+  assign read_ptr = loss ? wptr_d : rptr_q;
+  assign read_ready = loss || (unread && (read_gap >= write_count));
+  assign marker_issue = marker_pending_q && (flush_marker_q || !unread) && fifo_room && !flush_block;
+  assign pair_issue = gap && !flush_marker_q && read_ready && fifo_room2 && !rd1_valid_q && !flush_block;
+  assign read_issue = !gap && read_ready && fifo_room && !flush_block;
+  assign marker_sent = marker_issue || pair_issue;
+  assign read_any = read_issue || pair_issue;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      bank_read[b] = read_issue && (rptr_q[2:0] == 3'(b));
+      bank_read[b] = read_any && (read_ptr[2:0] == 3'(b));
       bank_valid_d[b] = bank_write[b] || bank_read[b];
-      bank_row_d[b] = bank_write[b] ? write_row[b] : rptr_q[10:3];
+      bank_row_d[b] = bank_write[b] ? write_row[b] : read_ptr[10:3];
     end
   end
 
   assign wptr_d = wptr_q + PTR_W'(write_count);
-  assign rptr_d = rptr_q + (read_issue ? PTR_W'(1) : PTR_W'(lost_now));
-  assign free_d = (lost_now != 3'd0) ? '0 : PTR_W'(free_after_writes) + PTR_W'(read_issue);
+  assign rptr_d = rptr_q + PTR_W'(lost_now) + PTR_W'(read_any);
+  assign free_d = loss ? PTR_W'(read_any) : PTR_W'(free_after_writes) + PTR_W'(read_any);
 
   // A loss leaves the buffer full, and the sign of free_after_writes says so.
   always_comb begin
     if (free_after_writes[PTR_W]) begin
       space_low_d = 1'b1;
-    end else if (read_issue) begin
+    end else if (read_any) begin
       space_low_d = free_after_writes < (PTR_W + 1)'(STOP_FREE_WORDS - 1);
     end else begin
       space_low_d = free_after_writes < (PTR_W + 1)'(STOP_FREE_WORDS);
@@ -172,7 +195,7 @@ module vte_packer
   end
 
   assign marker_count = flush_marker_q ? 32'd0 : since_marker_sum;
-  assign marker_pending_d = (marker_pending_q && !marker_issue) || fifo_flush_done || ((lost_now != 3'd0) && !marker_issue);
+  assign marker_pending_d = (marker_pending_q && !marker_sent) || fifo_flush_done || (loss && !marker_sent);
 
   // BANK REGISTERS
   always_ff @(posedge clk) begin
@@ -212,24 +235,29 @@ module vte_packer
   always_ff @(posedge clk) begin
     if (rst || fifo_flushing) begin
       rd1_valid_q <= 1'b0;
+      rd1_pair_q  <= 1'b0;
       rd2_valid_q <= 1'b0;
     end else begin
-      rd1_valid_q <= read_issue || marker_issue;
+      rd1_valid_q <= read_any || marker_issue;
+      rd1_pair_q  <= pair_issue;
       rd2_valid_q <= rd1_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
     rd1_marker_q <= marker_issue;
-    rd1_bank_q   <= rptr_q[2:0];
+    rd1_bank_q   <= read_ptr[2:0];
     rd1_count_q  <= marker_count;
     rd2_marker_q <= rd1_marker_q;
     rd2_bank_q   <= rd1_bank_q;
     rd2_count_q  <= rd1_count_q;
   end
 
-  assign fifo_wr_valid = rd2_valid_q && !fifo_flushing;
-  assign fifo_wr_data = rd2_marker_q ? {(WORD_W - 48)'(0), rd2_count_q, MARKER_HEADER} : sram_rd[rd2_bank_q];
+  // The second stage is empty whenever the first holds a pair.
+  assign fifo_wr_valid = (rd2_valid_q || rd1_pair_q) && !fifo_flushing;
+  assign fifo_wr_data = (rd1_pair_q || rd2_marker_q)
+                        ? {(WORD_W - 48)'(0), rd1_pair_q ? rd1_count_q : rd2_count_q, MARKER_HEADER}
+                        : sram_rd[rd2_bank_q];
 
   // POINTERS AND COUNTERS
   always_ff @(posedge clk) begin
@@ -249,7 +277,7 @@ module vte_packer
       free_q           <= free_d;
       marker_pending_q <= marker_pending_d;
       flush_marker_q   <= fifo_flush_done || (flush_marker_q && !marker_issue);
-      since_marker_q   <= (marker_issue || fifo_flush_done) ? 32'd0 : since_marker_sum;
+      since_marker_q   <= (marker_sent || fifo_flush_done) ? 32'd0 : since_marker_sum;
       if (lost_now != 3'd0) begin
         lost_q      <= (lost_q > 32'hFFFF_FFFF - 32'(lost_now)) ? 32'hFFFF_FFFF : lost_q + 32'(lost_now);
         lost_seen_q <= 1'b1;
@@ -266,6 +294,7 @@ module vte_packer
   assign space_low = space_low_q;
   assign bank_busy = |(bank_valid_q & bank_we_q);
   assign bank_en_next = bank_valid_d;
-  assign packer_busy_next = (free_d != PTR_W'(WORDS)) || (|bank_valid_d) || read_issue || marker_issue || rd1_valid_q || marker_pending_d;
+  assign packer_busy_next = (free_d != PTR_W'(WORDS)) || (|bank_valid_d) || read_any || marker_issue || rd1_valid_q || rd1_pair_q
+                            || marker_pending_d;
 
 endmodule

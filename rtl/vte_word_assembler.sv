@@ -2,7 +2,8 @@
 module vte_word_assembler
   import vte_pkg::*;
 #(
-  parameter int CORE = 0
+  parameter int CORE = 0,
+  parameter int LANES = 4
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -23,18 +24,24 @@ module vte_word_assembler
   output logic              en_next
 );
 
-  localparam int ACC_W = PAYLOAD_W + SEG_W;
-  localparam int SLOTS = 3;
-  localparam int STALL_FILL = 2 * PAYLOAD_W;
+  // The longest segment of the slice: sync item, address item and record.
+  localparam int SEG_MAX = SYNC_W + 3 + $clog2(LANES) + LANES * LANE_SYM_MAX_W + RECORD_MAX_W;
+  // Bits that may stay once a word has left, with a segment still taken at
+  // the next edge: a partial word of up to PAYLOAD_W - 1 bits and the
+  // longest segment leave at most SEG_MAX - 1 behind them, so that such a
+  // cycle never stalls the slice.
+  localparam int KEEP_MAX = (SEG_MAX - 1 > PAYLOAD_W) ? SEG_MAX - 1 : PAYLOAD_W;
+  localparam int ACC_W = KEEP_MAX + SEG_MAX;
+  localparam int SLOTS = (ACC_W + PAYLOAD_W - 1) / PAYLOAD_W;
+  localparam int STALL_FILL = PAYLOAD_W + KEEP_MAX;
   localparam logic [7:0] NO_START = 8'd255;
   localparam logic [8:0] NO_ITEM = 9'h1FF;
 
   logic [ACC_W-1:0]          acc_q;
   logic [9:0]                fill_q;
-  logic [8:0]                base_q;    // bits kept once this cycle's word leaves
-  logic signed [10:0]        base_less1_q;
-  logic signed [10:0]        base_less2_q;
-  logic [7:0]                shift_q;   // copy of base_q for the insert shifter
+  logic [9:0]                base_q;    // bits kept once this cycle's word leaves
+  logic signed [11:0]        base_less_q [1:SLOTS-1];  // base_q less the first bit of slot 1 and up
+  logic [8:0]                shift_q;   // copy of base_q for the insert shifter
   logic [SLOTS-1:0][7:0]     start_q;   // first item start in each 240-bit slot
   logic [SLOTS-1:0][1:0]     age_q;     // edges since the slot's oldest bit arrived
   logic [5:0]                seq_q;
@@ -48,7 +55,7 @@ module vte_word_assembler
   logic [ACC_W-1:0]          seg_placed;
   logic [ACC_W-1:0]          acc_d;
   logic [9:0]                fill_d;
-  logic [8:0]                base_d;
+  logic [9:0]                base_d;
   logic [SLOTS-1:0][7:0]     start_kept;
   logic [SLOTS-1:0][7:0]     start_d;
   logic [SLOTS-1:0][1:0]     age_kept;
@@ -58,8 +65,7 @@ module vte_word_assembler
   logic signed [5:0]         since_sync_d;
 
   logic [2:0][8:0]           item_rel;
-  logic signed [10:0]        item_pos1 [3];
-  logic signed [10:0]        item_pos2 [3];
+  logic signed [11:0]        item_pos [3][SLOTS];
   logic [2:0]                item_valid;
   logic [2:0][1:0]           item_slot;
   logic [2:0][7:0]           item_offset;
@@ -70,8 +76,8 @@ module vte_word_assembler
   always_comb begin
     if (word_valid_q) begin
       acc_kept   = acc_q >> PAYLOAD_W;
-      start_kept = {NO_START, start_q[2], start_q[1]};
-      age_kept   = {2'd0, age_q[2], age_q[1]};
+      start_kept = {NO_START, start_q[SLOTS-1:1]};
+      age_kept   = {2'd0, age_q[SLOTS-1:1]};
     end else begin
       acc_kept   = acc_q;
       start_kept = start_q;
@@ -80,10 +86,11 @@ module vte_word_assembler
   end
 
   // SEGMENT INSERT
-  // base_q never exceeds 240 when a segment is taken, so eight shift stages do.
+  // base_q never exceeds KEEP_MAX when a segment is taken, so nine shift
+  // stages do.
   assign seg_placed = ACC_W'(seg_data) << shift_q;
   assign acc_d = take ? (acc_kept | seg_placed) : acc_kept;
-  assign fill_d = {1'b0, base_q} + (take ? {1'b0, seg_len} : 10'd0);
+  assign fill_d = base_q + (take ? {1'b0, seg_len} : 10'd0);
 
   // ITEM STARTS
   // The positions against each slot base are added in parallel, and the
@@ -97,18 +104,16 @@ module vte_word_assembler
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin
-      item_pos1[j] = base_less1_q + $signed({2'b0, item_rel[j]});
-      item_pos2[j] = base_less2_q + $signed({2'b0, item_rel[j]});
-      if (item_pos2[j] >= 0) begin
-        item_slot[j] = 2'd2;
-        item_offset[j] = 8'(item_pos2[j]);
-      end else if (item_pos1[j] >= 0) begin
-        item_slot[j] = 2'd1;
-        item_offset[j] = 8'(item_pos1[j]);
-      end else begin
-        item_slot[j] = 2'd0;
-        item_offset[j] = 8'(base_q) + 8'(item_rel[j]);
+      item_slot[j] = 2'd0;
+      item_offset[j] = 8'(base_q) + 8'(item_rel[j]);
+      for (int s = 1; s < SLOTS; s++) begin
+        item_pos[j][s] = base_less_q[s] + $signed({3'b0, item_rel[j]});
+        if (item_pos[j][s] >= 0) begin
+          item_slot[j] = 2'(s);
+          item_offset[j] = 8'(item_pos[j][s]);
+        end
       end
+      item_pos[j][0] = '0;
     end
   end
 
@@ -129,7 +134,7 @@ module vte_word_assembler
   // AGE
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      if ({1'b0, base_q} > 10'(s * PAYLOAD_W)) begin
+      if (base_q > 10'(s * PAYLOAD_W)) begin
         age_d[s] = (age_kept[s] == 2'd3) ? 2'd3 : age_kept[s] + 2'd1;
       end else begin
         age_d[s] = 2'd0;
@@ -144,11 +149,11 @@ module vte_word_assembler
 
   always_comb begin
     if (full_d) begin
-      base_d = 9'(fill_d - 10'(PAYLOAD_W));
+      base_d = fill_d - 10'(PAYLOAD_W);
     end else if (word_valid_d) begin
-      base_d = 9'd0;
+      base_d = 10'd0;
     end else begin
-      base_d = 9'(fill_d);
+      base_d = fill_d;
     end
   end
 
@@ -158,7 +163,7 @@ module vte_word_assembler
   always_comb begin
     since_sync_d = since_sync_q;
     if (take && seg_sync) begin
-      since_sync_d = (base_q >= 9'(PAYLOAD_W)) ? -6'sd2 : -6'sd1;
+      since_sync_d = (base_q >= 10'(PAYLOAD_W)) ? -6'sd2 : -6'sd1;
     end else if (word_valid_q && (since_sync_q < 6'sd8)) begin
       since_sync_d = since_sync_q + 6'sd1;
     end
@@ -170,8 +175,7 @@ module vte_word_assembler
       acc_q          <= '0;
       fill_q         <= '0;
       base_q         <= '0;
-      base_less1_q   <= -11'sd240;
-      base_less2_q   <= -11'sd480;
+      for (int s = 1; s < SLOTS; s++) base_less_q[s] <= -12'(s * PAYLOAD_W);
       shift_q        <= '0;
       start_q        <= {SLOTS{NO_START}};
       age_q          <= '0;
@@ -184,16 +188,15 @@ module vte_word_assembler
       acc_q          <= acc_d;
       fill_q         <= fill_d;
       base_q         <= base_d;
-      base_less1_q   <= $signed({2'b0, base_d}) - 11'sd240;
-      base_less2_q   <= $signed({2'b0, base_d}) - 11'sd480;
-      shift_q        <= base_d[7:0];
+      for (int s = 1; s < SLOTS; s++) base_less_q[s] <= $signed({2'b0, base_d}) - 12'(s * PAYLOAD_W);
+      shift_q        <= base_d[8:0];
       start_q        <= start_d;
       age_q          <= age_d;
       seq_q          <= word_valid_q ? seq_q + 6'd1 : seq_q;
       since_sync_q   <= since_sync_d;
       word_valid_q   <= word_valid_d;
       stall_q        <= fill_d > 10'(STALL_FILL);
-      sync_request_q <= since_sync_d >= 6'sd8;
+      sync_request_q <= since_sync_d >= 6'sd4;
     end
   end
 

@@ -141,38 +141,39 @@ module vte_drain_checks (
 endmodule
 
 // WORD ASSEMBLER
-// Fill bound. A segment is taken only while stall_q is low, that is when the
-// fill of the edge before was at most STALL_FILL (480), so base_q is then at
-// most PAYLOAD_W (240) once that word has left. At the built LANES of 2 a
-// segment is at most 27 + 110 + 147 = 284 bits (sync item, address item,
-// record), so fill_q never exceeds 240 + 284 = 524. While stalled nothing is
-// taken and the fill only falls. Bits 524 to 630 of acc_q therefore stay 0,
-// as does every bit at or above fill_q, since a segment is zero above seg_len.
-// Bit 357 is below the bound and is set whenever fill_q is 358 or more and the
-// segment has a 1 there. A fill of 240 or more always sends a word, so
-// word_valid_q is then high, and the unshifted input of the acc_kept mux
-// (word_valid_q low) never carries a 1 above bit 239.
+// Fill bound. A segment is at most SEGMENT_MAX bits (sync item, address item,
+// record: 27 + 110 + 147 = 284 at the built LANES of 2, 391 at 4). It is
+// taken only while stall_q is low, that is when the fill of the edge before
+// was at most PAYLOAD_W + KEEP_MAX, so base_q is then at most KEEP_MAX
+// (SEGMENT_MAX - 1) once that word has left, and fill_q never exceeds
+// KEEP_MAX + SEGMENT_MAX, the width of acc_q. While stalled nothing is taken
+// and the fill only falls. Every bit of acc_q at or above fill_q stays 0,
+// since a segment is zero above seg_len. Bit 357 is set whenever fill_q is
+// 358 or more and the segment has a 1 there. A fill of 240 or more always
+// sends a word, so word_valid_q is then high, and the unshifted input of the
+// acc_kept mux (word_valid_q low) never carries a 1 above bit 239.
 module vte_assembler_checks
   import vte_pkg::*;
 #(
   parameter int CORE = 0,
   parameter int LANES = 2,       // the value built
-  parameter int WATCH_BIT = 357
+  parameter int WATCH_BIT = 357,
+  parameter int SEGMENT_MAX = SYNC_W + 3 + $clog2(LANES) + LANES * LANE_SYM_MAX_W + RECORD_MAX_W,
+  parameter int KEEP_MAX = SEGMENT_MAX - 1,
+  parameter int ACC_W = KEEP_MAX + SEGMENT_MAX
 ) (
   input logic                        clk,
   input logic                        rst,
   input logic                        take,
   input logic [8:0]                  seg_len,
-  input logic [PAYLOAD_W+SEG_W-1:0]  acc_q,
+  input logic [ACC_W-1:0]            acc_q,
   input logic [9:0]                  fill_q,
-  input logic [8:0]                  base_q,
+  input logic [9:0]                  base_q,
   input logic                        word_valid_q,
-  input logic [7:0]                  shift_q
+  input logic [8:0]                  shift_q
 );
 
-  localparam int ACC_W = PAYLOAD_W + SEG_W;
-  localparam int SEGMENT_MAX = SYNC_W + 3 + $clog2(LANES) + LANES * LANE_SYM_MAX_W + RECORD_MAX_W;
-  localparam int FILL_MAX = PAYLOAD_W + SEGMENT_MAX;
+  localparam int FILL_MAX = KEEP_MAX + SEGMENT_MAX;
 
   bit reset_seen = 0;
   longint edges = 0;
@@ -209,7 +210,7 @@ module vte_assembler_checks
       if (take === 1'b1) begin
         segments++;
         if (seg_len > SEGMENT_MAX) report($sformatf("fill bound: segment of %0d bits taken", seg_len));
-        if (base_q > PAYLOAD_W || {1'b0, shift_q} !== base_q)
+        if (base_q > KEEP_MAX || {1'b0, shift_q} !== base_q)
           report($sformatf("fill bound: segment taken at base_q %0d with shift_q %0d", base_q, shift_q));
       end
     end
@@ -247,7 +248,7 @@ bind vte_drain vte_drain_checks u_drain_checks (
   .read               (read)
 );
 
-bind vte_word_assembler vte_assembler_checks #(.CORE(CORE)) u_assembler_checks (
+bind vte_word_assembler vte_assembler_checks #(.CORE(CORE), .LANES(LANES)) u_assembler_checks (
   .clk          (clk),
   .rst          (rst),
   .take         (take),

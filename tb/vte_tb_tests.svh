@@ -78,10 +78,10 @@ task automatic report_sync_gaps(scoreboard sb);
     if (low < 0) low = gap;
     high = gap;
     total += sb.sync_gaps[gap];
-    if (gap > 17) over += sb.sync_gaps[gap];
+    if (gap > 16) over += sb.sync_gaps[gap];
     histogram = {histogram, $sformatf(" %0d:%0d", gap, sb.sync_gaps[gap])};
   end
-  $display("sync distances in core words (%s): %0d intervals, min %0d, max %0d, %0d above 17, histogram%s", sb.name,
+  $display("sync distances in core words (%s): %0d intervals, min %0d, max %0d, %0d above 16, histogram%s", sb.name,
            total, low, high, over, histogram);
 endtask
 
