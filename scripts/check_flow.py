@@ -2,8 +2,12 @@
 """Holds the final flow checks against the pending list.
 
 Reads the logs of flow/final_checks.tcl (func and shift) and fails on any
-figure that misses and has no row in the pending list, and on any figure
-that is missing.
+figure that misses and has no row in the pending list for this layout, and
+on any figure that is missing. One pending list serves every layout, so a
+flow row names the configuration whose layout it excuses: flow_KEY/NAME,
+NAME as the sign-off configuration's name (vte for the layout built from
+rtl/). A flow_ row without a name, or with a name that is not this
+layout's, excuses nothing here; the first fails the check.
 """
 import argparse
 import re
@@ -44,25 +48,39 @@ def read_log(path, figures):
                 figures["script_error"] = 1.0
 
 
-def read_pending(path):
+def read_pending(path, name):
+    """The flow keys that rows name for this layout, and the rows that name no layout."""
     keys = set()
+    unnamed = []
     with open(path) as pending:
         for line in pending:
             line = line.strip()
-            if line and not line.startswith("#"):
-                keys.add(line.split()[0])
-    return keys
+            if not line or line.startswith("#"):
+                continue
+            key = line.split()[0]
+            if not key.startswith("flow_"):
+                continue
+            flow_key, _, layout = key.partition("/")
+            if not layout:
+                unnamed.append(key)
+            elif layout == name:
+                keys.add(flow_key)
+    return keys, unnamed
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("logs", nargs="+")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--name", required=True, help="the configuration whose layout the logs are of")
     args = parser.parse_args()
 
     figures = read_figures(args.logs)
-    pending = read_pending(args.pending)
+    pending, unnamed = read_pending(args.pending, args.name)
     failed = False
+    for key in unnamed:
+        print(f"FAIL pending row {key} names no layout (flow_KEY/NAME)")
+        failed = True
     if figures.get("script_error"):
         print("FAIL the final checks stopped on an error")
         failed = True
@@ -75,9 +93,9 @@ def main():
             elif good(value):
                 print(f"PASS {name} {value:g}")
             elif key in pending:
-                print(f"OPEN {name} {value:g} (listed as {key})")
+                print(f"OPEN {name} {value:g} (listed as {key}/{args.name})")
             else:
-                print(f"FAIL {name} {value:g}, not listed in the pending list")
+                print(f"FAIL {name} {value:g}, not listed in the pending list for {args.name}")
                 failed = True
     return 1 if failed else 0
 

@@ -20,7 +20,7 @@ fi
 diff constraints/func.sdc "$work/func.sdc"
 
 make -s "$work/pnr/final_checks_func.log" -o "$work/pnr/final.odb" PNR_DIR="$work/pnr" SDC_FILE="$(realpath "$work/func.sdc")" || exit 2
-python3 scripts/check_flow.py "$work/pnr/final_checks_func.log" --pending /dev/null > "$work/check_flow.txt"
+python3 scripts/check_flow.py "$work/pnr/final_checks_func.log" --pending /dev/null --name vte > "$work/check_flow.txt"
 cat "$work/check_flow.txt"
 if ! grep -q '^FAIL unconstrained_endpoints 1,' "$work/check_flow.txt"; then
   echo "CASE FAIL: the flow checks passed a reset input without a bound"
