@@ -4,14 +4,20 @@ SDC := constraints/func.sdc constraints/shift.sdc
 THREADS ?= 2
 
 # LAYOUT
-# release builds release 1.0 from rtl/ through the whole flow. eco1 takes
+# release builds the layout of rtl/ through the whole flow. eco1 takes
 # release 1.0's routed database, in RELEASE_BUILD, through ECO 1
 # (doc/eco-sync.rst): its RTL and bench are copies under $(BUILD)/src with
 # the patches in eco/ applied, and synthesis of that RTL is the reference
 # for equivalence. eco2 takes ECO 1's routed database, in ECO1_BUILD,
 # through ECO 2 (doc/eco-timing.rst), with the same RTL and bench. make
-# eco1, eco2, signoff-eco1 and signoff-eco2 set this up.
+# eco1, eco2, signoff-eco1 and signoff-eco2 set this up. The two ECOs start
+# from release 1.0's RTL and layout, which rtl/ no longer builds: it holds
+# ECO 1's patch and the repairs made since. Their scripts and patches stay
+# here, outside the build and CI, and they run at commit 635922f.
 LAYOUT ?= release
+ifneq ($(LAYOUT),release)
+$(error LAYOUT=$(LAYOUT) starts from release 1.0's RTL, which rtl/ no longer holds: build the ECOs at commit 635922f)
+endif
 ifeq ($(LAYOUT),release)
 RTL_DIR := rtl
 DESIGN_JSON := design.json
@@ -295,7 +301,8 @@ $(PNR_DIR)/final_checks_%.log: $(PNR_DIR)/final.odb flow/final_checks.tcl $(SDC)
 	mv $@.new $@
 
 flow-check: $(PNR_DIR)/final_checks_func.log $(PNR_DIR)/final_checks_shift.log scripts/check_flow.py signoff/pending
-	python3 scripts/check_flow.py $(PNR_DIR)/final_checks_func.log $(PNR_DIR)/final_checks_shift.log --pending signoff/pending
+	python3 scripts/check_flow.py $(PNR_DIR)/final_checks_func.log $(PNR_DIR)/final_checks_shift.log --pending signoff/pending \
+		--name $(SIGNOFF_NAME)
 
 # SIGN-OFF
 # ci is the test command: the sign-off command's lock, design, bench and
@@ -312,8 +319,6 @@ early-check: $(PNR_DIR)/2_place.def
 
 ci: bench-check bench-internal check-floorplan early-check flow-check shift-exceptions
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/final.v
-	$(MAKE) eco1-ci
-	$(MAKE) eco2-ci
 
 # ECO 1
 # eco1 builds the ECO's layout in $(BUILD)/eco1 from the release layout in
@@ -340,42 +345,62 @@ signoff-eco1: eco1
 	$(ECO1_MAKE) signoff
 
 # SYNC SPACING SEARCH
-# The search must fail release 1.0's RTL with 18 words, pass ECO 1's patched RTL within 16 and stop on a copy of
-# rtl/ that lacks the request threshold.
+# The search must pass rtl/ within 16 words (at most 15 words between two consecutive sync items) at LANES 2 and at
+# LANES 4, fail a copy of rtl/ whose request threshold is 8 instead of 4 with 18 words at LANES 2, and stop on a
+# copy of rtl/ that lacks the request threshold, at each LANES.
 SYNC_SEARCH_DIR := $(BUILD)/sync_search
+SYNC_LANES := 2 4
 
 .PHONY: sync-search
 
 sync-search: scripts/sync_search.py
-	$(ECO1_MAKE) $(BUILD)/eco1/src/applied
 	@mkdir -p $(SYNC_SEARCH_DIR)
-	python3 scripts/sync_search.py --rtl rtl --limit 16 > $(SYNC_SEARCH_DIR)/release.txt; \
-		status=$$?; cat $(SYNC_SEARCH_DIR)/release.txt; \
-		test $$status -eq 1 && grep -q '^FAIL sync spacing: max D = 18,' $(SYNC_SEARCH_DIR)/release.txt \
-		|| { echo "sync search: release 1.0 must fail with max D = 18"; exit 1; }
-	python3 scripts/sync_search.py --rtl $(BUILD)/eco1/src/rtl --limit 16
+	for lanes in $(SYNC_LANES); do \
+		python3 scripts/sync_search.py --rtl rtl --lanes $$lanes --limit 16 > $(SYNC_SEARCH_DIR)/lanes$$lanes.txt; \
+		status=$$?; cat $(SYNC_SEARCH_DIR)/lanes$$lanes.txt; \
+		test $$status -eq 0 || { echo "sync search: rtl/ at LANES = $$lanes must pass within 16 words"; exit 1; }; \
+	done
+	rm -rf $(SYNC_SEARCH_DIR)/threshold8
+	cp -r rtl $(SYNC_SEARCH_DIR)/threshold8
+	sed -i "s/sync_request_q <= since_sync_d >= 6'sd4;/sync_request_q <= since_sync_d >= 6'sd8;/" \
+		$(SYNC_SEARCH_DIR)/threshold8/vte_word_assembler.sv
+	grep -q "sync_request_q <= since_sync_d >= 6'sd8;" $(SYNC_SEARCH_DIR)/threshold8/vte_word_assembler.sv \
+		|| { echo "sync search: the request threshold of 4 was not found in rtl/"; exit 1; }
+	python3 scripts/sync_search.py --rtl $(SYNC_SEARCH_DIR)/threshold8 --lanes 2 --limit 16 \
+		> $(SYNC_SEARCH_DIR)/threshold8.txt; \
+		status=$$?; cat $(SYNC_SEARCH_DIR)/threshold8.txt; \
+		test $$status -eq 1 && grep -q '^FAIL sync spacing: max D = 18,' $(SYNC_SEARCH_DIR)/threshold8.txt \
+		|| { echo "sync search: a request threshold of 8 must fail with max D = 18"; exit 1; }
 	rm -rf $(SYNC_SEARCH_DIR)/no_threshold
 	cp -r rtl $(SYNC_SEARCH_DIR)/no_threshold
 	sed -i '/sync_request_q <= since_sync_d/d' $(SYNC_SEARCH_DIR)/no_threshold/vte_word_assembler.sv
-	python3 scripts/sync_search.py --rtl $(SYNC_SEARCH_DIR)/no_threshold; \
-		test $$? -eq 2 || { echo "sync search: a missing threshold must stop the search"; exit 1; }
+	for lanes in $(SYNC_LANES); do \
+		python3 scripts/sync_search.py --rtl $(SYNC_SEARCH_DIR)/no_threshold --lanes $$lanes; \
+		test $$? -eq 2 || { echo "sync search: a missing threshold must stop the search"; exit 1; }; \
+	done
 
 # SYNC MODEL CHECK
 # The sync search's assembler model is stepped beside a simulation of the word assembler alone and must agree
-# with it after every cycle, on release 1.0's RTL and on ECO 1's patched RTL. The model with a request threshold
+# with it after every cycle, on rtl/ at LANES 2 and at LANES 4. At each LANES, the model with a request threshold
 # one too high, and a copy of rtl/ whose sync count steps by two, must both fail.
 SYNC_MODEL_DIR := $(BUILD)/sync_model
 
 .PHONY: sync-model-check
 
 sync-model-check: scripts/sync_model_check.py scripts/sync_search.py tests/sync_model/assembler_tb.sv tools/sim_unit.sh
-	$(ECO1_MAKE) $(BUILD)/eco1/src/applied
-	python3 scripts/sync_model_check.py --simulator $(SIM_UNIT) --rtl rtl --work $(SYNC_MODEL_DIR)/release
-	python3 scripts/sync_model_check.py --simulator $(SIM_UNIT) --rtl $(BUILD)/eco1/src/rtl --work $(SYNC_MODEL_DIR)/eco1
-	WORK=$(SYNC_MODEL_DIR)/perturbed tests/cases/sync_model_perturbed.sh > $(SYNC_MODEL_DIR)/perturbed.txt; \
-		status=$$?; tail -n 1 $(SYNC_MODEL_DIR)/perturbed.txt; test $$status -eq 0
-	WORK=$(SYNC_MODEL_DIR)/count_step tests/cases/sync_model_count_step.sh > $(SYNC_MODEL_DIR)/count_step.txt; \
-		status=$$?; tail -n 1 $(SYNC_MODEL_DIR)/count_step.txt; test $$status -eq 0
+	@mkdir -p $(SYNC_MODEL_DIR)
+	for lanes in $(SYNC_LANES); do \
+		python3 scripts/sync_model_check.py --simulator $(SIM_UNIT) --rtl rtl --lanes $$lanes \
+			--work $(SYNC_MODEL_DIR)/lanes$$lanes || exit 1; \
+	done
+	for lanes in $(SYNC_LANES); do \
+		WORK=$(SYNC_MODEL_DIR)/perturbed_lanes$$lanes LANES=$$lanes tests/cases/sync_model_perturbed.sh \
+			> $(SYNC_MODEL_DIR)/perturbed_lanes$$lanes.txt; \
+		status=$$?; tail -n 1 $(SYNC_MODEL_DIR)/perturbed_lanes$$lanes.txt; test $$status -eq 0 || exit 1; \
+		WORK=$(SYNC_MODEL_DIR)/count_step_lanes$$lanes LANES=$$lanes tests/cases/sync_model_count_step.sh \
+			> $(SYNC_MODEL_DIR)/count_step_lanes$$lanes.txt; \
+		status=$$?; tail -n 1 $(SYNC_MODEL_DIR)/count_step_lanes$$lanes.txt; test $$status -eq 0 || exit 1; \
+	done
 
 # ECO 2
 # eco2 builds the timing ECO's layout in $(BUILD)/eco2 from ECO 1's in

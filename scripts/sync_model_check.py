@@ -163,34 +163,55 @@ def write_stimulus(path, streams, sync_width):
 
 
 # TRACE
+# The bench's first line gives LANES and the elaborated widths of age_q,
+# acc_q and seg_data; a reset line holds the stream number and the state, a
+# cycle line the cycle number, the offer, seg_stall and take before the edge,
+# and the state after it.
+STATE_VALUES = 9
+
+
 def read_trace(path):
     if not os.path.isfile(path):
         raise CheckError(f"no trace {path}")
-    resets, cycles, end = [], [], None
+    bench, resets, cycles, end = None, [], [], None
     for number, line in enumerate(open(path), 1):
         words = line.split()
         try:
             values = [int(word) for word in words[1:]]
         except ValueError:
             raise CheckError(f"{path}:{number}: unparsed line '{line.rstrip()}'")
-        if words and words[0] == "reset" and len(values) == 12:
+        if words and words[0] == "bench" and len(values) == 4 and number == 1:
+            bench = values
+        elif words and words[0] == "reset" and len(values) == 1 + STATE_VALUES and bench:
             resets.append((len(cycles), values[1:]))
-        elif words and words[0] == "cycle" and len(values) == 17 and values[0] == len(cycles):
+        elif (words and words[0] == "cycle" and len(values) == 6 + STATE_VALUES and values[0] == len(cycles)
+              and bench):
             cycles.append(values[1:])
-        elif words and words[0] == "end" and len(values) == 2 and end is None:
+        elif words and words[0] == "end" and len(values) == 2 and end is None and bench:
             end = values
         else:
             raise CheckError(f"{path}:{number}: unparsed line '{line.rstrip()}'")
+    if bench is None:
+        raise CheckError(f"{path}: no bench line")
     if end is None:
         raise CheckError(f"{path}: no end line, the trace stops after {len(cycles)} cycles")
     if end != [len(resets), len(cycles)]:
         raise CheckError(f"{path}: the end line counts {end}, the trace holds {len(resets)} streams, {len(cycles)} cycles")
-    return resets, cycles
+    return bench, resets, cycles
 
 
-def rtl_state(values):
-    base, word_valid, stall, stall_port, age0, age1, age2, since, request, request_port, fill = values
-    return (base, word_valid, stall, (age0, age1, age2), since, request), stall_port, request_port, fill
+def check_bench(bench, rtl):
+    expected = [rtl["LANES"], 2 * rtl["SLOTS"], rtl["ACC_W"], rtl["SEG_W"]]
+    if bench != expected:
+        names = ("LANES", "age_q bits", "acc_q bits", "seg_data bits")
+        raise CheckError("the simulated assembler differs from the parsed numbers: " + ", ".join(
+            f"{name} {theirs} (parsed {mine})" for name, mine, theirs in zip(names, expected, bench) if mine != theirs))
+
+
+def rtl_state(values, slots):
+    base, word_valid, stall, stall_port, ages, since, request, request_port, fill = values
+    ages = tuple((ages >> (2 * slot)) & 3 for slot in range(slots))
+    return (base, word_valid, stall, ages, since, request), stall_port, request_port, fill
 
 
 # COMPARISON
@@ -227,7 +248,9 @@ class Coverage:
         self.note("partial word out", after[1] and fill < rtl["FULL_FILL"])
         self.note("slot 0 at AGE_LIMIT", after[3][0] >= rtl["AGE_LIMIT"])
         self.note("slot 1 aging", after[3][1] > 0)
-        self.note("base_q top bit", after[0] >> (rtl["BASE_W"] - 1))
+        self.note("take at base KEEP_MAX", kind and before[0] == rtl["KEEP_MAX"])
+        self.note("take with shift_q top bit", kind and before[0] >> (rtl["SHIFT_W"] - 1))
+        self.note("base_q above KEEP_MAX", after[0] > rtl["KEEP_MAX"])
         self.note("count at SATURATION", after[4] == rtl["SATURATION"])
         self.note("request", after[5])
         self.note("request falls", before[5] and not after[5])
@@ -239,7 +262,7 @@ def compare(model, streams, resets, cycles, coverage):
     bounds = [start for start, _ in resets[1:]] + [len(cycles)]
     for number, (stream, (start, reset_values), stop) in enumerate(zip(streams, resets, bounds)):
         state = reset_state(model)
-        got, _, _, _ = rtl_state(reset_values)
+        got, _, _, _ = rtl_state(reset_values, model.rtl["SLOTS"])
         if got != state:
             return [f"FAIL sync model: stream {number} after reset", f"  model: {show(state)}", f"  RTL:   {show(got)}"]
         index = 0
@@ -254,7 +277,7 @@ def compare(model, streams, resets, cycles, coverage):
                                  f"the stimulus holds {offer}")
             kind = kind_of(offer, state)
             after = step(model, state, kind, length if kind else 0)
-            got, stall_port, request_port, fill = rtl_state(cycles[cycle][5:])
+            got, stall_port, request_port, fill = rtl_state(cycles[cycle][5:], model.rtl["SLOTS"])
             history.append((cycle, token(offer, kind), state, after, got))
             problems = []
             if stalled != state[2]:
@@ -310,6 +333,8 @@ def perturbed(rtl, changes):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--lanes", type=int, choices=(2, 4), help="LANES of the assembler "
+                        "(default: the LANES that vte.sv builds)")
     parser.add_argument("--work", default="build/sync_model")
     parser.add_argument("--seeds", type=int, nargs="+", default=list(SEEDS))
     parser.add_argument("--offers", type=int, default=STREAM_OFFERS)
@@ -320,11 +345,13 @@ def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
     try:
-        rtl = sync_search.rtl_numbers(arguments.rtl)
+        rtl = sync_search.rtl_numbers(arguments.rtl, arguments.lanes)
         reference = sync_search.Model(rtl)
         model = sync_search.Model(perturbed(rtl, arguments.perturb)) if arguments.perturb else reference
         changes = f", model perturbed: {' '.join(arguments.perturb)}" if arguments.perturb else ""
-        print(f"sync model check on {arguments.rtl}: request at since_sync >= {model.rtl['THRESHOLD']}, "
+        print(f"sync model check on {arguments.rtl} at LANES = {rtl['LANES']}: "
+              f"request at since_sync >= {model.rtl['THRESHOLD']}, stall above {model.rtl['STALL_FILL']} bits, "
+              f"{model.rtl['SLOTS']} slots, "
               f"{len(model.plain)} plain and {len(model.sync)} sync lengths, seeds {' '.join(map(str, arguments.seeds))}"
               f"{changes}")
 
@@ -339,13 +366,20 @@ def main():
             os.remove(trace)
         write_stimulus(stimulus, streams, rtl["SYNC_W"])
 
+        # The bench takes LANES from a top written here, since its parameter has no default.
+        top = os.path.join(work, "assembler_tb_top.sv")
+        with open(top, "w") as out:
+            out.write(f"// Written by scripts/sync_model_check.py: the unit bench at LANES = {rtl['LANES']}.\n"
+                      f"module assembler_tb_top;\n  assembler_tb #(.LANES({rtl['LANES']})) tb ();\nendmodule\n")
         sources = [os.path.join(os.path.abspath(arguments.rtl), name) for name in ("vte_pkg.sv", "vte_word_assembler.sv")]
-        command = [os.path.join(root, arguments.simulator), work, "assembler_tb", *sources,
-                   os.path.join(root, "tests/sync_model/assembler_tb.sv"), f"+stimulus={stimulus}", f"+trace={trace}"]
+        command = [os.path.join(root, arguments.simulator), work, "assembler_tb_top", *sources,
+                   os.path.join(root, "tests/sync_model/assembler_tb.sv"), top, f"+stimulus={stimulus}",
+                   f"+trace={trace}"]
         run = subprocess.run(command, capture_output=True, text=True)
         if run.returncode != 0:
             raise CheckError(f"simulation failed (exit {run.returncode}): {(run.stdout + run.stderr).strip()}")
-        resets, cycles = read_trace(trace)
+        bench, resets, cycles = read_trace(trace)
+        check_bench(bench, rtl)
 
         coverage = Coverage(rtl)
         failure = compare(model, streams, resets, cycles, coverage)

@@ -47,10 +47,32 @@ def literal(text, what):
 
 
 OPERATORS = {ast.Add: operator.add, ast.Sub: operator.sub, ast.Mult: operator.mul, ast.Div: operator.floordiv}
+COMPARISONS = {ast.Gt: operator.gt, ast.GtE: operator.ge, ast.Lt: operator.lt, ast.LtE: operator.le,
+               ast.Eq: operator.eq, ast.NotEq: operator.ne}
+
+
+# A conditional 'c ? a : b' at the outer level becomes Python's 'a if c else b'.
+def conditional(expression):
+    depth = 0
+    for index, character in enumerate(expression):
+        depth += (character in "([{") - (character in ")]}")
+        if character == "?" and depth == 0:
+            inner = nested = 0
+            for split in range(index + 1, len(expression)):
+                character = expression[split]
+                inner += (character in "([{") - (character in ")]}")
+                if inner == 0 and character == "?":
+                    nested += 1
+                elif inner == 0 and character == ":":
+                    if nested == 0:
+                        return (f"({conditional(expression[index + 1:split])}) if ({expression[:index]}) "
+                                f"else ({conditional(expression[split + 1:])})")
+                    nested -= 1
+    return expression
 
 
 def evaluate(expression, names, what):
-    expression = re.sub(r"\$clog2\(", "clog2(", expression.strip())
+    expression = conditional(re.sub(r"\$clog2\(", "clog2(", expression.strip()))
 
     def walk(node):
         if isinstance(node, ast.Constant) and isinstance(node.value, int):
@@ -59,6 +81,12 @@ def evaluate(expression, names, what):
             return names[node.id]
         if isinstance(node, ast.BinOp) and type(node.op) in OPERATORS:
             return OPERATORS[type(node.op)](walk(node.left), walk(node.right))
+        if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.USub):
+            return -walk(node.operand)
+        if isinstance(node, ast.Compare) and len(node.ops) == 1 and type(node.ops[0]) in COMPARISONS:
+            return int(COMPARISONS[type(node.ops[0])](walk(node.left), walk(node.comparators[0])))
+        if isinstance(node, ast.IfExp):
+            return walk(node.body) if walk(node.test) else walk(node.orelse)
         if isinstance(node, ast.Call) and getattr(node.func, "id", "") == "clog2" and len(node.args) == 1:
             return max(0, (walk(node.args[0]) - 1).bit_length())
         raise ParseError(f"cannot evaluate {what} from '{expression}'")
@@ -69,12 +97,27 @@ def evaluate(expression, names, what):
         raise ParseError(f"cannot evaluate {what} from '{expression}'")
 
 
-def parameters(source, names):
-    for name, expression in re.findall(r"(?:localparam|parameter)\s+int\s+(\w+)\s*=\s*([^;,)]+)", source.text):
+# An int parameter's value runs to the ';' or, in a parameter port list, to
+# the ',' or ')' at its own depth. A name in fixed keeps its given value.
+def parameters(source, names, fixed=None):
+    fixed = fixed or {}
+    names.update(fixed)
+    for match in re.finditer(r"\b(?:localparam|parameter)\s+int\s+(\w+)\s*=\s*", source.text):
+        depth, end = 0, match.end()
+        while end < len(source.text):
+            character = source.text[end]
+            if character in ";" or (depth == 0 and character in ",)"):
+                break
+            depth += character in "([{"
+            depth -= character in ")]}"
+            end += 1
+        name = match.group(1)
+        if name in fixed:
+            continue
         try:
-            names[name] = evaluate(expression, names, name)
+            names[name] = evaluate(source.text[match.end():end], names, name)
         except ParseError:
-            pass
+            names.pop(name, None)
     return names
 
 
@@ -87,7 +130,10 @@ def need(names, name, source):
 NUMBER = r"([\w']+)"
 
 
-def rtl_numbers(folder):
+# LANES comes from the top's parameter unless given. The slice and the
+# assembler must both take the top's LANES, and the assembler's own default
+# is never used.
+def rtl_numbers(folder, lanes=None):
     pkg = Source(folder, "vte_pkg.sv")
     top = Source(folder, "vte.sv")
     asm = Source(folder, "vte_word_assembler.sv")
@@ -101,26 +147,52 @@ def rtl_numbers(folder):
     names = parameters(pkg, {})
     for name in ("PAYLOAD_W", "SEG_W", "SYNC_W", "RECORD_MAX_W", "LANE_SYM_MAX_W"):
         rtl[name] = need(names, name, pkg)
-    rtl["LANES"] = need(parameters(top, dict(names)), "LANES", top)
+    rtl["BUILT_LANES"] = need(parameters(top, dict(names)), "LANES", top)
+    rtl["LANES"] = rtl["BUILT_LANES"] if lanes is None else lanes
+    for module in ("vte_core_slice", "vte_word_assembler"):
+        top.find(module + r"\s*#\([^;]*?\.LANES\(LANES\)[^;]*?\)\s*u_\w+\s*\(",
+                 f"the top's LANES passed to {module} (.LANES(LANES))")
 
     # word assembler
-    local = parameters(asm, dict(names))
-    rtl["SLOTS"] = need(local, "SLOTS", asm)
+    asm.find(r"\bparameter\s+int\s+LANES\s*=", "the LANES parameter of the word assembler")
+    local = parameters(asm, dict(names), {"LANES": rtl["LANES"]})
+    for name in ("SEG_MAX", "KEEP_MAX", "ACC_W", "SLOTS"):
+        rtl[name] = need(local, name, asm)
     rtl["BASE_W"] = asm.width("base_q")
     rtl["FILL_W"] = asm.width("fill_q")
+    rtl["SHIFT_W"] = asm.width("shift_q")
     rtl["COUNT_W"] = asm.width("since_sync_q")
+    match = asm.find(r"logic\s+\[\d+:0\]\[(\d+):0\]\s+item_slot\s*;", "the width of item_slot")
+    rtl["ITEM_SLOT_W"] = int(match.group(1)) + 1
+    asm.find(r"logic\s+\[ACC_W-1:0\]\s+acc_q\s*;", "the accumulator width (acc_q [ACC_W-1:0])")
+    asm.find(r"assign\s+seg_placed\s*=\s*ACC_W'\(seg_data\)\s*<<\s*shift_q\s*;",
+             "the segment insert (seg_placed = ACC_W'(seg_data) << shift_q)")
+    asm.find(r"shift_q\s*<=\s*base_d\[" + str(rtl["SHIFT_W"] - 1) + r":0\]\s*;",
+             "the insert shift (shift_q <= base_d[...:0])")
     match = asm.find(r"assign\s+full_d\s*=\s*fill_d\s*>=\s*\d+'\((\w+)\)\s*;", "the full-word fill (full_d)")
     rtl["FULL_FILL"] = evaluate(match.group(1), local, "full_d")
     match = asm.find(r"stall_q\s*<=\s*fill_d\s*>\s*\d+'\((\w+)\)\s*;", "the stall rule (stall_q <= fill_d > ...)")
     rtl["STALL_FILL"] = evaluate(match.group(1), local, "the stall fill")
-    match = asm.find(r"base_q\}\s*>\s*\d+'\(s\s*\*\s*(\w+)\)", "the slot size of the age rule")
+    match = asm.find(r"if\s*\(base_q\s*>\s*\d+'\(s\s*\*\s*(\w+)\)\)",
+                     "the slot size of the age rule (base_q > s * ...)")
     rtl["SLOT_SIZE"] = evaluate(match.group(1), local, "the slot size")
     rtl["AGE_LIMIT"] = asm.number(r"age_d\[0\]\s*>=\s*" + NUMBER + r"\s*\)\s*\)\s*;", "the age limit (age_d[0] >= ...)")
     rtl["AGE_MAX"] = asm.number(r"age_kept\[s\]\s*==\s*[\w']+\)\s*\?\s*" + NUMBER + r"\s*:", "the age saturation")
-    rtl["PLACE_SECOND"] = asm.number(r"base_less1_q\s*<=\s*\$signed\(\{2'b0,\s*base_d\}\)\s*-\s*" + NUMBER + r"\s*;",
-                                     "the second slot of the item starts (base_less1_q)")
-    rtl["PLACE_THIRD"] = asm.number(r"base_less2_q\s*<=\s*\$signed\(\{2'b0,\s*base_d\}\)\s*-\s*" + NUMBER + r"\s*;",
-                                    "the third slot of the item starts (base_less2_q)")
+
+    # item starts: slot s (1 to SLOTS - 1) takes an item at or above s * PLACE_SIZE, the highest such slot wins
+    what = "the slot bases of the item starts (base_less_q[s] <= $signed({2'b0, base_d}) - ...'(s * ...))"
+    match = asm.find(r"for\s*\(int\s+s\s*=\s*1;\s*s\s*<\s*SLOTS;\s*s\+\+\)\s*base_less_q\[s\]\s*<=\s*"
+                     r"\$signed\(\{2'b0,\s*base_d\}\)\s*-\s*\d+'\(s\s*\*\s*(\w+)\)\s*;", what)
+    rtl["PLACE_SIZE"] = evaluate(match.group(1), local, what)
+    what = "the reset of the slot bases (base_less_q[s] <= -...'(s * ...))"
+    match = asm.find(r"for\s*\(int\s+s\s*=\s*1;\s*s\s*<\s*SLOTS;\s*s\+\+\)\s*base_less_q\[s\]\s*<=\s*"
+                     r"-\d+'\(s\s*\*\s*(\w+)\)\s*;", what)
+    if evaluate(match.group(1), local, what) != rtl["PLACE_SIZE"]:
+        raise ParseError(f"{asm.name}: the slot bases reset to another slot size than they load")
+    asm.find(r"for\s*\(int\s+s\s*=\s*1;\s*s\s*<\s*SLOTS;\s*s\+\+\)\s*begin\s*"
+             r"item_pos\[j\]\[s\]\s*=\s*base_less_q\[s\]\s*\+[^;]*;\s*if\s*\(item_pos\[j\]\[s\]\s*>=\s*0\)\s*begin\s*"
+             r"item_slot\[j\]\s*=\s*\d+'\(s\)\s*;",
+             "the slot choice of an item start (the highest slot s with item_pos[j][s] >= 0)")
 
     # sync count
     what = "the count reset at a sync take (since_sync_d = (base_q >= ...) ? -2 : -1)"
@@ -135,13 +207,11 @@ def rtl_numbers(folder):
                                   "the sync request threshold (sync_request_q <= since_sync_d >= ...)")
 
     # slice and symbol merge
-    match = core.find(r"localparam\s+int\s+PARTS\s*=\s*([^;]+);", "PARTS")
-    rtl["PARTS"] = evaluate(match.group(1), {"LANES": rtl["LANES"]}, "PARTS")
-    local = dict(names, LANES=rtl["LANES"])
-    match = merge.find(r"localparam\s+int\s+COUNT_W\s*=\s*([^;]+);", "COUNT_W")
-    local["COUNT_W"] = evaluate(match.group(1), local, "COUNT_W")
-    match = merge.find(r"localparam\s+int\s+HEAD_W\s*=\s*([^;]+);", "HEAD_W")
-    rtl["HEAD_W"] = evaluate(match.group(1), local, "HEAD_W")
+    core.find(r"\bparameter\s+int\s+LANES\s*=", "the LANES parameter of the slice")
+    rtl["PARTS"] = need(parameters(core, dict(names), {"LANES": rtl["LANES"]}), "PARTS", core)
+    merge.find(r"\bparameter\s+int\s+LANES\s*=", "the LANES parameter of the symbol merge")
+    core.find(r"vte_symbol_merge\s*#\(\s*\.LANES\(LANES\)\s*\)", "the slice's LANES passed to the symbol merge")
+    rtl["HEAD_W"] = need(parameters(merge, dict(names), {"LANES": rtl["LANES"]}), "HEAD_W", merge)
     merge.find(r"item_start\s*=\s*8'\(SYNC_W\)\s*;", "the sync item in the segment (item_start = SYNC_W)")
     merge.find(r"item_start\s*\+\s*8'\(HEAD_W\s*-\s*1\)\s*\+\s*8'\(item_last\)",
                "the address item header (item_start + HEAD_W - 1 + item_last)")
@@ -191,6 +261,9 @@ def segment_lengths(rtl):
     sync = sorted({rtl["SYNC_W"] + front + record for front in items | {0} for record in records})
     if sync[-1] > rtl["SEG_W"] or max(records) > rtl["RECORD_MAX_W"] or max(rtl["SYMBOLS"]) > rtl["LANE_SYM_MAX_W"]:
         raise ParseError("segment lengths exceed the widths in vte_pkg.sv")
+    if sync[-1] > rtl["SEG_MAX"]:
+        raise ParseError(f"the longest segment, {sync[-1]} bits, exceeds SEG_MAX ({rtl['SEG_MAX']}) "
+                         "of the word assembler")
     return plain, sync
 
 
@@ -202,6 +275,14 @@ class Model:
         self.base_mask = (1 << rtl["BASE_W"]) - 1
         self.count_half = 1 << (rtl["COUNT_W"] - 1)
         self.cache = {}
+
+    # the slot that an item starting at base_q takes: the highest of 1 to SLOTS - 1 whose base it reaches
+    def slot(self, base):
+        rtl = self.rtl
+        slot = max([s for s in range(1, rtl["SLOTS"]) if base >= s * rtl["PLACE_SIZE"]], default=0)
+        if slot >= 1 << rtl["ITEM_SLOT_W"]:
+            raise ModelError(f"an item start in slot {slot} does not fit the {rtl['ITEM_SLOT_W']}-bit item_slot")
+        return slot
 
     def signed(self, value):
         return (value + self.count_half) % (2 * self.count_half) - self.count_half
@@ -228,11 +309,15 @@ class Model:
             since_d = since
         tail = (ages_d, since_d, int(since_d >= rtl["THRESHOLD"]))
 
+        if kind and base >= 1 << rtl["SHIFT_W"]:
+            raise ModelError(f"a segment is taken at base_q {base}, beyond the {rtl['SHIFT_W']}-bit insert shift")
         successors = {}
         for length in ((0,) if kind == 0 else self.plain if kind == 1 else self.sync):
             fill = base + length
             if fill >= 1 << rtl["FILL_W"]:
                 raise ModelError(f"fill {fill} overflows fill_q")
+            if fill > rtl["ACC_W"]:
+                raise ModelError(f"fill {fill} overflows the {rtl['ACC_W']}-bit accumulator")
             full = fill >= rtl["FULL_FILL"]
             leaves = full or (fill != 0 and aged)
             base_d = (fill - rtl["FULL_FILL"] if full else 0 if leaves else fill) & self.base_mask
@@ -287,7 +372,7 @@ class Model:
         if kind == 2:
             if ahead != -1:
                 raise ModelError("a sync segment was taken while the previous sync word was still held")
-            ahead = slot = 2 if base >= self.rtl["PLACE_THIRD"] else 1 if base >= self.rtl["PLACE_SECOND"] else 0
+            ahead = slot = self.slot(base)
             taken = (waited, slot)
         return (count, ahead, slot, waited), spacing, taken
 
@@ -399,17 +484,21 @@ def witness(search, code):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--lanes", type=int, choices=(2, 4), help="LANES of the slice and the assembler "
+                        "(default: the LANES that vte.sv builds)")
     parser.add_argument("--limit", type=int)
     arguments = parser.parse_args()
     started = time.time()
 
     try:
-        rtl = rtl_numbers(arguments.rtl)
+        rtl = rtl_numbers(arguments.rtl, arguments.lanes)
         model = Model(rtl)
         print(f"sync search on {arguments.rtl}: request at since_sync >= {rtl['THRESHOLD']} "
               f"({rtl['COUNT_W']}-bit count saturating at {rtl['SATURATION']}), {rtl['FULL_FILL']}-bit payload, "
               f"stall above {rtl['STALL_FILL']} bits, partial word out at age {rtl['AGE_LIMIT']}, "
-              f"LANES = {rtl['LANES']} ({rtl['PARTS']} items to a beat)")
+              f"LANES = {rtl['LANES']} ({rtl['PARTS']} items to a beat; vte.sv builds {rtl['BUILT_LANES']})")
+        print(f"word assembler: longest segment {rtl['SEG_MAX']} bits, up to {rtl['KEEP_MAX']} bits kept, "
+              f"{rtl['ACC_W']}-bit accumulator in {rtl['SLOTS']} slots")
         print(f"segment lengths: {len(model.plain)} without a sync item ({model.plain[0]} to {model.plain[-1]} bits), "
               f"{len(model.sync)} with one ({model.sync[0]} to {model.sync[-1]} bits)")
         search = Search(model).run()

@@ -6,6 +6,9 @@
 set -u
 cd "$(dirname "$0")/../.."
 work=${WORK:-build/sync_model_count_step}
+# LANES (2 or 4), when set, is passed on; else the check takes the LANES that vte.sv builds.
+lanes=()
+[ -n "${LANES:-}" ] && lanes=(--lanes "$LANES")
 copy="$work/rtl_count_step"
 rm -rf "$copy"
 mkdir -p "$copy"
@@ -15,7 +18,7 @@ perl -0pi -e 's/since_sync_d = since_sync_q \+ 6\x27sd1;/since_sync_d = since_sy
   "$copy/vte_word_assembler.sv" || exit 2
 diff rtl/vte_word_assembler.sv "$copy/vte_word_assembler.sv"
 
-python3 scripts/sync_model_check.py --rtl "$copy" --work "$work/check" > "$work/check.txt"
+python3 scripts/sync_model_check.py --rtl "$copy" "${lanes[@]}" --work "$work/check" > "$work/check.txt"
 status=$?
 cat "$work/check.txt"
 

@@ -5,9 +5,12 @@
 set -u
 cd "$(dirname "$0")/../.."
 work=${WORK:-build/sync_model_perturbed}
+# LANES (2 or 4), when set, is passed on; else the check takes the LANES that vte.sv builds.
+lanes=()
+[ -n "${LANES:-}" ] && lanes=(--lanes "$LANES")
 mkdir -p "$work"
 
-python3 scripts/sync_model_check.py --rtl rtl --work "$work" --perturb THRESHOLD=+1 > "$work/check.txt"
+python3 scripts/sync_model_check.py --rtl rtl "${lanes[@]}" --work "$work" --perturb THRESHOLD=+1 > "$work/check.txt"
 status=$?
 cat "$work/check.txt"
 

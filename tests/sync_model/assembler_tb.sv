@@ -1,6 +1,11 @@
 // Unit bench of one word assembler, driven from a file of segment offers.
-module assembler_tb;
+// LANES has no default: the sync model check instantiates the bench with the
+// LANES that it models.
+module assembler_tb
   import vte_pkg::*;
+#(
+  parameter int LANES
+);
 
   localparam logic [8:0] NO_ITEM = 9'h1FF;
 
@@ -22,7 +27,8 @@ module assembler_tb;
   always #5 clk = ~clk;
 
   vte_word_assembler #(
-    .CORE(0)
+    .CORE(0),
+    .LANES(LANES)
   ) dut (
     .clk(clk),
     .rst(rst),
@@ -42,11 +48,11 @@ module assembler_tb;
 
   // REGISTERS OF THE MODEL STATE
   // Ports and registers are both written, so a trace line shows a port that
-  // differs from its register.
+  // differs from its register. The slot ages go as one number, two bits a
+  // slot, slot 0 lowest.
   function automatic string state();
-    return $sformatf("%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", dut.base_q, dut.word_valid_q, dut.stall_q,
-                     seg_stall, dut.age_q[0], dut.age_q[1], dut.age_q[2], dut.since_sync_q, dut.sync_request_q,
-                     sync_request, dut.fill_q);
+    return $sformatf("%0d %0d %0d %0d %0d %0d %0d %0d %0d", dut.base_q, dut.word_valid_q, dut.stall_q, seg_stall,
+                     dut.age_q, dut.since_sync_q, dut.sync_request_q, sync_request, dut.fill_q);
   endfunction
 
   string stimulus_name;
@@ -72,6 +78,8 @@ module assembler_tb;
     if (stimulus == 0) $fatal(1, "UNIT FAIL: cannot read %s", stimulus_name);
     trace = $fopen(trace_name, "w");
     if (trace == 0) $fatal(1, "UNIT FAIL: cannot write %s", trace_name);
+    // the elaborated sizes, for the check to hold against the ones it parsed
+    $fdisplay(trace, "bench %0d %0d %0d %0d", LANES, $bits(dut.age_q), $bits(dut.acc_q), $bits(seg_data));
 
     while ($fscanf(stimulus, "%s", op) == 1) begin
       if (op == "reset") begin
