@@ -177,9 +177,10 @@ The review worked from the requirements, the plan, the ECO's design and the RTL.
        so stalls can come four edges apart (a traced case: 11 edges, 3
        stalls, distance 14).
      - medium
-     - The bound is on words leaving (at most 9, by an exhaustive search
-       over the assembler's rules), so sync items start T + 1 to T + 10
-       words apart: 5 to 14 at T = 4, 18 at T = 8.
+     - The bound is on words leaving (at most 9 at LANES = 2 and 10 at
+       LANES = 4, by an exhaustive search over the assembler's rules), so
+       sync items start T + 1 to T + 10 words apart at LANES = 2 (5 to 14
+       at T = 4, 18 at T = 8) and up to T + 11 at LANES = 4 (15 at T = 4).
      - bench run gathers (saturated), ECO's bench
    * - E3
      - The cost was given as under 1% of the payload. Under sparse traffic
@@ -255,7 +256,7 @@ by ECO 1.
        a claim that no reachable state sets the bit.
      - low
      - No change to the RTL or the draw. The bound from the assembler's
-       widths (fill at most 524, acc_q 0 at and above the fill, 0 above
+       widths (fill at most 567, acc_q 0 at and above the fill, 0 above
        bit 239 while no word leaves) is asserted in every assembler; the
        mutant stays a survivor.
      - make bench-internal (assembler fill bound);
@@ -266,7 +267,7 @@ by ECO 1.
        words apart, over the architecture's one in every 16 words.
      - high
      - ECO 1 requests the sync item at 4 words (doc/eco-sync.rst): 5 to
-       14 words apart under any traffic.
+       14 words apart under any traffic at LANES = 2, 5 to 15 at LANES = 4.
      - bench run gathers (saturated phase, sync histogram), on ECO 1's
        bench; on release 1.0 a listed miss
 

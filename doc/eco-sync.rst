@@ -131,8 +131,13 @@ vte_word_assembler.sv:
 
 The count still saturates at 8, and the request stays high from 4 until
 the sync item is taken. With T = 4, D lies between 5 and 14 under any
-traffic, inside the architecture's bound of 16 with two words to spare
-for the search's model. T = 6 would just meet 16 with no margin. The
+traffic at LANES = 2, the segment lengths that the search above covers,
+inside the architecture's bound of 16 with two words to spare for the
+search's model. At LANES = 4 sync items can start 15 words apart, inside
+the specification's bound with one word to spare: the search over LANES =
+4's segment lengths (make sync-search at commit 6fc92d1) finds 5 to 15,
+with up to 10 words leaving between the request and the take, so D <= T +
+11 there. T = 6 would just meet 16 with no margin. The
 plan's rule becomes:
 
 * a sync item follows once four or more of the core's words have been

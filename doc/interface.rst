@@ -198,12 +198,15 @@ Registers
      - read
      - 0x00
      - bit 0 halted, bit 1 CONTROL copy applied on core_clk, bit 2 a word
-       has been lost since core_clk reset, bits 7:3 read as 0
+       has been overwritten in wrap mode since core_clk reset (LOST is not
+       0; FIFO flushes do not set it), bits 7:3 read as 0
    * - 0x02 to 0x05
      - LOST0 to LOST3
      - read
      - 0x00
-     - lost-word counter, 32 bits saturating, LOST0 the low byte
+     - words overwritten in wrap mode since core_clk reset, 32 bits
+       saturating, LOST0 the low byte; words lost in a FIFO flush are not
+       counted
    * - 0x06, 0x07
      - WPTR0, WPTR1
      - read
@@ -222,8 +225,10 @@ Registers
 
 Writes to read-only or unmapped addresses change nothing and are still
 answered. Reads of unmapped addresses return 0. Status registers hold a
-copy taken on core_clk and sent across continuously, so a read can be a
-few tens of ring_clk cycles old.
+copy taken on core_clk and sent across continuously, so a read returns a
+copy at most six ring_clk cycles and three core_clk cycles old. Each read
+takes its byte from the copy current at that read, so bytes of LOST, WPTR
+or RPTR read one after another can come from different copies.
 
 Requests that meet
 ------------------
@@ -248,12 +253,17 @@ Requests that meet
        written; halted rises only after they are in the buffer
    * - a CONTROL write during traffic
      - takes effect on core_clk at one cycle boundary when the copy
-       arrives; transfers before it follow the old setting
+       arrives, at most three ring_clk cycles and six core_clk cycles after
+       the ring_clk edge that takes the write's data byte; transfers before
+       it follow the old setting
    * - stop mode with exactly 128 free words
      - ready stays high; it falls when fewer than 128 are free
    * - a record and a beat on one core in one cycle
      - both are accepted; in the segment of a cycle the order is sync
-       item, address item, record. The order between a record and the
-       beats of another cycle follows their pipelines and is free
+       item, address item, record. Whether the record comes before or
+       after the first item of the beat taken with it is free, since a
+       beat waits while an earlier beat of the core is still being sent.
+       The order between a record and the beats of another cycle follows
+       their pipelines and is free
    * - words of different cores
      - interleave in the buffer in write order; each decodes alone

@@ -159,11 +159,11 @@ gives 90.
 Address item and stride rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A beat is sent as ceil(count / LANES) address items of up to LANES
-elements, one per cycle. Each item has its tag, a field of log2(LANES) bits
-holding its element count minus one, and then one symbol per element. The
-last item of the beat has tag 3 followed by a 0 bit, and every other item
-tag 2.
+A beat is sent as ceil(count / LANES) address items, each of LANES elements
+except the last, which takes the rest, one per cycle. Each item has its
+tag, a field of log2(LANES) bits holding its element count minus one, and
+then one symbol per element. The last item of the beat has tag 3 followed
+by a 0 bit, and every other item tag 2.
 
 Each core keeps a stride state: the last address L, the current stride C
 and the previous stride P, all 48 bits and zero after reset and after each
@@ -206,18 +206,20 @@ has put into its stream before the sync item (modulo 4096), and a 12-bit
 count of the address elements before it (modulo 4096), 27 bits in all. It
 sets L, C and P to zero for every element that follows it.
 
-Each core's stream starts with a sync item after reset. After that a sync
-item follows once four or more of the core's words have been written since
-the word in which its previous sync item started. A sync item goes in only
-between beats, so the beat that follows it is coded from the zero state.
+Each core's stream starts with a sync item, sent right after reset, so a
+core with no traffic writes one word that holds only its sync item. After
+that a sync item follows once four or more of the core's words have been
+written since the word in which its previous sync item started. A sync item
+goes in only between beats, so the beat that follows it is coded from the
+zero state. A sync item that falls due while the core is idle is sent at
+once, so it can leave by age in a word of its own.
 No more than 15 of a core's words lie between the words in which two of its
 consecutive sync items start, so a sync item starts in at least one of any
 16 consecutive words. No sync item is sent because of a loss (see Trace
 buffer and loss).
 
-This is the rule of ECO 1 (doc/eco-sync.rst). Release 1.0 asked for the
-sync item after eight words and allowed 16 words between, one more than
-the architecture's bound, and under saturated gathers it left up to 17.
+Under any traffic, sync items start 5 to 14 words apart at LANES = 2 and
+5 to 15 at LANES = 4 (ECO 1: sync item spacing, Change).
 
 Segments
 ~~~~~~~~
@@ -248,7 +250,8 @@ core's next word.
        word after reset
    * - 15:8
      - offset: payload position (0 to 239) of the first item that starts in
-       the word, 255 if none starts, 254 for a loss marker
+       the word, 255 if no item other than padding starts, 254 for a loss
+       marker
 
 The assembler of a core writes a word as soon as it has 240 bits. A
 partial word is written once its oldest bit has waited three cycles in the
@@ -280,15 +283,22 @@ and is written by the macros at edge k + 1.
 Drain
 -----
 
-The drain keeps a read pointer. When unread words exist, the FIFO has room
-for one more word counting reads in flight, and the bank of the oldest
-unread word receives no write in that cycle, the drain reads that word in
-the same launch slot. Writes have priority. The read data goes from the
-macro outputs into the FIFO at the next edge. The FIFO is written on
-core_clk and read on fab_clk with Gray-coded pointers through two-stage
-synchronizers. Its fab_clk side presents the oldest FIFO word on the drain
-port from a register, and holds drain_data and drain_valid until
-drain_ready accepts it at a rising fab_clk edge.
+The drain keeps a read pointer. It reads the oldest unread word in the
+launch slot of a cycle in which no write takes that word's bank, when the
+FIFO has room for one more word counting reads in flight. Writes have
+priority. In a cycle that overwrites unread words, the oldest surviving
+word lies in a bank that no write of that cycle takes, so it can be read in
+that cycle. After a loss, in that cycle or an earlier one not yet marked,
+the read goes as a pair with the loss marker: the marker enters the FIFO
+first and the word right after it, so no loss comes between them. A pair
+needs room in the FIFO for two words and no read or marker issued in the
+cycle before. The loss marker after a FIFO flush goes alone. The read data
+goes from the macro outputs into the FIFO at the next edge. The FIFO is
+written on core_clk and read on fab_clk with Gray-coded pointers through
+two-stage synchronizers. Its fab_clk side presents the oldest FIFO word on
+the drain port from a register, and holds drain_data and drain_valid until
+drain_ready accepts it at a rising fab_clk edge. That output register holds
+a ninth word besides the FIFO's eight, and RPTR counts it as read.
 
 Trace buffer and loss
 ---------------------
@@ -299,7 +309,9 @@ mode.
 * Wrap mode (0, the reset value). The writer never waits. When the words
   written in a cycle would overwrite unread words, the read pointer moves
   past them, the lost-word counter adds their number, and the drain
-  presents a loss marker after the words it has already read.
+  presents a loss marker after the words it has already read. Words lost in
+  consecutive cycles may be counted in one marker or in several, whose
+  counts add up to the words lost unless a FIFO flush comes between them.
 * Stop mode (1). Every port's ready is low while fewer than 128 words of
   the buffer are free (2048 minus write pointer plus read pointer), so that
   what the pipeline already holds always fits. Nothing is lost, and intake
@@ -307,7 +319,8 @@ mode.
 
 A FIFO flush (after either core_clk or fab_clk reset) also loses the words
 in the FIFO. The drain then presents a loss marker with a count of 0 as its
-first word after the flush.
+first word after the flush. A core_clk reset and a fab_clk reset close
+together may give one such marker or two.
 
 Halt
 ----
@@ -434,17 +447,26 @@ release, while ready is still low.
   arrived after release. The buffer is emptied (both pointers return to
   0), the FIFO is flushed, and the drain presents a loss marker next. A
   word that the fab_clk output stage already presents stays until
-  drain_ready takes it. The ring registers keep their values and are sent
-  again.
-* fab_rst_n alone: drain_valid is low during the reset. The FIFO is
-  flushed on both sides through a handshake that the core_clk side serves
-  with an ungated synchronizer, whatever the packer gate does. The words
-  in the FIFO are lost, and a loss marker is the first word afterwards.
-  The core_clk side keeps encoding, and the buffer keeps its words.
-* ring_rst_n alone: ring_out_valid is low during the reset and bytes that
-  arrive then are dropped. The ring registers return to their reset values,
-  and those values are sent to core_clk, so the core side follows the
-  register (wrap mode, no halt).
+  drain_ready takes it, and words that the fab_clk side takes from the
+  FIFO before the flush reaches it, up to four core_clk and three fab_clk
+  cycles after core_rst_n falls, are still presented ahead of the loss
+  marker. CONTROL keeps its value and is sent again; the status registers
+  show the core_clk side's values after its reset.
+* fab_rst_n alone: drain_valid is low from the third fab_clk edge after
+  fab_rst_n falls. The FIFO is flushed on both sides through a handshake
+  that the core_clk side serves with an ungated synchronizer, whatever the
+  packer gate does. The fab_clk side keeps its read pointer until the
+  core_clk side's acknowledge reaches it, so the core_clk side sees that
+  pointer return to 0 only while its flush blocks the FIFO. The words in
+  the FIFO and the output register are lost, and a loss marker is the
+  first word afterwards. The core_clk side keeps encoding, and the buffer
+  keeps all its words.
+* ring_rst_n alone: at each ring_clk edge from the third after ring_rst_n
+  falls to the second after it rises, ring_out_valid goes low and the byte
+  sampled is dropped, so a ring master sends its first byte no earlier than
+  the third ring_clk edge after release. The ring registers return to their
+  reset values, and those values are sent to core_clk, so the core side
+  follows the register (wrap mode, no halt).
 * No port accepts a transfer while the logic behind it is in reset: core
   ports through ready, the drain through drain_valid, and the ring by
   dropping bytes.
@@ -513,9 +535,9 @@ SRAM. LVT is the default flavour, and SLVT stays under 32% of cells.
 The two macros of a column stand 1.2 um apart, since the lower macro's top
 pins lie within 0.4 um of its edge and need room for the router.
 
-RTL is frozen at commit b74b315. At that RTL the floorplan script sizes the
-core from the bank array's width and 62% utilization of the scan netlist's
-cells, taps and macros. The placed design measures 62.9% (cells and taps
+The floorplan script sizes the core from the bank array's width and 62%
+utilization of the scan netlist's cells, taps and macros. At release 1.0's
+RTL (commit b74b315) the placed design measured 62.9% (cells and taps
 17,165 um2, macros 22,472 um2, core 62,971 um2). The core is 350.19 x
 179.82 um and the die 352.35 x 181.98 um, 64,121 um2, an aspect of 1.94.
 
