@@ -17,7 +17,8 @@ MODEL
 # The RTL and bench files are read from design.json, or from the file that
 # DESIGN_JSON names (an ECO's patched copies). RTL_DIR takes a copy of
 # the RTL in place of rtl/, for the bad-input cases, and BENCH_EXTRA adds
-# files to the bench that the sign-off's bench does not take.
+# files to the bench that the sign-off's bench does not take, and
+# BENCH_PLUSARGS plusargs to every run.
 rtl_dir=${RTL_DIR:-rtl}
 design_json=${DESIGN_JSON:-design.json}
 [ -e "$design_json" ] || { echo "FOURSTATE FAIL: missing $design_json"; exit 1; }
@@ -50,7 +51,7 @@ failed=0
 for test in "${tests[@]}"; do
   log="$work/$test.log"
   poppy sim -f "$work/files.f" --top vte_tb --timescale 1ns/1ps --seed 1 --threads 4 \
-    +test="$test" +period_ns="$period" > "$log" 2>&1
+    +test="$test" +period_ns="$period" ${BENCH_PLUSARGS:-} > "$log" 2>&1
   status=$?
   last=$(grep -m 1 -E 'ERROR|BENCH FAIL' "$log" || grep -v '^\s*$' "$log" | tail -n 1)
   if [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" && ! grep -q 'BENCH FAIL' "$log"; then
