@@ -288,6 +288,57 @@ bench-internal: $(RTL) $(DESIGN_JSON)
 	python3 scripts/check_internal_runs.py $(BUILD)/bench_internal --design $(DESIGN_JSON) \
 		--pending signoff/pending --name $(SIGNOFF_NAME)
 
+# LANES = 4
+# The requirements ask one record per core per cycle and one address per lane
+# per cycle, and the specification gives that at LANES of 2 and 4 (Data
+# flow). The sign-off's bench runs at the built LANES of 2. bench-lanes4 runs
+# the throughput runs, the fab_clk flush sweep and the overload run with vte
+# at LANES = 4, in the four-state simulator with the internal checks bound.
+# scripts/lanes4_bench.py writes a copy of the bench that builds vte at
+# LANES = 4, since the sign-off forbids a bench that overrides the design's
+# parameters. Each run must end in BENCH PASS, show that the bench ran at
+# LANES = 4, and give the closing line of each of its five bound checks with
+# no failure. In the sign-off's bench these runs are phases of the gathers,
+# wrap and reset_fab_ring runs.
+LANES4_RUNS := rate_gathers rate_addresses rate_stride fab_flush wrap_overload
+LANES4_DIR := $(BUILD)/bench_lanes4
+
+.PHONY: bench-lanes4
+bench-lanes4: $(RTL) $(DESIGN_JSON) scripts/lanes4_bench.py
+	python3 scripts/lanes4_bench.py --design $(DESIGN_JSON) --out $(LANES4_DIR)/src
+	@status=0; \
+	BENCH_EXTRA=$(INTERNAL_CHECKS) $(BENCH_FOURSTATE_LANES4) $(LANES4_RUNS) || status=1; \
+	for run in $(LANES4_RUNS); do \
+		log=$(LANES4_DIR)/$$run.log; \
+		grep -q '^bench: vte at LANES 4$$' $$log || { echo "FAIL $$run: not run at LANES = 4"; status=1; }; \
+		test "$$(grep -c '^CHECKS .*, 0 failures$$' $$log)" -eq 5 \
+			|| { echo "FAIL $$run: the five internal checks did not all close without failure"; status=1; }; \
+	done; \
+	exit $$status
+
+# OVERLOAD EXPECTATION
+# wrap_overload_strict is wrap_overload with the expectation stated for wrap
+# mode under overload besides its own checks: at least 0.5 buffer words a
+# cycle with records offered at 50% too, and words lost under 10% of those
+# written, and within 10% above the writes beyond the drain's rate. It runs
+# outside the sign-off's bench, and fails unless it passes or signoff/pending
+# lists it for this layout as bench_wrap_overload_strict/NAME.
+STRICT_DIR := $(BUILD)/bench_strict
+
+.PHONY: bench-strict
+bench-strict: $(RTL) $(DESIGN_JSON)
+	@status=0; \
+	BENCH_EXTRA=$(INTERNAL_CHECKS) $(BENCH_FOURSTATE_STRICT) wrap_overload_strict || status=1; \
+	test "$$(grep -c '^CHECKS .*, 0 failures$$' $(STRICT_DIR)/wrap_overload_strict.log)" -eq 5 \
+		|| { echo "FAIL wrap_overload_strict: the five internal checks did not all close without failure"; exit 1; }; \
+	if [ $$status -ne 0 ]; then \
+		if grep -q '^bench_wrap_overload_strict/$(SIGNOFF_NAME) ' signoff/pending; then \
+			echo "OPEN wrap_overload_strict (listed as bench_wrap_overload_strict/$(SIGNOFF_NAME))"; \
+		else \
+			echo "FAIL wrap_overload_strict, not listed in signoff/pending for $(SIGNOFF_NAME)"; exit 1; \
+		fi; \
+	fi
+
 # FLOW CHECKS
 # The final database is read once more with its parasitics at both corners,
 # and every figure that misses must stand in the pending list.
@@ -317,7 +368,7 @@ bench-check:
 early-check: $(PNR_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff-early-place
 
-ci: bench-check bench-internal check-floorplan early-check flow-check shift-exceptions
+ci: bench-check bench-internal bench-lanes4 bench-strict check-floorplan early-check flow-check shift-exceptions
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/final.v
 
 # ECO 1

@@ -1,7 +1,7 @@
 package vte_model_pkg;
 
-  localparam int LANES = 2;           // as vte is built
-  localparam int COUNT_BITS = (LANES > 1) ? $clog2(LANES) : 0;
+  localparam int MAX_LANES = 8;       // the longest address item a beat can make
+  int lanes = 2;                      // LANES of the vte under test, set by the bench before any use
   localparam int CORES = 4;
   localparam int PAYLOAD_BITS = 240;
   localparam int OFFSET_NONE = 255;
@@ -46,6 +46,11 @@ package vte_model_pkg;
   } marker_t;
 
   // FIELD HELPERS
+
+  // Width of an address item's element count field.
+  function automatic int count_bits();
+    return (lanes > 1) ? $clog2(lanes) : 0;
+  endfunction
 
   function automatic int active_elements(logic [7:0] vlen);
     return (vlen == 0 || vlen > 64) ? 64 : int'(vlen);
@@ -150,16 +155,16 @@ package vte_model_pkg;
     c = beat_elements(b.count);
     previous = state.last;
     delta = '0;
-    for (first = 0; first < c; first += LANES) begin
+    for (first = 0; first < c; first += lanes) begin
       item = {};
-      number = (c - first < LANES) ? c - first : LANES;
+      number = (c - first < lanes) ? c - first : lanes;
       if (first + number >= c) begin
         put(item, 3, 2);
         put(item, 0, 1);
       end else begin
         put(item, 2, 2);
       end
-      put(item, number - 1, COUNT_BITS);
+      put(item, number - 1, count_bits());
       for (int j = 0; j < number; j++) begin
         element = b.addr[48 * (first + j) +: 48];
         delta = element - previous;
@@ -196,8 +201,8 @@ package vte_model_pkg;
     bit          code_run_length;
     bit          beat_end;
     int          number;
-    int          symbol[LANES];       // 0 current, 1 previous, 2 literal
-    logic [47:0] literal[LANES];
+    int          symbol[MAX_LANES];   // 0 current, 1 previous, 2 literal
+    logic [47:0] literal[MAX_LANES];
     int          records;
     int          elements;
     int          length;
@@ -279,7 +284,7 @@ package vte_model_pkg;
           end else begin
             item.kind = ITEM_ADDRESS;
             item.beat_end = tag == 2'd3;
-            item.number = int'(take(COUNT_BITS)) + 1;
+            item.number = int'(take(count_bits())) + 1;
             for (int j = 0; j < item.number; j++) begin
               if (take(1) == 0) begin
                 item.symbol[j] = int'(take(1));
@@ -526,7 +531,7 @@ package vte_model_pkg;
             beat[core] = '0;
             beat_last[core] = state[core].last;
           end
-          if (!item.beat_end && item.number != LANES)
+          if (!item.beat_end && item.number != lanes)
             fault(core, $sformatf("address item of %0d elements before the end of its beat", item.number));
           for (int j = 0; j < item.number; j++) begin
             logic [47:0] d;

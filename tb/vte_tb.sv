@@ -5,6 +5,10 @@ module vte_tb;
   import vte_model_pkg::*;
   import vte_tb_pkg::*;
 
+  // LANES of vte: 2, the value built. make bench-lanes4 builds vte at 4 from outside the
+  // bench and passes +lanes=4.
+  int lanes = 2;
+
   // CLOCKS AND RESETS
   logic core_clk = 0;
   logic fab_clk = 0;
@@ -85,8 +89,15 @@ module vte_tb;
   longint window_to = -1;
   longint window_records = 0;
   longint window_elements = 0;
-  int record_style = 0;       // 0 random, 1 full predicate, 2 mask coder sweep, 3 longest literal mask
-  int beat_style = 0;         // 0 mixed, 1 strided gather of 8, 2 longest deltas, 3 eight deltas of seven groups
+  longint window_core_records [CORES] = '{default: 0};
+  longint window_core_elements [CORES] = '{default: 0};
+  int record_style = 0;       // 0 random, 1 full predicate, 2 mask coder sweep, 3 longest literal mask,
+                              // 4 vlen 64 with a predicate of all ones or all zeros
+  int beat_style = 0;         // 0 mixed, 1 strided gather of 8, 2 longest deltas, 3 eight deltas of seven groups,
+                              // 4 eight elements of one constant stride
+  logic [47:0] beat_stride = 48'd4096;  // the stride of beat style 4
+  bit gather_records = 0;     // every eighth beat offered on a core brings a record to offer on its trace port
+  int beats_offered [CORES] = '{default: 0};
   int drain_mode = 1;         // 0 stalled, 1 always ready, 2 random, 3 long stalls
   int drain_percent = 50;
   bit drain_override = 0;     // a test drives drain_ready itself
@@ -108,6 +119,7 @@ module vte_tb;
   int ring_reset_edges = -1;
   bit expect_flush_marker = 0;  // the next drain word must be a loss marker with count 0
   int flush_floor = -1;       // lowest written index allowed after a flush marker
+  int flushes_open = 0;       // core and fab resets since the drain last gave a buffer word
   bit drain_switch_pending = 0;  // a core reset: the next flush marker starts the new epoch
   bit drain_held_word = 0;    // a word was presented when the core reset fell
   bit switch_search = 0;      // a fab flush may follow the core flush, so the new epoch may start at any word
@@ -125,11 +137,15 @@ module vte_tb;
   bit word_trace = 0;
   bit drain_trace = 0;
 
+  // A flush loses at most the words of the FIFO and its output register.
+  localparam int FLUSH_HELD = 9;
+
   // BUFFER LOG
   int log_next = 0;
   int wptr_model = 0;
   logic [255:0] written [EPOCHS][$];
   int written_word [EPOCHS][$];   // buffer decoder word index of each written word
+  longint written_cycle [EPOCHS][$];  // core_clk cycle in which each word was written
   int name_key [string];
   scoreboard buffer_sb;
   scoreboard drain_sb;
@@ -209,6 +225,7 @@ module vte_tb;
         if (word_trace) $display("write %0.3f word %0d: %h", t, w, data[bank]);
         written[input_epoch].push_back(data[bank]);
         written_word[input_epoch].push_back(buffer_sb.decoder.words_in);
+        written_cycle[input_epoch].push_back(core_cycle);
         buffer_sb.decoder.push_word(data[bank], t);
       end
       wptr_model += count;
@@ -305,6 +322,9 @@ module vte_tb;
     end else if (record_style == 3) begin
       r.vlen = 8'd64;
       r.pred = 64'h5555_5555_5555_5555 << $urandom_range(0, 1);
+    end else if (record_style == 4) begin
+      r.vlen = 8'd64;
+      r.pred = ($urandom_range(0, 1) == 0) ? '0 : '1;
     end else if (record_style == 2 || $urandom_range(0, 1) == 0) begin
       r = sweep_record(c);
     end
@@ -347,6 +367,13 @@ module vte_tb;
         end
         gather_address[c] = previous;
       end
+      4: begin
+        b.count = 4'd8;
+        for (int j = 0; j < 8; j++) begin
+          gather_address[c] += beat_stride;
+          b.addr[48 * j +: 48] = gather_address[c];
+        end
+      end
       default: begin
         previous = gather_address[c];
         style = $urandom_range(0, 5);
@@ -369,7 +396,10 @@ module vte_tb;
     acc_beat_start[c].push_back(elem_total[c]);
     elem_total[c] += stored.count;
     accepted_elements += stored.count;
-    if (core_cycle >= window_from && core_cycle < window_to) window_elements += stored.count;
+    if (core_cycle >= window_from && core_cycle < window_to) begin
+      window_elements += stored.count;
+      window_core_elements[c] += stored.count;
+    end
   endfunction
 
   function automatic bit all_in_buffer();
@@ -435,7 +465,10 @@ module vte_tb;
         acc_rec[c].push_back(r);
         acc_rec_time[c].push_back($realtime);
         accepted_records++;
-        if (core_cycle >= window_from && core_cycle < window_to) window_records++;
+        if (core_cycle >= window_from && core_cycle < window_to) begin
+          window_records++;
+          window_core_records[c]++;
+        end
         trace_valid[c] <= 0;
       end
       if (!trace_valid[c] || trace_ready[c] === 1'b1) begin
@@ -462,6 +495,8 @@ module vte_tb;
         if (addr_budget[c] > 0 && $urandom_range(1, 100) <= addr_rate[c]) begin
           addr_budget[c]--;
           b = next_beat(c);
+          if (gather_records && beats_offered[c] % 8 == 0) trace_budget[c]++;
+          beats_offered[c]++;
           addr_valid[c] <= 1;
           addr_data[c] <= b.addr;
           addr_count[c] <= b.count;
@@ -480,6 +515,7 @@ module vte_tb;
   function automatic void drain_accept(logic [255:0] word);
     bit marker;
     int found;
+    int skip_limit;
     marker = word[15:8] == 8'd254;
     // Old words may still leave the FIFO until the flush of a core reset takes effect.
     if (drain_switch_pending) begin
@@ -517,8 +553,17 @@ module vte_tb;
             found = i;
             break;
           end
+        // Each flush loses the words of the FIFO and its output register (Specification, Resets).
+        // Once the writer has reached an untaken word, a loss may also have passed the words
+        // before the buffer's oldest word.
+        skip_limit = drain_pos;
+        if (written[drain_epoch].size() - 2048 > drain_pos) skip_limit = written[drain_epoch].size() - 2048;
+        skip_limit += FLUSH_HELD * (flushes_open > 1 ? flushes_open : 1);
         if (found < 0) fail($sformatf("drain word %h after a flush is no word written since the flush", word));
-        else drain_pos = found;
+        else if (found > skip_limit)
+          fail($sformatf("drain word after a flush is buffer word %0d, %0d words past word %0d, more than the %0d that %0d flushes and any overrun lose",
+                         found, found - drain_pos, drain_pos, skip_limit - drain_pos, flushes_open));
+        if (found >= 0) drain_pos = found;
         drain_search = 0;
         flush_floor = -1;
       end else if (drain_pos >= written[drain_epoch].size() || written[drain_epoch][drain_pos] != word) begin
@@ -527,6 +572,7 @@ module vte_tb;
       if (drain_pos < written_word[drain_epoch].size())
         drain_sb.word_map[drain_sb.decoder.words_in] = written_word[drain_epoch][drain_pos];
       drain_pos++;
+      flushes_open = 0;
     end
     if (drain_trace) $display("drain %0.3f: %h", $realtime, word);
     drain_sb.decoder.push_word(word, $realtime);
@@ -596,6 +642,7 @@ module vte_tb;
   int floor_high = -1;        // -1 for no upper bound
   int floor_checks = 0;
   int floor_index = 0;
+  int fifo_words = -1;        // words into the FIFO since its last flush: those taken since a count-0 marker, or -1
 
   function automatic void sweep_checks_core();
     if (ready_hold_low)
@@ -609,6 +656,8 @@ module vte_tb;
     if (outputs_known && drain_valid === 1'b1 && $isunknown(drain_data))
       fail($sformatf("drain_data has unknown bits while presented: %h", drain_data));
     if (!checks_on || drain_valid !== 1'b1 || drain_ready !== 1'b1 || $isunknown(drain_data)) return;
+    if (drain_data[15:8] == 8'd254 && drain_data[47:16] == 0) fifo_words = 1;
+    else if (fifo_words >= 0) fifo_words++;
     if (drain_data[15:8] == 8'd254) begin
       if (drain_data[47:16] == 0) zero_markers++;
       return;
@@ -717,6 +766,7 @@ module vte_tb;
     else @(posedge core_clk);
     #(offset);
     core_rst_n = 0;
+    flushes_open++;
     $display("core reset at %0.3f ns for %0d cycles", $realtime, cycles);
     core_reset_edges = 0;
     core_release_edges = -1;
@@ -734,10 +784,12 @@ module vte_tb;
     wptr_model = 0;
   endtask
 
-  task automatic fab_reset(int cycles, realtime offset);
-    @(posedge fab_clk);
+  task automatic fab_reset(int cycles, realtime offset, bit on_core = 0);
+    if (on_core) @(posedge core_clk);
+    else @(posedge fab_clk);
     #(offset);
     fab_rst_n = 0;
+    flushes_open++;
     $display("fab reset at %0.3f ns for %0d cycles", $realtime, cycles);
     fab_reset_edges = 0;
     repeat (cycles) @(posedge fab_clk);
@@ -864,6 +916,8 @@ module vte_tb;
   initial begin
     real period;
     int seed;
+    void'($value$plusargs("lanes=%d", lanes));
+    vte_model_pkg::lanes = lanes;
     if ($value$plusargs("period_ns=%f", period)) begin
       core_period = period;
       half_core = period / 2.0;
@@ -873,6 +927,7 @@ module vte_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    $display("bench: vte at LANES %0d", lanes);
     ring_trace = $test$plusargs("ring_trace");
     word_trace = $test$plusargs("word_trace");
     drain_trace = $test$plusargs("drain_trace");
@@ -899,7 +954,9 @@ module vte_tb;
     limit_us = 40.0;
     // The reset runs sweep every edge of each handshake and take longer.
     if ($value$plusargs("test=%s", name) && name == "reset_core") limit_us = 150.0;
-    else if (name == "reset_fab_ring") limit_us = 100.0;
+    else if (name == "reset_fab_ring") limit_us = 250.0;
+    else if (name == "fab_flush") limit_us = 150.0;
+    else if (name == "wrap" || name == "wrap_overload" || name == "wrap_overload_strict") limit_us = 140.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     $display("ERROR: watchdog after %0.1f us in test %s", limit_us, test_name);

@@ -111,7 +111,7 @@ task automatic test_workload();
   window_from = core_cycle + 64;
   window_to = window_from + 1024;
   while (core_cycle <= window_to) cycles(1);
-  figure = real'(window_elements) / (1024.0 * CORES * LANES);
+  figure = real'(window_elements) / (1024.0 * CORES * lanes);
   $display("FIGURE addresses_per_lane_cycle %0.3f", figure);
   if (figure < 1.0) fail($sformatf("addresses per lane and cycle %0.3f, below 1.0", figure));
   settle(4000);
@@ -606,6 +606,16 @@ task automatic wait_register(logic [7:0] address, logic [7:0] want, int limit);
     if (got === want) return;
   end
   fail($sformatf("register %h never read %h (last %h)", address, want, got));
+endtask
+
+// Reads WPTR until it shows the words written, counted at each read.
+task automatic wait_wptr(int limit);
+  logic [7:0] got;
+  for (int i = 0; i < limit; i++) begin
+    ring_read(8'h06, got);
+    if (got === 8'(wptr_model)) return;
+  end
+  fail($sformatf("WPTR never read %h (last %h)", 8'(wptr_model), got));
 endtask
 
 function automatic bit trace_open();
@@ -1471,8 +1481,9 @@ task automatic halt_case_core();
   ready_hold_low = 1;
   core_reset(16, 0.1);
 
-  // WPTR at 0 shows a status copy taken after the reset.
-  wait_register(8'h06, 8'(wptr_model), 8);
+  // WPTR shows a status copy taken after the reset: the words written since, which the
+  // sync item that each core's stream starts with may already have raised from 0.
+  wait_wptr(8);
   poll_register(8'h01, 8'h03, 8'h03, 8, shown, got);
   if (!shown) fail($sformatf("core reset with halt set: STATUS reads %h after the release, not halted", got));
   cycles(100);
@@ -1692,12 +1703,338 @@ task automatic test_reset_stop_ring();
   settle(8000);
 endtask
 
+// FAB_RST_N WITH WORDS WAITING IN THE BUFFER
+// Specification, Resets, fab_rst_n alone: the words in the FIFO are lost, a loss marker is the
+// first word afterwards, and the buffer keeps its words. Behind the stalled drain the FIFO and
+// its output register hold 9 words and N more wait in the buffer; after the marker the drain
+// must give exactly those N. The FIFO's write position at the reset (words into the FIFO since
+// its last flush, modulo 16) takes all 16 values, each after a short and a long idle spell,
+// and the reset falls at eighths of the core_clk period.
+
+int flush_positions [16] = '{default: 0};
+
+task automatic fab_flush_case(int index);
+  int target;
+  int records;
+  int idle;
+  int length;
+  int phase;
+  int position;
+  int first;
+  int waiting;
+  int wptr;
+  int rptr;
+  int taken;
+  bit done;
+  int markers;
+  longint accepted;
+  string label;
+
+  // Lone records, a word or two each, move the write position that the 9 held words will
+  // leave. Sync items may follow the last record of a core in a word of their own.
+  target = index % 16;
+  release_stall();
+  for (int i = 0; i < 40; i++) begin
+    await_written(400, done);
+    for (int j = 0; j < 200 && drain_pos != written[input_epoch].size(); j++) cycles(1);
+    if ((fifo_words + FLUSH_HELD) % 16 == target) break;
+    lone_record(i % CORES, 4);
+  end
+
+  // Records on all four trace ports behind the stalled drain.
+  drain_override = 1;
+  @(negedge fab_clk);
+  drain_ready = 0;
+  records = $urandom_range(40, 1500);
+  accepted = accepted_records;
+  for (int c = 0; c < CORES; c++) begin
+    trace_budget[c] = records / CORES + (c < records % CORES ? 1 : 0);
+    trace_rate[c] = 100;
+  end
+  for (int i = 0; i < 4000 && accepted_records < accepted + records; i++) cycles(1);
+  traffic(0, 0);
+  for (int c = 0; c < CORES; c++) trace_budget[c] = 1 << 30;
+  await_written(400, done);
+  if (!done) fail($sformatf("fab reset %0d: words still written 400 edges after the last record", index));
+  first = drain_pos + FLUSH_HELD;
+  waiting = written[input_epoch].size() - first;
+  position = (fifo_words + FLUSH_HELD) % 16;
+  phase = (index < 16) ? index % 8 : (index + 4) % 8;
+  length = $urandom_range(16, 26);
+  idle = (index < 16) ? 50 : $urandom_range(2000, 5000);
+  label = $sformatf("fab reset %0d (FIFO write position %0d, at %0d/8 of core_clk, %0d fab_clk cycles, %0d idle cycles)",
+                    index, position, phase, length, idle);
+  if (accepted_records != accepted + records || !all_in_buffer())
+    fail($sformatf("%s: %0d of %0d records taken and in the buffer", label, accepted_records - accepted, records));
+  if (fifo_words < 0 || position != target)
+    fail($sformatf("%s: FIFO write position %0d, %0d wanted", label, position, target));
+
+  // Idle cores; on a long spell WPTR - RPTR, read over the ring, gives N.
+  if (index < 16) begin
+    cycles(idle);
+  end else begin
+    fork
+      cycles(idle);
+      begin
+        repeat (40) @(posedge ring_clk);
+        read_pointer(8'h06, wptr);
+        read_pointer(8'h08, rptr);
+        if (wptr != wptr_model % 2048 || (wptr - rptr + 2048) % 2048 != waiting)
+          fail($sformatf("%s: WPTR %0d and RPTR %0d, with %0d words written and %0d taken; the FIFO and its output register should hold %0d",
+                         label, wptr, rptr, wptr_model, drain_pos, FLUSH_HELD));
+      end
+    join
+  end
+
+  // The reset, then the drain always ready: the marker, then the N words from the buffer.
+  flush_positions[position]++;
+  floor_low = first;
+  floor_high = first;
+  floor_pending = 1;
+  floor_cases++;
+  taken = words_taken;
+  markers = zero_markers;
+  fab_reset(length, phase * core_period / 8.0 + 0.005, 1);
+  release_stall();
+  wait_marker(markers, 400);
+  drain_quiet();
+  $display("%s: %0d records, %0d words waited in the buffer, %0d came after the flush marker", label, records, waiting,
+           words_taken - taken);
+  if (words_taken - taken != waiting)
+    fail($sformatf("%s: %0d words waited in the buffer, the drain gave %0d after the flush marker", label, waiting,
+                   words_taken - taken));
+  if (zero_markers != markers + 1)
+    fail($sformatf("%s: %0d flush markers, one expected", label, zero_markers - markers));
+  if (drain_pos != written[input_epoch].size())
+    fail($sformatf("%s: drain reached word %0d of %0d", label, drain_pos, written[input_epoch].size()));
+endtask
+
+task automatic test_fab_flush();
+  int missing;
+  drain_mode = 1;
+  record_style = 0;
+  beat_style = 0;
+  wait_status(8'h02, 8'h02, 20);
+  cycles(100);
+  if (fifo_words < 0) begin
+    fab_reset(16, 0.1);
+    cycles(300);
+  end
+  for (int i = 0; i < 32; i++) fab_flush_case(i);
+  missing = 0;
+  foreach (flush_positions[p]) if (flush_positions[p] == 0) missing++;
+  if (missing != 0) fail($sformatf("%0d of 16 FIFO write positions never met a fab reset", missing));
+  if (floor_checks != floor_cases)
+    fail($sformatf("%0d of %0d cases took a word to check against the flush floor", floor_checks, floor_cases));
+  $display("sweep: fab reset with words waiting in the buffer, FIFO write positions 0 to 15, %0d cases", floor_cases);
+  settle(4000);
+endtask
+
+// WRAP MODE UNDER OVERLOAD
+// Specification, Trace buffer and loss, wrap mode; interface notes, Requests that meet: the
+// writes go ahead of a drain read, which waits at most every other cycle at full rate. Four
+// cores offer 90-bit records, the drain always ready at the rated clocks. With the buffer
+// full the drain must still give buffer words at close to its own rate, and the words lost
+// must stay close to the excess of the writes over the drain.
+
+// Offers records at percent on every core, the buffer full, and measures from one loss marker
+// taken to the first one taken window cycles later. Each loss leaves the buffer full, so the
+// words written between the two losses are those between the drain's positions after the two
+// markers: the buffer words taken and the words that the markers count. The position after a
+// marker plus 2047 is the last word written in the loss's cycle, which gives the span on the
+// writer's side. In every window the words must add up, the drain must take a buffer word or
+// a marker at 97% or more of its cycles, and at least one buffer word for each marker, since a
+// read after a loss goes with its marker. With share set, the writes must be about 10% above
+// the drain's rate, and the drain must give at least 0.5 buffer words a cycle. With strict
+// set (run wrap_overload_strict), the expectation stated for this load besides: at least 0.5
+// buffer words a cycle in every window, under 10% of the words written lost with share set,
+// and words lost within 10% above the writes beyond the drain's rate.
+task automatic await_loss_marker(string label);
+  int markers;
+  markers = markers_with_loss;
+  for (int i = 0; i < 20000 && markers_with_loss == markers; i++) begin
+    @(posedge fab_clk);
+    #0.01;
+  end
+  if (markers_with_loss == markers) fail($sformatf("%s: no loss marker within 20,000 fab_clk cycles", label));
+endtask
+
+task automatic overload_window(string label, int percent, int window, bit share, bit strict);
+  int back;
+  int pos0;
+  int words;
+  real drain_rate;
+  real excess;
+  real rate;
+  real lost_share;
+  real load;
+  real busy;
+  longint cycle0;
+  longint taken;
+  longint markers;
+  longint lost;
+  longint span;
+  back = 2048 - 1;
+  drain_rate = core_period / fab_period;
+  traffic(percent, 0);
+  cycles(2000);
+  await_loss_marker(label);
+  pos0 = drain_pos;
+  cycle0 = core_cycle;
+  taken = words_taken;
+  markers = markers_with_loss;
+  lost = lost_total;
+  cycles(window);
+  await_loss_marker(label);
+  process_log();
+  words = drain_pos - pos0;
+  taken = words_taken - taken;
+  markers = markers_with_loss - markers;
+  lost = lost_total - lost;
+  cycle0 = core_cycle - cycle0;
+  if (drain_epoch != input_epoch || pos0 + back < 0 || drain_pos + back >= written_cycle[input_epoch].size()) begin
+    fail($sformatf("%s: loss markers at words %0d and %0d, %0d words written", label, pos0, drain_pos,
+                   written_cycle[input_epoch].size()));
+    return;
+  end
+  span = written_cycle[input_epoch][drain_pos + back] - written_cycle[input_epoch][pos0 + back];
+  excess = real'(words) - drain_rate * span;
+  load = real'(words) / (drain_rate * span);
+  rate = real'(taken) / cycle0;
+  lost_share = real'(lost) / words;
+  $display("%s, records offered at %0d%%, buffer full: %0d words written in %0d cycles (%0.3f a cycle, %0.2f times the drain's %0.2f), %0d lost in %0d loss markers (%0.1f%%; %0.0f written beyond the drain's rate); the drain took %0d buffer words in %0d cycles (%0.3f a cycle)",
+           label, percent, words, span, real'(words) / span, load, drain_rate, lost, markers, 100.0 * lost_share, excess,
+           taken, cycle0, rate);
+  busy = real'(taken + markers) / (drain_rate * cycle0);
+  $display("%s, records offered at %0d%%: the drain took a buffer word or a marker at %0.1f%% of its cycles, %0.2f buffer words for each marker",
+           label, percent, 100.0 * busy, markers > 0 ? real'(taken) / markers : 0.0);
+  if (taken + lost != words)
+    fail($sformatf("%s: %0d buffer words and %0d lost make no %0d words written", label, taken, lost, words));
+  if (excess <= 0) fail($sformatf("%s: %0d words written in %0d cycles, no overload", label, words, span));
+  if (busy < 0.97)
+    fail($sformatf("%s: the drain took a word at %0.1f%% of its cycles with the buffer full", label, 100.0 * busy));
+  if (taken < markers)
+    fail($sformatf("%s: %0d buffer words for %0d loss markers", label, taken, markers));
+  if (share && (load < 1.05 || load > 1.15))
+    fail($sformatf("%s: writes %0.2f times the drain's rate, not about 10%% above it", label, load));
+  if ((share || strict) && rate < 0.5)
+    fail($sformatf("%s: with the buffer full the drain gave %0.3f buffer words a cycle, below 0.5", label, rate));
+  if (strict && share && lost_share >= 0.10)
+    fail($sformatf("%s: %0d of %0d words written lost (%0.1f%%), not below 10%%", label, lost, words, 100.0 * lost_share));
+  if (strict && real'(lost) > 1.1 * excess)
+    fail($sformatf("%s: %0d words lost, more than 10%% above the %0.0f written beyond the drain's rate", label, lost,
+                   excess));
+endtask
+
+task automatic test_wrap_overload(bit strict = 0);
+  longint fill;
+  longint lost_register;
+  drain_mode = 1;
+  record_style = 4;
+  beat_style = 0;
+  wait_status(8'h02, 8'h02, 20);
+  cycles(200);
+  fill = core_cycle;
+  traffic(50, 0);
+  for (int i = 0; i < 40000 && markers_with_loss == 0; i++) cycles(1);
+  if (markers_with_loss == 0) fail("no loss marker after 40,000 cycles of overload");
+  $display("wrap overload: first loss marker taken after %0d cycles", core_cycle - fill);
+  overload_window("wrap overload", 50, 10000, 0, strict);
+  // At 27% the writes are about 0.74 words a cycle.
+  overload_window("wrap overload", 27, 30000, 1, strict);
+  settle(8000);
+  repeat (40) @(posedge ring_clk);
+  read_lost(lost_register);
+  if (lost_register != lost_total) fail($sformatf("LOST reads %0d, markers counted %0d", lost_register, lost_total));
+endtask
+
+// THROUGHPUT
+// Requirements, Throughput: one record per core per cycle, and a 64-element gather absorbed
+// at one address per lane per cycle from all four cores at once; Specification, Data flow:
+// LANES of 2 and 4 give one address per lane per cycle. After a warm-up each core's ports are
+// counted over a window, in which every cycle must take what the offers allow. Wrap mode,
+// rated clocks, the drain always ready.
+task automatic rate_window(string label, int window, int want_records);
+  for (int c = 0; c < CORES; c++) begin
+    window_core_records[c] = 0;
+    window_core_elements[c] = 0;
+  end
+  window_from = core_cycle + 200;
+  window_to = window_from + window;
+  while (core_cycle <= window_to) cycles(1);
+  for (int c = 0; c < CORES; c++) begin
+    $display("%s, LANES %0d: core %0d took %0d records and %0d addresses in %0d cycles (%0.3f address per lane per cycle)",
+             label, lanes, c, window_core_records[c], window_core_elements[c], window,
+             real'(window_core_elements[c]) / (window * lanes));
+    if (window_core_elements[c] != longint'(window) * lanes)
+      fail($sformatf("%s: core %0d took %0d addresses in %0d cycles, %0d at one per lane per cycle", label, c,
+                     window_core_elements[c], window, window * lanes));
+    if (want_records >= 0 && window_core_records[c] != want_records)
+      fail($sformatf("%s: core %0d took %0d records in %0d cycles, %0d offered", label, c, window_core_records[c], window,
+                     want_records));
+  end
+endtask
+
+// Back-to-back 64-element gathers, each with its record: the longest mask code (147 bits) and
+// eight beats whose symbols are all 53 bits.
+task automatic test_rate_gathers();
+  drain_mode = 1;
+  record_style = 3;
+  beat_style = 3;
+  wait_status(8'h02, 8'h02, 20);
+  cycles(100);
+  gather_records = 1;
+  for (int c = 0; c < CORES; c++) begin
+    trace_budget[c] = 0;
+    trace_rate[c] = 100;
+    addr_rate[c] = 100;
+  end
+  rate_window("64-element gathers", 6400, 6400 * lanes / 64);
+  traffic(0, 0);
+  cycles(40);
+  gather_records = 0;
+  for (int c = 0; c < CORES; c++) trace_budget[c] = 1 << 30;
+  settle(8000);
+endtask
+
+// Back-to-back beats of eight addresses, every symbol 53 bits, no records.
+task automatic test_rate_addresses();
+  drain_mode = 1;
+  beat_style = 3;
+  wait_status(8'h02, 8'h02, 20);
+  cycles(100);
+  traffic(0, 100);
+  rate_window("beats of 53-bit symbols", 3200, 0);
+  settle(8000);
+endtask
+
+// A 147-bit record in every cycle and back-to-back beats of one constant stride of 4,096.
+task automatic test_rate_stride();
+  drain_mode = 1;
+  record_style = 3;
+  beat_style = 4;
+  wait_status(8'h02, 8'h02, 20);
+  cycles(100);
+  for (int c = 0; c < CORES; c++) gather_address[c] = {16'($urandom), $urandom};
+  traffic(100, 100);
+  rate_window("147-bit records and strided beats", 4000, 4000);
+  settle(8000);
+endtask
+
 task automatic run_test(string name);
   case (name)
     "workload": test_workload();
     "latency": test_latency();
-    "gathers": test_gathers();
-    "wrap": test_wrap();
+    "gathers": begin
+      test_gathers();
+      test_rate_gathers();
+      test_rate_addresses();
+      test_rate_stride();
+    end
+    "wrap": begin
+      test_wrap();
+      test_wrap_overload();
+    end
     "stop": test_stop();
     "halt": test_halt();
     "backpressure": test_backpressure();
@@ -1714,9 +2051,16 @@ task automatic run_test(string name);
       test_reset_handshake_ring();
       test_reset_copies_fab();
       test_reset_stop_ring();
+      test_fab_flush();
     end
     "reset_sweep": test_reset_sweep();
     "mixed": test_mixed();
+    "fab_flush": test_fab_flush();
+    "wrap_overload": test_wrap_overload();
+    "wrap_overload_strict": test_wrap_overload(1);
+    "rate_gathers": test_rate_gathers();
+    "rate_addresses": test_rate_addresses();
+    "rate_stride": test_rate_stride();
     default: fail($sformatf("no test named %s", name));
   endcase
 endtask
