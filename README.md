@@ -16,26 +16,65 @@ clock trunk as built is doc/trunk.rst, chip integration is in
 doc/integration.rst, ECO 1 on release 1.0 is doc/eco-sync.rst, and ECO 2
 on release 1.1 is doc/eco-timing.rst.
 
-**Status: release 1.1 is commit 3d0deaf, signed off.** Release 1.1 is release 1.0's routed layout with ECO 1, which moves
-each word assembler's sync request from eight words to four
-(doc/eco-sync.rst), and the checks added since release 1.0. One
+**Status: release 1.1 is commit 3d0deaf, signed off; the layout of this
+tree's rtl/ is a new run from RTL, not yet signed off.** Release 1.1 is
+release 1.0's routed layout with ECO 1, which moves each word assembler's
+sync request from eight words to four (doc/eco-sync.rst). One
 `make signoff-eco1 SIGNOFF_ARGS=--release` from a fresh clone of commit
-3d0deaf ended in SIGNOFF PASS on signoff/vte_eco1.toml under the
-release bars, with every project check passing (runs/signoff-release.rst,
-Release 1.1). The release layout that the run rebuilt first equals release
-1.0's byte for byte, and the ECO step took 5 logic cells out and put 8 in,
-moving none. Release 1.0 (commit 64dfc67) stays as it was released; its
-sync spacing miss stands in signoff/pending. ECO 2, a timing ECO on
-release 1.1's layout that buys setup and hold margin (doc/eco-timing.rst),
-is not a release: its release run, `make signoff-eco2
-SIGNOFF_ARGS=--release` from a fresh clone of commit 9004f4e, ended in
-SIGNOFF FAIL on one item. The record check found four figures of the
-timing audit missing from runs/signoff.csv, because ECO 2's record run
-had left the audit out. Every other check of that run passed, the timing
-audit on ECO 2's layout included, with ECO 2's six margin goals met
-(below, and runs/signoff-release.rst).
+3d0deaf ended in SIGNOFF PASS on signoff/vte_eco1.toml under the release
+bars (runs/signoff-release.rst, Release 1.1).
 
-## Targets and results
+Testing release 1.1's RTL at its ports found three defects, which rtl/
+now mends (runs/rtl-repairs.rst): a fab_clk reset lost one buffer word
+beyond the FIFO's in about half of the resets; in wrap mode under overload
+the drain gave almost nothing but loss markers once the buffer was full;
+and the word assembler stalled the slice while a core's stream averaged
+well under a word a cycle, so that some gathers and record streams fell
+below one record per core and one address per lane per cycle. rtl/ holds
+release 1.1's RTL (ECO 1's threshold included) with these repairs, and
+the flow builds its layout from RTL ("The layout of rtl/", below). ECO 1
+and ECO 2, which start from release 1.0's RTL and layout, stay in the tree
+outside the build and CI; they run at commit 635922f. ECO 2 was never
+released (its release run failed on the record check alone; "ECO 2",
+below), and its margin work waits for the new layout.
+
+## The layout of rtl/
+
+rtl/ is release 1.1's RTL with three repairs, each covered by bench runs
+that fail on release 1.1's RTL and pass on this one (runs/rtl-repairs.rst):
+
+| defect in release 1.1's RTL | repair | test |
+|---|---|---|
+| a fab_clk reset lost the first buffer word after the FIFO's words in 16 of 32 resets (FIFO write positions 0 to 7) | the fab_clk side keeps its read pointer until the core_clk side's flush request or acknowledge is seen, so the cleared pointer reaches core_clk while the flush still blocks reads | reset_fab_ring (sweep over all 16 FIFO write positions, exactly N words after the count-0 marker); the drain check lets a flush skip at most 9 words |
+| wrap mode under overload: 0.262 buffer words a cycle with the buffer full, the drain busy at 92.2% of its cycles | in a cycle that overwrites, the oldest surviving word is read at once, and a read after a loss goes as a pair with its loss marker | wrap (overload phases at 1.64 and 1.08 times the drain's rate: words add up, drain busy at 97% or more, at least 0.5 buffer words a cycle at 1.08 times) |
+| the slice stalled on a partial word held plus a long segment: 7,992 of 8,000 addresses at LANES 2 (records with strided beats), 0.973, 0.994 and 0.974 address per lane per cycle at LANES 4 | the assembler keeps up to the longest segment less one bit once a word has left (283 bits at LANES 2, 390 at LANES 4) | gathers (exact counts per core over 64-element gathers, beats alone, records with strided beats) |
+
+The LANES 4 runs are make bench-lanes4 (the sign-off's bench runs at the
+built LANES of 2). The expectation stated for wrap mode under overload,
+at least 0.5 buffer words a cycle at 1.64 times the drain's rate and the
+words lost within 10% of the excess, is not met with exact loss markers
+(make bench-strict, listed in signoff/pending; Closed and open).
+
+Figures so far, from the flow run of the RTL of commit a1f7ee6 (the RTL of
+this commit) in the working tree, unless the row names another run:
+
+| target | limit | measured | check |
+|---|---|---|---|
+| cells | planned 106,000 | 107,424 synthesized (20,313 registers) | synthesis |
+| setup and hold, the flow's own reading | 0 ps | func setup +9.9 ps at SS, hold +10.8 ps at FF; shift hold +3.7 ps at FF; router DRC 0 | make flow-check |
+| setup and hold, sign-off | 0 ps | +13.9 ps, +7.3 ps | `signoff run --only slack,electrical` on that build (SIGNOFF PARTIAL, 2 passed) |
+| core_clk insertion at every sink, SRAM pins included, SS | 320 to 380 ps | 0 of 19,999 sinks outside, mean 346.7 ps; SRAM pins 330.8 to 347.7 ps | make clock-report |
+| core_clk skew | at most 60 ps | 43.0 ps (SS), 35.0 ps (FF) | make clock-report |
+| fab_clk insertion and skew | at most 380 ps, 60 ps | 259.1, 16.1 ps (SS); 158.5, 11.7 ps (FF) | make clock-report |
+| core_clk flops behind regional gates | at least 85% | 99.5% (19,859 of 19,967) | make clock-report |
+| SLVT share of cells | at most 32% | 28.4% | make clock-report |
+| utilization at placement | 62% | 63.0% | make check-floorplan |
+| records per cycle, addresses per lane per cycle, latency | 4.0, 1.0, 12 cycles | 4.000, 1.000, 10 | sign-off bench (`--only lock,design,bench` at commit b1c6c09: 18 of 18 items) |
+| sync item spacing | at most 15 words between | 5 to 14 words apart at LANES 2, 5 to 15 at LANES 4 | make sync-search (commit 6fc92d1) |
+
+The full sign-off of this layout has not ended at this commit.
+
+## Release 1.1: targets and results
 
 Every figure below comes from the release run of release 1.1 (commit
 3d0deaf), through the check named in the last column, unless the row says
@@ -90,7 +129,9 @@ routed layout at the same clock, function, outline and pins: the bank
 clock trunks are trimmed back inside the insertion window, 55 drain
 memory registers are clocked later through 14 added buffers, 939 register
 pins behind the core inputs get a hold cell, and setup and hold repair
-size cells and add buffers. Its figures below come from its release run
+size cells and add buffers. Its scripts (flow/eco_timing.tcl,
+signoff/vte_eco2.toml, `make eco2`) run at commit 635922f, whose rtl/ is
+release 1.0's RTL. Its figures below come from its release run
 of commit 9004f4e (`make signoff-eco2 SIGNOFF_ARGS=--release`: SIGNOFF
 FAIL, 29 passed, failed: record; runs/signoff-release.rst), whose layout
 equals the build of its record run of commit 90ae3cd byte for byte, so
@@ -126,7 +167,8 @@ Release 1.1 is commit 3d0deaf. Its release run is recorded in
 runs/signoff-release.rst (Release 1.1). It ships the same kinds of view as
 release 1.0, which
 `make BUILD=build/eco1 LAYOUT=eco1 RELEASE_BUILD=build handoff` builds in
-build/eco1/handoff from the ECO's layout (after `make eco1`):
+build/eco1/handoff from the ECO's layout (after `make eco1`), at commit
+635922f or 3d0deaf:
 
 | view | file |
 |---|---|
@@ -144,11 +186,13 @@ SDC writes the port budgets against another reference register (the one
 nearest the mean core_clk arrival on the ECO's layout), up to 1.3 ps from
 release 1.0's figures at SS (doc/integration.rst).
 
-`make signoff-eco1 SIGNOFF_ARGS=--release` repeats the release run; in a
-fresh clone beside the locked limits it took 3 hours 47 minutes (`signoff run` 3 hours 40 minutes) on a 15-core host.
-The ECO's patches, its step and its configuration are in eco/,
-flow/eco_sync.tcl and signoff/vte_eco1.toml; the frozen RTL, constraints
-and layout scripts are unchanged, so that make still rebuilds release 1.0.
+`make signoff-eco1 SIGNOFF_ARGS=--release` at commit 3d0deaf repeats the
+release run; in a fresh clone beside the locked limits it took 3 hours 47
+minutes (`signoff run` 3 hours 40 minutes) on a 15-core host. The ECO's
+patches, its step and its configuration stay in eco/, flow/eco_sync.tcl
+and signoff/vte_eco1.toml, outside the build and CI: they start from
+release 1.0's RTL and layout, which rtl/ no longer holds, and run at
+commit 635922f.
 
 ## Release 1.0
 
@@ -167,175 +211,93 @@ saturated gathers (below); release 1.1 supersedes it.
 Closed:
 
 * Specification, interface notes and design review (R1 to R12, S1 to S6,
-  E1 to E4 for ECO 1, V1 to V6 for the cases found after release 1.0),
-  each case with its test. The planned size is the measured count at
-  LANES = 2, with the count by unit (doc/plan.rst, Size).
-* RTL of every unit at full size.
-* Reference model and self-checking testbench: twelve runs, including
-  sweeps that assert each reset at every cycle of the CONTROL copy, the
-  status copy, the FIFO flush handshake and the Gray pointer updates, and
-  that check stop mode after core and ring resets and both copies after
-  fab resets (282 core, 220 fab and 51 ring cases in the bench's runs of
-  commit e1269a3 in the four-state simulator; each window is measured in
-  the run, so the counts differ slightly between simulators).
+  E1 to E4 for ECO 1, V1 to V6 for the cases found after release 1.0, T1
+  to T10 for ECO 2), each case with its test. The specification and the
+  interface notes state the points a bench author had to guess (first sync
+  item, offsets, the output register's word, marker counts, copy ages,
+  reset edges) and STATUS bit 2 and LOST as words overwritten in wrap mode.
+* RTL of every unit at full size, with the three repairs above.
+* Reference model and self-checking testbench: twelve runs in the
+  sign-off's bench, including sweeps that assert each reset at every cycle
+  of the CONTROL copy, the status copy, the FIFO flush handshake and the
+  Gray pointer updates, the fab_clk reset over every FIFO write position,
+  wrap mode under overload, and exact throughput windows; the throughput,
+  flush and overload runs also at LANES 4 (make bench-lanes4).
 * Flow from synthesis to GDS with a frozen outline, a designed floorplan
   and grid (supply pins on M8 and M9), scan swap and 16 stitched chains, a
   clock trunk to 13 regional gates balanced and trimmed on the extracted
   layout without the constraints' derates (runs/clock-insertion.rst),
   routing, and an ECO on the routed database in three sessions (func,
-  func, shift), each with one mode's constraints (runs/eco-modes.rst).
+  func, shift), each with one mode's constraints (runs/eco-modes.rst). On
+  this RTL every flow check passes, shift hold at FF included.
+* The flow check holds each pending row to the layout it names
+  (flow_KEY/NAME; tests/cases/flow_row_other_layout.sh).
 * Proof on the routed netlist that the hold false paths of shift mode end
   on D pins that scan_en keeps unsampled (make shift-exceptions).
-* Hand-off views from `make handoff`: GDS, LEF abstract, Liberty at SS, TT
-  and FF (one session a corner), netlist, SPEF, and SDC of both modes at
-  each corner that reads with no outside file. `make readback` reads them
-  as a level above would and passes at SS and FF
-  (runs/handoff-readback.rst). doc/integration.rst and doc/trunk.rst hold
-  the figures of release 1.0's release run; release 1.1's run gave the
-  same clock and read-back figures.
-* Release 1.0: SIGNOFF PASS in the release run of commit 64dfc67
-  (runs/signoff-release.rst). runs/signoff.csv holds the record that the
-  release runs compare against: vte's figures from the full sign-off of
-  commit 4e702da (runs/signoff-final.rst) with its setup and hold slacks
-  renewed from release 1.0's layout (+5.06 ps, +1.531 ps;
-  runs/verification-checks.rst), and vte_eco1's 16 figures from the ECO's
-  record run (runs/eco-sync.rst).
+* Hand-off views from `make handoff` (GDS, LEF abstract, Liberty at SS, TT
+  and FF, one session a corner, netlist, SPEF, SDC of both modes at each
+  corner) and their read-back (runs/handoff-readback.rst).
+  doc/integration.rst and doc/trunk.rst hold release 1.0's figures.
+* Release 1.0: SIGNOFF PASS in the release run of commit 64dfc67. Its
+  sync spacing miss (up to 17 words between sync items) is mended by ECO 1
+  and by rtl/.
 * Release 1.1: SIGNOFF PASS in the release run of commit 3d0deaf
-  (runs/signoff-release.rst, Release 1.1), with every project check
-  passing on the ECO's layout.
-* ECO 2 (doc/eco-timing.rst): designed, reviewed once (rows T1 to T10),
-  built by make eco2, recorded (record run of commit 90ae3cd's build,
-  every check but the timing audit; runs/eco-timing.rst), and run through
-  every sign-off check in the release run of commit 9004f4e, where all
-  passed but record (Open). Its six margin goals are met, the timing
-  audit passed on its layout, and make equiv proved its routed netlist
-  equal to the patched RTL. The layouts of that run equal release 1.0's,
-  release 1.1's and ECO 2's record build byte for byte (GDS and SPEF dates
-  aside). The cells that ECO 2 moved with their size kept are traced to
-  the router's repair (runs/eco-timing.rst, Cells moved).
-* The sync spacing search is kept (make sync-search, run at the working
-  tree of commit 2ae277b, doc/eco-sync.rst), and its model's assembler
-  step agrees with a simulation of the RTL in every cycle of make
-  sync-model-check (commit 4e7a374, runs/eco-sync.rst).
-* Sync item spacing: under saturated 8-element gathers of the longest
-  deltas and records of the longest mask code, release 1.0's sync items
-  of a core start up to 18 words apart (17 between, where the
-  architecture allows 15), in 135 of 703 intervals of the gathers run, on
-  the RTL and on both netlists; those runs stay in signoff/pending as
-  release 1.0's listed misses. ECO 1 (doc/eco-sync.rst, reviewed as rows
-  E1 to E4 before its patch) requests the sync item at four words; in
-  release 1.1's run the gathers run puts them 5 to 13 words apart (936
-  intervals), and the ECO passed sign-off on release 1.0's routed
-  database with 8 cells added and none moved (runs/eco-sync.rst,
-  runs/signoff-release.rst).
-* Flush order (V1, V2): checks bound inside the drain (make
-  bench-internal, tb/vte_internal_checks.sv) assert that the FIFO flush is
-  acknowledged only with both write pointers cleared at a gated edge and
-  nothing written since, and that no word from before a flush is read
-  after it. The early-acknowledge copy, which passes the bench alone,
-  fails them (tests/cases/flush_early_ack.sh); they pass in all twelve
-  runs on the released RTL and on release 1.1's
-  (runs/verification-checks.rst).
-* Wrap across a core reset (V3) and halt around a core reset (V4): the
-  bench's reset_core run sweeps the core reset over the CONTROL copy of
-  wrap written after stop and checks the overwrite, LOST, the loss marker
-  and STATUS, and sets and clears halt around a core reset; each check
-  fails on a bad copy in tests/cases and passes in the sign-off's bench
-  and gate-level runs of release 1.1.
-* The surviving mutant (V5), g_core[3].u_assembler.acc_q[357] stuck at 0
-  on the input that acc_kept takes while no word leaves: the derivation
-  from the assembler's widths (runs/verification-checks.rst) shows that
-  the accumulator is 0 above bit 239 while no word leaves, and the fill
-  bound check asserts it in every assembler in every run of make
-  bench-internal; a stuck-at-1 copy fails it. The mutant stays a survivor
-  of the draw (29 of 30 caught in release 1.1's run), since no test at the
-  ports can kill it and the sign-off's proof of it did not finish.
+  (runs/signoff-release.rst, Release 1.1).
+* ECO 2 (doc/eco-timing.rst): built, recorded and run through every
+  sign-off check in the release run of commit 9004f4e, where all passed but
+  record; the four missing figures were written since. It runs at commit
+  635922f and is not a release.
+* The sync spacing search and its model check cover the new assembler at
+  LANES 2 and 4 (make sync-search, make sync-model-check; commit 6fc92d1).
+* Flush order (V1, V2), wrap across a core reset (V3), halt around a core
+  reset (V4) and the accumulator survivor (V5), as in
+  runs/verification-checks.rst; the bound checks pass in all twelve runs
+  of make bench-internal on this RTL, with the fill bound of the new
+  assembler (567 bits at LANES 2).
 
 Open:
 
-* Release 1.2 is not made. ECO 2's release run (commit 9004f4e) ended in
-  SIGNOFF FAIL on the record check: runs/signoff.csv lacks vte_eco2's
-  timed_endpoints, exceptions, excepted_endpoints and max_delays_ns,
-  which only the timing audit measures and which ECO 2's record run,
-  having left the audit out, did not write. A record run of the audit
-  alone (`signoff run signoff/vte_eco2.toml --only
-  sdc,clocks,constrained,exceptions --record` on the release run's build,
-  SIGNOFF PARTIAL, 4 passed) has since written them, equal to the release
-  run's (runs/signoff-release.rst), so runs/signoff.csv holds all 16 of
-  vte_eco2's figures. The release run is to be repeated, in a session of
-  its own, before release 1.2 can be made.
-* The bound of 14 words on sync spacing after ECO 1 rests on an
-  exhaustive search over a model of the assembler (make sync-search,
-  outside CI; it fails release 1.0's RTL with 18 words and passes ECO 1's
-  with 5 to 14, at commit 2ae277b's working tree) and on the bench, not on
-  a proof. make sync-model-check compares only the model's assembler step
-  with a simulation (commit 4e7a374, every cycle agreed); the slice's part
-  of the model and the search's bound are not compared with one. Under
-  sparse traffic the ECO costs about 10% of the buffer's history (a sync
-  item every 5 words instead of every 9; the latency run writes 75 words
-  where release 1.0 writes 69, sign-off bench of commit a391192).
-* Release 1.1's margins are thin: setup +5.1 ps on an SRAM read into the
-  drain and hold +2.0 ps on a core input in shift at FF, in sign-off's
-  reading (its release run, commit 3d0deaf). ECO 2 reaches +22.2 ps and
-  +5.9 ps, but its hold at FF is only 0.9 ps over its goal of +5 ps
-  (+5.9 ps in shift, +6.3 ps in func; release run of commit 9004f4e). The sign-off command's notes on closing report hold inside a
-  block read 4 to 6 ps worse in flat chip timing than alone, so a top
-  level may find little or none of it left.
-* The flow's own check reads shift hold at FF at -4.6 ps on ECO 2's
-  drain_data outputs (make flow-check in the release run of commit
-  9004f4e), against a drain memory register that ECO 2 clocks
-  later and that the router's timer takes as the outputs' reference;
-  sign-off reads +41.0 ps on that output. It is listed in signoff/pending
-  as flow_shift_hold_slack and passed as OPEN in ECO 2's release run.
-* ECO 2 moved 478 cells of release 1.1 that kept their size, 360 of them
-  by one site and at most 4.7 um (scripts/cell_moves.py on the DEF files
-  of commit 90ae3cd's build, which the release run of commit 9004f4e
-  rebuilt byte for byte): the router's repair shifts the
-  neighbours of each cell that it adds or resizes, ahead of the lock that
-  the ECO's script sets around legalisation (runs/eco-timing.rst, Cells
-  moved; tools/README.rst). Locking them before the repair was not tried.
-  The reason of the [frozen] table in signoff/vte_eco2.toml still says
-  that only new and resized cells are placed; the configuration was left
-  as the release run read it.
-* Release 1.1's insertion window: its clock report read the layout with
-  the router's own parasitics. On sign-off's, 11 SRAM clock pins of
-  release 1.1 lie at 380.4 to 385.8 ps at SS, above the 380 ps limit
-  (OpenROAD's timing of release 1.1's layout with the SPEF of its release
-  run, in the review of ECO 2, row T3 of the design review). ECO 2's
-  clock report reads sign-off's extraction and passes (334.8 to 376.4 ps
-  in its release run). The SRAM read paths lost
-  about 10 ps between the layout of commit 4e702da and the release layout
-  (the release run of commit e1269a3, same layout, against a rebuild of
-  4e702da; runs/sram-read-path.rst): the clocks at both ends moved together, the
-  loss is in the data path and shows from the tree stage on, and the
-  repair stops at its 10 ps margin, about 5 ps above sign-off's reading.
-  What in the tree stage caused it was not traced, and no fix was run.
-  The insertion miss is listed in signoff/pending as
-  clock_release_1_1_sram_insertion.
-* The hand-off SPEF is one extraction: the kit's RC rules have one corner,
-  and sign-off, which reads the same rules, uses one extraction for every
-  corner too.
+* The full sign-off and the release run of the layout of rtl/ have not
+  ended; until then release 1.1 is the release.
+* Wrap mode under overload keeps exact loss markers, one at each gap in
+  the buffer words, as the specification and the interface notes give
+  them and the bench's wrap checks count them. The expectation stated for
+  this load is not met (make bench-strict, listed in signoff/pending as
+  bench_wrap_overload_strict/vte): with four cores offering 90-bit records
+  at 50% the writes are 1.114 words a cycle (partial words leave by age),
+  and the drain gives 0.414 buffer words a cycle, below 0.5, with 62.8% of
+  the words lost against an excess of 39%; at 1.08 times the drain's rate
+  it gives 0.609 buffer words a cycle with 17.3% lost against an excess of
+  7.7%. A read after a loss goes with its marker, and with the FIFO's
+  eight words and the output register ahead of the drain a gap falls about
+  every 8.6 buffer words at 1.08 times; at 1.64 times the writes outrun the
+  FIFO's one write a cycle, so the writer reaches the word after nearly
+  every read. Fewer markers would need the read pointer to pass unwritten
+  words as well, which the exact counts forbid.
+* The sync spacing bound rests on the exhaustive search over a model of
+  the assembler and on the bench, not on a proof; make sync-model-check
+  compares only the model's assembler step with a simulation. At LANES 4
+  the bound is 15 words apart, one word inside the rule.
+* Release 1.1's margins are thin (setup +5.1 ps, hold +2.0 ps in sign-off's
+  reading of its release run), and on sign-off's parasitics 11 of its SRAM
+  clock pins lie at 380.4 to 385.8 ps, above the 380 ps window (row T3 of
+  the design review). ECO 2 mends both, but is not a release.
+* ECO 2's own open items stand as recorded at commit 635922f: the flow's
+  shift hold at FF of -4.6 ps on its drain_data outputs, the 478 cells
+  that its repair moved with their size kept, and its hold at FF only
+  0.9 ps over its goal.
+* The hand-off SPEF is one extraction: the kit's RC rules have one corner.
 * The bound checks inside the drain and the assemblers run only in make
-  bench-internal, on the RTL in the four-state simulator: the sign-off's
-  bench counts a bind as reaching inside the design, so its RTL,
-  gate-level and mutant runs leave them out, and a flat netlist has no
-  module to bind to.
-* Only the 6 of 42 edges of the wrap sweep that land before the wrap copy
-  is captured can see a stale stop bit (bench of commit 39199b1,
-  runs/verification-checks.rst), and the halt case runs at one reset
-  offset.
-* The flush acknowledge can rise on the clear of the request before: in
-  reset_fab_ring a fab reset raised the request again one core_clk cycle
-  after it fell, and the acknowledge came on the previous cleared flag,
-  with both pointers 0 and nothing written since (twice on the released
-  RTL in make bench-internal at commit 39199b1, once on release 1.1's in
-  its release run). The order that the plan asks for holds,
-  and each run counts these cases; a first form of the check that asked
-  for a clear within the same request failed on them.
-* The exceptions check notes that the hold false paths inside scan_clk in
-  the shift constraints need the project's proof or an assertion. make
-  shift-exceptions proves them on the routed netlist; no bench assertion
-  checks them.
+  bench-internal, bench-lanes4 and bench-strict, on the RTL in the
+  four-state simulator: the sign-off's bench counts a bind as reaching
+  inside the design.
+* Only 6 of the 42 edges of the wrap sweep can see a stale stop bit, and
+  the halt case runs at one reset offset (runs/verification-checks.rst).
+* The flush acknowledge can rise on the clear of the request before (once
+  in reset_fab_ring in make bench-internal on this RTL); the order that the
+  plan asks for holds, and each run counts these cases.
+* The hold false paths of shift mode have the project's proof (make
+  shift-exceptions) but no bench assertion.
 * Not run: flat timing of the block inside a chip (there is no top here);
   the DRC deck on the windows that the command did not draw.
 
@@ -352,20 +314,20 @@ read from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, mutant and coverage checks; the bound checks of make bench-internal; synthesis, floorplan, placement and the floorplan and scan rules; early sign-off of the placed DEF; clock tree, routing, ECO and the final flow checks of both modes against signoff/pending; the proof of the shift-mode false paths; equivalence of the routed netlist with the RTL; then ECO 1 with its sign-off lock, design, bench, mutant and coverage checks (which the release's configuration cannot measure while its gathers run fails), bound checks, flow checks, shift exceptions and equivalence with the patched RTL; then ECO 2 with its flow checks, clock report, shift exceptions, hand-off SDC and equivalence |
+| `make ci` | the test command: sign-off lock, design, bench, mutant and coverage checks; the bound checks of make bench-internal; the LANES 4 runs (bench-lanes4) and the overload expectation run (bench-strict, open as listed); synthesis, floorplan, placement and the floorplan and scan rules; early sign-off of the placed DEF; clock tree, routing, ECO and the final flow checks of both modes against signoff/pending; the proof of the shift-mode false paths; equivalence of the routed netlist with the RTL |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds` | the flow stages; synthesis and placement are redone when their inputs' content changes |
 | `make clock-report` | insertion, skew and pulse width per region, gated share, SLVT share and utilization, at SS and FF |
 | `make scan-shift`, `make reset-x`, `make equiv` | scan shift simulation, four-state reset simulation, equivalence |
 | `make bench-internal` | the bench's twelve runs on the RTL in the four-state simulator, with the checks bound inside the drain and the word assemblers (tb/vte_internal_checks.sv) |
+| `make bench-lanes4` | the throughput, fab_clk flush and overload runs with vte at LANES 4 (a bench copy by scripts/lanes4_bench.py), with the bound checks |
+| `make bench-strict` | the overload run with the stated expectation (wrap_overload_strict); fails unless it passes or signoff/pending lists it for the layout |
 | `make shift-exceptions` | proof on the routed netlist that the hold false paths of shift mode end on D pins that scan_en keeps unsampled |
 | `make handoff`, `make readback` | the hand-off views in build/handoff, and their read-back |
 | `make picture` | the layout picture by region, from the routed DEF |
 | `make signoff` | the flow to GDS, then the full `signoff run signoff/vte.toml` with every target above run beside it (SIGNOFF_ARGS takes `--record` or `--release`) |
-| `make eco1`, `make signoff-eco1` | ECO 1 on the release layout in build/eco1 (patched RTL and bench in build/eco1/src, synthesis of the patched RTL, the scripted ECO step, GDS), and `make signoff` on it with signoff/vte_eco1.toml |
-| `make eco2`, `make signoff-eco2` | ECO 2 on ECO 1's layout in build/eco2 (its two rounds, each timed with OpenROAD's extraction of the layout before it, then GDS), and `make signoff` on it with signoff/vte_eco2.toml |
-| `make sync-search` | the exhaustive search behind ECO 1's bound on sync spacing (outside CI, about two minutes): fails release 1.0's RTL with 18 words, passes ECO 1's with 5 to 14 |
-| `make sync-model-check` | the search's assembler model stepped beside a unit bench of the word assembler, on release 1.0's and ECO 1's RTL, with two bad inputs that must fail (outside CI, seconds) |
-| `make eco2-repair-moves` | ECO 2's first setup repair alone on ECO 1's layout, and the cells that it and the whole ECO moved (outside CI, after make eco2) |
+| `make eco1`, `make signoff-eco1`, `make eco2`, `make signoff-eco2`, `make eco2-repair-moves` | ECO 1 on release 1.0's layout and ECO 2 on ECO 1's, and their sign-off; they start from release 1.0's RTL and run at commit 635922f (here they stop with a message) |
+| `make sync-search` | the exhaustive search behind the bound on sync spacing, on rtl/ at LANES 2 and 4 (outside CI, about 13 minutes), with a copy at request threshold 8 that must fail with 18 words and a copy without the threshold that must stop the search |
+| `make sync-model-check` | the search's assembler model stepped beside a unit bench of the word assembler at LANES 2 and 4, with two bad inputs that must fail (outside CI, seconds) |
 
 tests/cases holds the bad inputs on which the project's own checks were
 seen to fail, one script a case, each run by hand and recorded in runs/.
