@@ -369,3 +369,63 @@ build (runs/eco-timing.rst).
      - low
      - The design gives sign-off's counts and says whose they are.
      - ECO 2 design, Where the margin goes
+
+Release 1.1's RTL
+-----------------
+
+Testing release 1.1's RTL at its ports, at LANES = 2 and 4, against the
+requirements, the specification and the interface notes gave the cases
+below. Each is mended in rtl/ and laid out from RTL, and each has bench
+runs that fail on release 1.1's RTL and pass on the repaired one
+(runs/rtl-repairs.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A fab_clk reset lost the first buffer word after the FIFO's words
+       whenever bit 3 of the FIFO's write pointer was 0: the cleared read
+       pointer reached core_clk no later than the flush request, the FIFO
+       showed room, and the packer issued a read that the flush dropped.
+     - high
+     - The fab_clk side clears its read pointer only while the core_clk
+       side's request or acknowledge is seen, so the pointer reaches
+       core_clk while the flush still blocks reads.
+     - bench run reset_fab_ring (every FIFO write position); the drain
+       check bounds a flush's skip to 9 words
+   * - F2
+     - In wrap mode with the buffer full a read could go only in a cycle
+       without writes, and each loss raised another marker ahead of it:
+       0.262 buffer words a cycle at 1.64 times the drain's rate.
+     - high
+     - The oldest surviving word is read in the cycle that overwrites,
+       and a read after a loss goes as a pair with its marker. The exact
+       counts stay, so each gap still takes a drain cycle for its marker:
+       0.414 buffer words a cycle at 1.64 times, 0.609 at 1.08 times.
+     - bench run wrap; make bench-strict holds the stated expectation
+       (listed as open)
+   * - F3
+     - The assembler stalled the slice whenever more than 240 bits would
+       remain after a word left, so a partial word and a long segment
+       stalled it: 7,992 of 8,000 addresses with records and strided beats
+       at LANES 2, down to 0.973 address per lane per cycle at LANES 4.
+     - high
+     - The assembler keeps up to the longest segment less one bit (283 at
+       LANES 2, 390 at LANES 4); sync items stay within the rule (5 to 14
+       and 5 to 15 words apart).
+     - bench run gathers (exact windows); make bench-lanes4; make
+       sync-search
+   * - F4
+     - One pending row for ECO 2's shift hold let a negative shift hold
+       pass on every layout, since the flow check keyed rows by their
+       first word.
+     - medium
+     - Flow rows name their layout (flow_KEY/NAME) and excuse it alone;
+       the layout of rtl/ passes shift hold (+3.7 ps at FF).
+     - make flow-check; tests/cases/flow_row_other_layout.sh
