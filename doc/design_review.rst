@@ -429,3 +429,14 @@ runs that fail on release 1.1's RTL and pass on the repaired one
      - Flow rows name their layout (flow_KEY/NAME) and excuse it alone;
        the layout of rtl/ passes shift hold (+3.7 ps at FF).
      - make flow-check; tests/cases/flow_row_other_layout.sh
+   * - F5
+     - A mutant of the draw on the repaired assembler, the slot number of
+       the slot picker's last branch (slot 2 read as slot 0, core 0),
+       survived: no item can start in the last slot, since an item starts
+       at most 137 bits into its segment at LANES 2 (244 at 4) and a
+       segment is taken at base_q of at most 283 (390), below 480 (720).
+     - low
+     - No change to the RTL or the draw. The item bound is asserted in
+       every assembler; the mutant stays a survivor, like V5's.
+     - make bench-internal (assembler item bound);
+       tests/cases/assembler_item_slot.sh

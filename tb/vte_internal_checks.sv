@@ -152,6 +152,13 @@ endmodule
 // 358 or more and the segment has a 1 there. A fill of 240 or more always
 // sends a word, so word_valid_q is then high, and the unshifted input of the
 // acc_kept mux (word_valid_q low) never carries a 1 above bit 239.
+// Item bound. An item starts at most SYNC_W + HEAD_W + LANES * LANE_SYM_MAX_W
+// bits into its segment (the record after the sync and address items: 137 at
+// LANES 2, 244 at 4), and a segment is taken at base_q of at most KEEP_MAX,
+// so no item starts at or above 420 (LANES 2) or 634 (LANES 4), below the
+// last slot's first bit (480, 720). The slot picker's branch for the last
+// slot is never taken, which a mutant of the draw that changes only that
+// branch's slot number cannot show at the ports.
 module vte_assembler_checks
   import vte_pkg::*;
 #(
@@ -166,6 +173,8 @@ module vte_assembler_checks
   input logic                        rst,
   input logic                        take,
   input logic [8:0]                  seg_len,
+  input logic [8:0]                  seg_start1,
+  input logic [8:0]                  seg_start2,
   input logic [ACC_W-1:0]            acc_q,
   input logic [9:0]                  fill_q,
   input logic [9:0]                  base_q,
@@ -174,6 +183,8 @@ module vte_assembler_checks
 );
 
   localparam int FILL_MAX = KEEP_MAX + SEGMENT_MAX;
+  localparam int SLOTS = (ACC_W + PAYLOAD_W - 1) / PAYLOAD_W;
+  localparam int LAST_SLOT_BIT = (SLOTS - 1) * PAYLOAD_W;
 
   bit reset_seen = 0;
   longint edges = 0;
@@ -212,6 +223,11 @@ module vte_assembler_checks
         if (seg_len > SEGMENT_MAX) report($sformatf("fill bound: segment of %0d bits taken", seg_len));
         if (base_q > KEEP_MAX || {1'b0, shift_q} !== base_q)
           report($sformatf("fill bound: segment taken at base_q %0d with shift_q %0d", base_q, shift_q));
+        if (int'(base_q) >= LAST_SLOT_BIT
+            || (seg_start1 != 9'h1FF && int'(base_q) + int'(seg_start1) >= LAST_SLOT_BIT)
+            || (seg_start2 != 9'h1FF && int'(base_q) + int'(seg_start2) >= LAST_SLOT_BIT))
+          report($sformatf("item bound: an item starts in the last slot (base_q %0d, starts %0d and %0d)", base_q,
+                           seg_start1, seg_start2));
       end
     end
     if (rst === 1'b1) reset_seen = 1;
@@ -253,6 +269,8 @@ bind vte_word_assembler vte_assembler_checks #(.CORE(CORE), .LANES(LANES)) u_ass
   .rst          (rst),
   .take         (take),
   .seg_len      (seg_len),
+  .seg_start1   (seg_start1),
+  .seg_start2   (seg_start2),
   .acc_q        (acc_q),
   .fill_q       (fill_q),
   .base_q       (base_q),
