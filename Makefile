@@ -509,7 +509,14 @@ layout-changes: $(PNR_DIR)/final.def scripts/def_changes.py
 	grep -v '^  net ' $(PNR_DIR)/layout_changes.txt
 
 .PHONY: project-checks signoff-run
-signoff: $(BUILD)/synth/vte.v $(PNR_DIR)/final.def $(PNR_DIR)/vte.gds
+# Placement writes its database beside its DEF, and one make run does not see
+# that database as new, so a run that redoes placement can take the later
+# stages' old files as current. The stages after placement are therefore
+# made in a run of their own, and the sign-off starts only once the GDS of
+# the current placement exists.
+signoff:
+	$(MAKE) synth place
+	$(MAKE) gds
 	$(MAKE) -j2 signoff-run project-checks
 
 project-checks:
