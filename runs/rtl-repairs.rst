@@ -122,3 +122,93 @@ SLVT 28.4%. make check-floorplan: 8 of 8 pass, utilization 63.0%, 16
 chains of 1,269 to 1,270 flops. `signoff run signoff/vte.toml --only
 slack,electrical -j 4` on that build: SIGNOFF PARTIAL, 2 passed, setup
 +13.9 ps and hold +7.3 ps.
+
+Record run
+----------
+
+Run: `make signoff SIGNOFF_ARGS=--record` in /work/main at commit b1c6c09,
+build folder under /var/cache, started at 18:41 on the 15-core host, the
+sign-off at -j 6. Synthesis and placement were redone, since
+tools/tools.mk had changed, and make took the routed DEF and GDS of the
+flow run above as current: `signoff run` started at 18:44 on them, while
+the project checks' own make remade the clock tree, routing, ECO, DEF (at
+18:55) and GDS (at 19:01) underneath it (commit 7c7a742 mends the
+Makefile). The DEF that the sign-off exported from what it read at 18:44
+(build/signoff/vte/layout/final.def) equals the remade build/pnr/final.def
+byte for byte (md5 ce81a64b3799f0810bb02f975227a431), and the two flow runs
+printed the same slacks at every ECO session, so both readings are of one
+layout. The remade files were read by every check that started after
+19:01.
+
+Project checks, beside the sign-off: make bench-internal 12 of 12 runs;
+hand-off views and read-back (1.3 ps at SS, 0.3 ps at FF); picture
+(runs/rtl-layout.png); clock report (below); make reset-x pass on the RTL
+and the netlist; make scan-shift pass (16 chains, 20,313 flops, 44 lockup
+latches); make shift-exceptions 334 pins in 5 patterns proved; make
+flow-check pass; make equiv EQUIVALENT.
+
+make clock-report on the final DEF with the SPEF of OpenROAD's extraction:
+core_clk 332.9 to 375.9 ps at SS over 19,999 sinks, mean 346.7 ps, skew
+43.0 ps (35.0 at FF); the bank regions' sinks, the SRAM clock pins, at
+343.7 to 375.9 ps; fab_clk 259.1 and 16.1 ps (SS), 158.5 and 11.7 ps
+(FF); 99.5% of core_clk flops behind regional gates; pulse width slack at
+least 226.8 ps; SLVT 28.4%.
+
+Sign-off checks ended so far, in the order the log printed them:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 96 s
+   PASS  design       14 of 14 items passed, 121 s
+   PASS  placement    4 of 4 items passed, 125 s
+   PASS  structure    7 of 7 items passed, 147 s
+   PASS  grid         7 of 7 items passed, 325 s
+   PASS  crossings    9 of 9 items passed, 408 s
+   PASS  coverage     3 of 3 items passed, 862 s
+   PASS  bench        18 of 18 items passed, 913 s
+   PASS  lvs          7 of 7 items passed, 976 s
+   PASS  macros       7 of 7 items passed, 994 s
+   PASS  parasitics   3 of 3 items passed, 1490 s
+   PASS  electrical   13 of 13 items passed, 1490 s
+   PASS  slack        36 of 36 items passed, 1499 s
+   PASS  corners      11 of 11 items passed, 1506 s
+   PASS  power        5 of 5 items passed, 2117 s
+   PASS  equiv        6 of 6 items passed, 2566 s
+   PASS  rtl          6 of 6 items passed, 2579 s
+   PASS  ir           2 of 2 items passed, 2679 s
+   PASS  gatesim      24 of 24 items passed, 3376 s
+   PASS  routing      6 of 6 items passed, 3677 s
+   PASS  drc          3 of 3 items passed, 5004 s
+   PASS  mutants      2 of 2 items passed, 5128 s
+           note: survivor 6 (all): rtl/vte_word_assembler.sv:111: bit 1 of a constant inverted in 'if (item_pos[j][s] >= 0) begin', in the logic of g_core[0].u_assembler.item_slot (Yosys's $mux, pin B, bit 1 of 2)
+           note: survivor 29 (all): rtl/vte_word_assembler.sv:77: g_core[3].u_assembler.acc_q[357] stuck at 0 in 'if (word_valid_q) begin', in the logic of g_core[3].u_assembler.acc_kept (Yosys's $mux, pin A, bit 357 of 567)
+
+Timing facts (timing/MODE/CORNER/sta.tsv, worst max and min, ns):
+
+.. code-block:: text
+
+   func/SS   max 0.013943  min 0.026527
+   func/FF   max 0.109587  min 0.010410
+   func/TT   max 0.079337  min 0.017997
+   shift/SS  max 0.577270  min 0.019325
+   shift/FF  max 0.632825  min 0.007319
+   shift/TT  max 0.614434  min 0.015818
+
+The worst setup path runs from u_packer.rd2_bank_q[2] to
+u_drain.memory[733] (the read data into the FIFO), the worst hold path of
+shift mode at FF from cpu1_addr_count[0] into g_core[1]'s address skid, and
+of func mode at FF between two of u_packer.bank_data_q. IR: 0.46% on VDD
+(3.22 mV) and 0.47% on VSS (3.31 mV).
+
+Survivor 6 cannot be killed at the ports (design review, row F5); the
+assembler's item bound now asserts it in every run of make bench-internal
+(commit d27020c), and tests/cases/assembler_item_slot.sh fails on a copy
+whose stall fill is 240 bits higher.
+
+The timing audit (sdc, clocks, constrained, exceptions) traces each port
+alone, twice in each mode, in one OpenROAD process a mode at one thread:
+at 21:29 mode func had made 3,212 and mode shift 2,023 of their 4,904
+traces, at about 26 and 20 a minute.

@@ -8,7 +8,7 @@ register ring configures the block. It is one flat ASAP7 level, `vte`, with
 core_clk at 680 ps behind 13 regional clock gates, signed off in modes `func`
 and `shift`.
 
-![Routed layout of release 1.1 (commit 3d0deaf), drawn by make picture in its release run, the same image as the ECO's build of commit a391192: slices 0 to 3 blue, cyan, green and olive from west to east, packer rose, bank array SRAMs pale purple, drain orange; the core_clk trunk in black with its 13 regional gates as white squares; supply grid hidden](runs/eco-sync-layout.png)
+![Routed layout of rtl/ (the RTL of commit a1f7ee6), drawn by make picture in the record run of commit b1c6c09: slices 0 to 3 blue, cyan, green and olive from west to east, packer rose, ring node brown, bank array SRAMs pale purple, drain orange; the core_clk trunk in black with its 13 regional gates as white squares; supply grid hidden. Release 1.1's layout is runs/eco-sync-layout.png](runs/rtl-layout.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review of the plan is doc/design_review.rst, the
@@ -55,24 +55,44 @@ at least 0.5 buffer words a cycle at 1.64 times the drain's rate and the
 words lost within 10% of the excess, is not met with exact loss markers
 (make bench-strict, listed in signoff/pending; Closed and open).
 
-Figures so far, from the flow run of the RTL of commit a1f7ee6 (the RTL of
-this commit) in the working tree, unless the row names another run:
+Figures of the record run, `make signoff SIGNOFF_ARGS=--record` started
+at commit b1c6c09 (rtl/ as at commit a1f7ee6, unchanged since), read from
+the sign-off's logs and the files its checks left, with the project's
+checks run beside it, unless the row says otherwise. That run started on
+the routed DEF and GDS of the flow run before it while make remade them
+from the same RTL; the sign-off's own copy of the DEF it read equals the
+remade DEF byte for byte (runs/rtl-repairs.rst, Record run).
 
 | target | limit | measured | check |
 |---|---|---|---|
-| cells | planned 106,000 | 107,424 synthesized (20,313 registers) | synthesis |
+| records per cycle, four cores | at least 4.0 | 4.000 | sign-off bench (run workload) |
+| addresses per lane per cycle | at least 1.0 | 1.000; exactly one a lane a cycle in the gathers run's windows at LANES 2, and at LANES 4 in make bench-lanes4 | sign-off bench; make bench-lanes4 |
+| record latency without contention | at most 12 cycles | 10 | sign-off bench (run latency) |
+| sync item spacing | at most 15 words between | 5 to 14 words apart at LANES 2, 5 to 15 at LANES 4 | make sync-search (commit 6fc92d1) |
+| setup, func and shift, SS | 0 ps | +13.9 ps, u_packer.rd2_bank_q[2] to u_drain.memory[733] (func); shift +577.3 ps | sign-off slack |
+| hold, func and shift, SS and FF | 0 ps | +7.3 ps in shift at FF (cpu1_addr_count[0] into a core's address skid); func +26.5 ps at SS, +10.4 ps at FF | sign-off slack |
 | setup and hold, the flow's own reading | 0 ps | func setup +9.9 ps at SS, hold +10.8 ps at FF; shift hold +3.7 ps at FF; router DRC 0 | make flow-check |
-| setup and hold, sign-off | 0 ps | +13.9 ps, +7.3 ps | `signoff run --only slack,electrical` on that build (SIGNOFF PARTIAL, 2 passed) |
-| core_clk insertion at every sink, SRAM pins included, SS | 320 to 380 ps | 0 of 19,999 sinks outside, mean 346.7 ps; SRAM pins 330.8 to 347.7 ps | make clock-report |
+| core_clk insertion at every sink, SRAM pins included, SS | 320 to 380 ps | 332.9 to 375.9 ps, mean 346.7 ps, over 19,999 sinks (SRAM pins up to 375.9 ps) | make clock-report |
 | core_clk skew | at most 60 ps | 43.0 ps (SS), 35.0 ps (FF) | make clock-report |
 | fab_clk insertion and skew | at most 380 ps, 60 ps | 259.1, 16.1 ps (SS); 158.5, 11.7 ps (FF) | make clock-report |
-| core_clk flops behind regional gates | at least 85% | 99.5% (19,859 of 19,967) | make clock-report |
+| regional gates, core_clk flops behind them | 13; at least 85% | 13; 99.5% (19,859 of 19,967) | make clock-report |
+| pulse width at regional gates and behind them | Liberty min_pulse_width | worst slack 226.8 ps (SS), 232.7 ps (FF) | make clock-report |
 | SLVT share of cells | at most 32% | 28.4% | make clock-report |
 | utilization at placement | 62% | 63.0% | make check-floorplan |
-| records per cycle, addresses per lane per cycle, latency | 4.0, 1.0, 12 cycles | 4.000, 1.000, 10 | sign-off bench (`--only lock,design,bench` at commit b1c6c09: 18 of 18 items) |
-| sync item spacing | at most 15 words between | 5 to 14 words apart at LANES 2, 5 to 15 at LANES 4 | make sync-search (commit 6fc92d1) |
-
-The full sign-off of this layout has not ended at this commit.
+| static IR drop per rail | at most 3% | 0.46% VDD (3.22 mV), 0.47% VSS (3.31 mV) | sign-off ir |
+| DRC and LVS | clean | pass (the deck on 137 of 684 windows drawn by the command); LVS pass | sign-off drc, lvs |
+| equivalence, routed netlist to RTL | proved | proved | make equiv, sign-off equiv and rtl |
+| gate-level runs of the bench | pass | 24 of 24 | sign-off gatesim |
+| mutants | caught | pass; two survivors that no test at the ports can kill (rows V5 and F5 of the design review) | sign-off mutants |
+| coverage | the command's bars | pass | sign-off coverage |
+| clock-domain crossings | each listed | 9 of 9 | sign-off crossings |
+| scan chains | 16, equal within one flop | 16 of 1,269 or 1,270 flops, 44 lockup latches; shift simulation passes | make scan-shift |
+| hold false paths of shift mode | proved | 334 pins in 5 patterns | make shift-exceptions |
+| four-state reset, control outputs known | no X | pass on the RTL and its netlist | make reset-x |
+| bound checks inside the drain and assemblers | no failure | 12 of 12 runs (make bench-internal), 5 of 5 at LANES 4 | make bench-internal, bench-lanes4 |
+| hand-off views read back | model within 3 ps of flat | 1.3 ps (SS), 0.3 ps (FF) | make readback |
+| cells | planned 106,000 | 107,424 synthesized (20,313 registers) | synthesis; sign-off size |
+| constraints audit | sdc, clocks, constrained, exceptions pass | still running when this commit was made | sign-off timing audit |
 
 ## Release 1.1: targets and results
 
