@@ -1,7 +1,7 @@
 #!/bin/bash
 set -u
 cd "$(dirname "$0")/.."
-work=${POPPY_WORK:-build/poppy}
+work=${SIM_WORK:-build/sim_fourstate}
 mkdir -p "$work"
 
 # Behavioral ICG for the RTL's clock gates; the signoff bench brings its own.
