@@ -15,7 +15,7 @@ perl -0pi -e 's/(\n(\s*)acc_kept   = acc_q;\n)/$1$2if (CORE == 3) acc_kept[357] 
   "$copy/vte_word_assembler.sv" || exit 2
 diff rtl/vte_word_assembler.sv "$copy/vte_word_assembler.sv"
 
-RTL_DIR="$copy" BENCH_EXTRA=tb/vte_internal_checks.sv POPPY_WORK="$work/checks" tools/sim_fourstate.sh \
+RTL_DIR="$copy" BENCH_EXTRA=tb/vte_internal_checks.sv SIM_WORK="$work/checks" tools/sim_fourstate.sh \
   | tee "$work/checks.txt"
 
 # The first fill-bound error of core 3, in run order, of a run that failed.

@@ -15,7 +15,7 @@ perl -0pi -e 's/localparam int STALL_FILL = PAYLOAD_W \+ KEEP_MAX;/localparam in
   "$copy/vte_word_assembler.sv" || exit 2
 diff rtl/vte_word_assembler.sv "$copy/vte_word_assembler.sv"
 
-RTL_DIR="$copy" BENCH_EXTRA=tb/vte_internal_checks.sv POPPY_WORK="$work/checks" tools/sim_fourstate.sh gathers \
+RTL_DIR="$copy" BENCH_EXTRA=tb/vte_internal_checks.sv SIM_WORK="$work/checks" tools/sim_fourstate.sh gathers \
   | tee "$work/checks.txt"
 
 line=$(grep -m1 'item bound' "$work/checks/gathers.log")

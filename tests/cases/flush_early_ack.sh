@@ -18,10 +18,10 @@ diff rtl/vte_drain.sv "$copy/vte_drain.sv"
 # Without the internal checks the bench is expected to pass the copy, so this
 # result is shown and not judged.
 echo "bench alone:"
-RTL_DIR="$copy" POPPY_WORK="$work/bench" tools/sim_fourstate.sh
+RTL_DIR="$copy" SIM_WORK="$work/bench" tools/sim_fourstate.sh
 
 echo "bench with the internal checks:"
-RTL_DIR="$copy" BENCH_EXTRA=tb/vte_internal_checks.sv POPPY_WORK="$work/checks" tools/sim_fourstate.sh \
+RTL_DIR="$copy" BENCH_EXTRA=tb/vte_internal_checks.sv SIM_WORK="$work/checks" tools/sim_fourstate.sh \
   | tee "$work/checks.txt"
 
 # The first flush-order error, in run order, of a run that failed.

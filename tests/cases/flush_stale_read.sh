@@ -16,7 +16,7 @@ perl -0pi -e 's/if \(fab_hold\) begin(\n\s*read_pointer_q <= 4.d0;)/if (fab_rst)
   "$copy/vte_drain.sv" || exit 2
 diff rtl/vte_drain.sv "$copy/vte_drain.sv"
 
-RTL_DIR="$copy" BENCH_EXTRA=tb/vte_internal_checks.sv POPPY_WORK="$work/checks" tools/sim_fourstate.sh \
+RTL_DIR="$copy" BENCH_EXTRA=tb/vte_internal_checks.sv SIM_WORK="$work/checks" tools/sim_fourstate.sh \
   | tee "$work/checks.txt"
 
 # The first stale-word error, in run order, of a run that failed.

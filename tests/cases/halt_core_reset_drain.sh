@@ -21,7 +21,7 @@ perl -0pi -e '
 ' "$copy/vte.sv" || exit 2
 diff rtl/vte.sv "$copy/vte.sv"
 
-RTL_DIR="$copy" POPPY_WORK="$work" tools/sim_fourstate.sh reset_core
+RTL_DIR="$copy" SIM_WORK="$work" tools/sim_fourstate.sh reset_core
 status=$?
 
 # Only a failure of the halt case's drain check counts, not a run that could not start.

@@ -24,7 +24,7 @@ perl -0pi -e '
 ' "$copy/vte_ring_node.sv" || exit 2
 diff rtl/vte_ring_node.sv "$copy/vte_ring_node.sv"
 
-RTL_DIR="$copy" POPPY_WORK="$work" tools/sim_fourstate.sh reset_core
+RTL_DIR="$copy" SIM_WORK="$work" tools/sim_fourstate.sh reset_core
 status=$?
 
 # Only failures of the halt case's intake checks count, not a run that could not start.

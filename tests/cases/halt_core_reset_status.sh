@@ -23,7 +23,7 @@ perl -0pi -e '
 ' "$copy/vte_ring_node.sv" || exit 2
 diff rtl/vte_ring_node.sv "$copy/vte_ring_node.sv"
 
-RTL_DIR="$copy" POPPY_WORK="$work" tools/sim_fourstate.sh reset_core
+RTL_DIR="$copy" SIM_WORK="$work" tools/sim_fourstate.sh reset_core
 status=$?
 
 # Only the halt case's STATUS check counts, not a run that could not start.

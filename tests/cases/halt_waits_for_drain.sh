@@ -20,7 +20,7 @@ perl -0pi -e '
 ' "$copy/vte.sv" || exit 2
 diff rtl/vte.sv "$copy/vte.sv"
 
-RTL_DIR="$copy" POPPY_WORK="$work" tools/sim_fourstate.sh reset_core
+RTL_DIR="$copy" SIM_WORK="$work" tools/sim_fourstate.sh reset_core
 status=$?
 
 # Only the halt case's check ahead of the reset counts, not a run that could not start.

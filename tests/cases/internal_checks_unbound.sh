@@ -12,7 +12,7 @@ sed 's/^bind vte_drain /bind vte_drain_renamed /' tb/vte_internal_checks.sv > "$
 cmp -s tb/vte_internal_checks.sv "$work/checks.sv" && { echo "CASE FAIL: bind pattern not found"; exit 2; }
 diff tb/vte_internal_checks.sv "$work/checks.sv"
 
-BENCH_EXTRA="$work/checks.sv" POPPY_WORK="$work/runs" tools/sim_fourstate.sh latency reset_sweep
+BENCH_EXTRA="$work/checks.sv" SIM_WORK="$work/runs" tools/sim_fourstate.sh latency reset_sweep
 if python3 scripts/check_internal_runs.py "$work/runs" > "$work/reading.txt"; then
   cat "$work/reading.txt"
   echo "CASE FAIL: the reading passed runs without the drain check"
