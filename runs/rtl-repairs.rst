@@ -126,8 +126,8 @@ slack,electrical -j 4` on that build: SIGNOFF PARTIAL, 2 passed, setup
 Record run
 ----------
 
-Run: `make signoff SIGNOFF_ARGS=--record` in /work/main at commit b1c6c09,
-build folder under /var/cache, started at 18:41 on the 15-core host, the
+Run: `make signoff SIGNOFF_ARGS=--record` in the working checkout at commit b1c6c09,
+build folder outside the checkout, started at 18:41 on the 15-core host, the
 sign-off at -j 6. Synthesis and placement were redone, since
 tools/tools.mk had changed, and make took the routed DEF and GDS of the
 flow run above as current: `signoff run` started at 18:44 on them, while
