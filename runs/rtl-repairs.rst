@@ -209,6 +209,13 @@ assembler's item bound now asserts it in every run of make bench-internal
 whose stall fill is 240 bits higher.
 
 The timing audit (sdc, clocks, constrained, exceptions) traces each port
-alone, twice in each mode, in one OpenROAD process a mode at one thread:
-at 21:29 mode func had made 3,212 and mode shift 2,023 of their 4,904
-traces, at about 26 and 20 a minute.
+alone, twice in each mode, in one OpenROAD process a mode at one thread.
+At 21:29 mode func had made 3,212 and mode shift 2,023 of their 4,904
+traces. Shift ended its first pass (2,452 traces) at about 21:43 and then
+made 65 traces in ten minutes while a CI rehearsal ran beside it; at that
+pace it could not end before the session's landing point, so the run was
+stopped at 21:54, with func at 3,735 and shift at 2,517 traces. The run
+gave no verdict and wrote nothing into runs/signoff.csv, whose vte figures
+are still those of release 1.0's record (commit 4e702da, slacks renewed
+from release 1.0's layout). A record run that reaches the end, on a quiet
+host from the start of a session, comes next, and a release run after it.

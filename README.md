@@ -58,7 +58,10 @@ words lost within 10% of the excess, is not met with exact loss markers
 Figures of the record run, `make signoff SIGNOFF_ARGS=--record` started
 at commit b1c6c09 (rtl/ as at commit a1f7ee6, unchanged since), read from
 the sign-off's logs and the files its checks left, with the project's
-checks run beside it, unless the row says otherwise. That run started on
+checks run beside it, unless the row says otherwise. Every sign-off check
+that ended passed; the run was stopped in the timing audit, which traces
+each port alone at one thread a mode and could not end within the
+session, so it gave no verdict and recorded nothing. That run started on
 the routed DEF and GDS of the flow run before it while make remade them
 from the same RTL; the sign-off's own copy of the DEF it read equals the
 remade DEF byte for byte (runs/rtl-repairs.rst, Record run).
@@ -92,7 +95,7 @@ remade DEF byte for byte (runs/rtl-repairs.rst, Record run).
 | bound checks inside the drain and assemblers | no failure | 12 of 12 runs (make bench-internal), 5 of 5 at LANES 4 | make bench-internal, bench-lanes4 |
 | hand-off views read back | model within 3 ps of flat | 1.3 ps (SS), 0.3 ps (FF) | make readback |
 | cells | planned 106,000 | 107,424 synthesized (20,313 registers) | synthesis; sign-off size |
-| constraints audit | sdc, clocks, constrained, exceptions pass | still running when this commit was made | sign-off timing audit |
+| constraints audit | sdc, clocks, constrained, exceptions pass | not measured: the run was stopped in the audit (func 3,735 and shift 2,517 of 4,904 traces) | sign-off timing audit |
 
 ## Release 1.1: targets and results
 
@@ -277,8 +280,11 @@ Closed:
 
 Open:
 
-* The full sign-off and the release run of the layout of rtl/ have not
-  ended; until then release 1.1 is the release.
+* The layout of rtl/ is not signed off. Its record run (commit b1c6c09)
+  passed every sign-off check that ended, and was stopped in the timing
+  audit, so it has no verdict and runs/signoff.csv still holds release
+  1.0's vte figures. A record run that reaches the end, then a release
+  run, are to come; until then release 1.1 is the release.
 * Wrap mode under overload keeps exact loss markers, one at each gap in
   the buffer words, as the specification and the interface notes give
   them and the bench's wrap checks count them. The expectation stated for
