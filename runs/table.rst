@@ -348,3 +348,23 @@ folder.
      - not read
      - not read
      - signoff-release
+   * - flow of the repaired RTL (make gds, then make flow-check, clock-report, check-floorplan; signoff --only slack,electrical)
+     - a1f7ee6 (working tree, the RTL of that commit)
+     - GDS
+     - +9.9 (flow), +13.9 (sign-off)
+     - 0
+     - +3.7 (flow, shift, FF), +7.3 (sign-off, shift, FF)
+     - 0
+     - 0
+     - 17,216 (cells and taps, placed)
+     - rtl-repairs
+   * - record run of the repaired RTL, make signoff --record, stopped in the timing audit
+     - b1c6c09
+     - sign-off, every ended check passed, no verdict, nothing recorded
+     - +13.9 (sign-off)
+     - 0
+     - +7.3 (sign-off, shift, FF)
+     - 0
+     - 0
+     - 17,216 (cells and taps, placed)
+     - rtl-repairs
