@@ -235,7 +235,8 @@ Closed:
 
 * Specification, interface notes and design review (R1 to R12, S1 to S6,
   E1 to E4 for ECO 1, V1 to V6 for the cases found after release 1.0, T1
-  to T10 for ECO 2), each case with its test. The specification and the
+  to T10 for ECO 2, F1 to F5 for the cases found in release 1.1's RTL),
+  each case with its test. The specification and the
   interface notes state the points a bench author had to guess (first sync
   item, offsets, the output register's word, marker counts, copy ages,
   reset edges) and STATUS bit 2 and LOST as words overwritten in wrap mode.
@@ -371,8 +372,9 @@ runs/signoff-release.rst keeps
 the release runs of release 1.1 and release 1.0, ECO 2's release run of
 commit 9004f4e, which failed on the record check, and the two earlier
 release runs, of commits e1269a3 and f564841, which were stopped in the
-timing audit. The picture above, runs/eco-sync-layout.png, was drawn by
-`make picture` in the release run of commit 3d0deaf and is the same image
-as in the ECO's build of commit a391192; release 1.0's layout, drawn in
-its release run, is doc/layout.png, and ECO 2's, drawn in its record run
-and again in its release run, the same image, is runs/eco-timing-layout.png.
+timing audit. runs/rtl-repairs.rst keeps the runs of the repaired RTL,
+among them the record run of commit b1c6c09, stopped in the timing audit.
+The picture above, runs/rtl-layout.png, was drawn by `make picture` in
+that run; release 1.1's layout, drawn in its release run, is
+runs/eco-sync-layout.png, release 1.0's is doc/layout.png, and ECO 2's is
+runs/eco-timing-layout.png.
