@@ -360,7 +360,8 @@ build (runs/eco-timing.rst).
        SDC of release 1.1 does not fit the ECO 2 layout.
      - low
      - The hand-off SDC is written again from the ECO 2 layout and read
-       back, in make signoff-eco2 and in CI (eco2-ci runs handoff-sdc).
+       back, in make signoff-eco2 (at commit 635922f, where CI also ran
+       eco2-ci with handoff-sdc).
      - make handoff-sdc and make readback on the ECO 2 layout
    * - T10
      - The design's counts of endpoints were the router's, given as

@@ -268,7 +268,8 @@ extraction that flow/extract.tcl writes from the layout before it; the
 bank trim, the drain buffers and the core input hold cells are placed in
 the first round, and the second round resizes a drain buffer again where
 the extracted wires put a sink above the limit. make eco2 builds it from
-ECO 1's routed database, rebuilt from committed files. New and resized
+ECO 1's routed database, rebuilt from committed files, at commit 635922f
+(later commits hold ECO 1's patch in rtl/ and no longer build the ECOs). New and resized
 cells are legalised with every other cell locked, the changed nets are
 routed incrementally, then fill is placed.
 

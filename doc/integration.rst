@@ -16,7 +16,10 @@ and from the make target named with it.
 Release 1.1 (commit 3d0deaf) is this layout with ECO 1, eight gates added
 inside the word assemblers (ECO 1: sync item spacing). Its views come from
 ``make BUILD=build/eco1 LAYOUT=eco1 RELEASE_BUILD=build handoff`` in
-build/eco1/handoff, with the same files as below. Its release run
+build/eco1/handoff at commit 3d0deaf or 635922f, with the same files as
+below. Later commits lay out the repaired RTL from RTL; its views, from
+``make handoff``, are not released, and their figures are not given here
+until its sign-off ends (the README, The layout of rtl/). Its release run
 (``make signoff-eco1 SIGNOFF_ARGS=--release``, SIGNOFF PASS) gave the same
 pins, outline, grid, scan chain order and clock report as release 1.0,
 and the same read-back gaps (1.2 ps at SS, 0.3 ps at FF). Three figures
@@ -37,7 +40,7 @@ of drain memory registers, hold cells behind the core inputs and repair.
 It is not a release: its release run of commit 9004f4e passed every
 check but the sign-off's record (the README, Closed and open). Its views
 come from ``make BUILD=build/eco2 LAYOUT=eco2 RELEASE_BUILD=build
-handoff`` after ``make eco2``; in its record run and again in its release
+handoff`` after ``make eco2``, at commit 635922f; in its record run and again in its release
 run they were built, equal byte for byte, and read back within 1.3 ps at
 SS and 0.3 ps at FF, with the same pins, outline, grid and scan chain
 order. Figures that move for a level above: the block's own margins
