@@ -219,3 +219,59 @@ gave no verdict and wrote nothing into runs/signoff.csv, whose vte figures
 are still those of release 1.0's record (commit 4e702da, slacks renewed
 from release 1.0's layout). A record run that reaches the end, on a quiet
 host from the start of a session, comes next, and a release run after it.
+
+Report excerpts
+---------------
+
+`signoff run signoff/vte.toml --only slack,electrical -j 4` on the first
+flow run's build (RTL of commit a1f7ee6):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1216 s
+   PASS  slack        36 of 36 items passed, 1219 s
+           note: paths that touch fakeram_256x64 are estimates: the timing views are typical only
+   figures: period_ns=0.68 setup_slack_ns=0.013943 hold_slack_ns=0.007319
+   SIGNOFF PARTIAL vte (not signed off): 2 passed
+
+`signoff run signoff/vte.toml --only lock,design,bench -j 6` at commit
+b1c6c09's tree:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 57 s
+   PASS  bench        18 of 18 items passed, 121 s
+           note: no run toggles the clock scan_clk
+   figures: bench_records_per_cycle=4 bench_addresses_per_lane_cycle=1 bench_record_latency_cycles=10
+   SIGNOFF PARTIAL vte (not signed off): 3 passed
+
+The first form of that run, before the new tests were folded into
+existing runs:
+
+.. code-block:: text
+
+   FAIL  design       12 of 14 items passed, 54 s
+           fail bench/runs: 17 runs (at most 12)
+           fail bench/parameters: 1 overrides of the design's parameters: tb/vte_tb.sv:57 vte #
+
+make bench-strict at commit b1c6c09, with the row in signoff/pending:
+
+.. code-block:: text
+
+   FAIL wrap_overload_strict (exit 0): ERROR at 11667.510 ns: wrap overload: with the buffer full the drain gave 0.414 buffer words a cycle, below 0.5
+   OPEN wrap_overload_strict (listed as bench_wrap_overload_strict/vte)
+
+make clock-report in the record run (SS):
+
+.. code-block:: text
+
+   PASS core_clk skew 43.0 ps at ss (at most 60)
+   PASS core_clk mean insertion 346.7 ps at ss (350, within 10)
+   PASS core_clk sinks outside 320 to 380 ps at ss: 0 of 19999
+   PASS core_clk flops behind regional gates 99.5% (19859 of 19967, at least 85%)
+   PASS fab_clk insertion 259.1 ps at ss (at most 380)
+   PASS SLVT share 28.4% (37884 of 133537 cells, at most 32%)
+
+The layout picture drawn by make picture in the record run is
+runs/rtl-layout.png.

@@ -92,7 +92,7 @@ remade DEF byte for byte (runs/rtl-repairs.rst, Record run).
 | scan chains | 16, equal within one flop | 16 of 1,269 or 1,270 flops, 44 lockup latches; shift simulation passes | make scan-shift |
 | hold false paths of shift mode | proved | 334 pins in 5 patterns | make shift-exceptions |
 | four-state reset, control outputs known | no X | pass on the RTL and its netlist | make reset-x |
-| bound checks inside the drain and assemblers | no failure | 12 of 12 runs (make bench-internal), 5 of 5 at LANES 4 | make bench-internal, bench-lanes4 |
+| bound checks inside the drain and assemblers | no failure | 12 of 12 runs (make bench-internal in the record run; again at commit d27020c with the item bound), 5 of 5 at LANES 4 (make bench-lanes4 at commits b1c6c09 and d27020c) | make bench-internal, bench-lanes4 |
 | hand-off views read back | model within 3 ps of flat | 1.3 ps (SS), 0.3 ps (FF) | make readback |
 | cells | planned 106,000 | 107,424 synthesized (20,313 registers) | synthesis; sign-off size |
 | constraints audit | sdc, clocks, constrained, exceptions pass | not measured: the run was stopped in the audit (func 3,735 and shift 2,517 of 4,904 traces) | sign-off timing audit |
@@ -289,7 +289,8 @@ Open:
 * Wrap mode under overload keeps exact loss markers, one at each gap in
   the buffer words, as the specification and the interface notes give
   them and the bench's wrap checks count them. The expectation stated for
-  this load is not met (make bench-strict, listed in signoff/pending as
+  this load is not met (make bench-strict at commit b1c6c09 and again in
+  the CI rehearsal of commit 0f96df0, listed in signoff/pending as
   bench_wrap_overload_strict/vte): with four cores offering 90-bit records
   at 50% the writes are 1.114 words a cycle (partial words leave by age),
   and the drain gives 0.414 buffer words a cycle, below 0.5, with 62.8% of
