@@ -44,9 +44,9 @@ equivalence with the patched RTL of release 1.1.
 Where the margin goes
 ---------------------
 
-We read every endpoint of sign-off's timing of release 1.1 (the release
+Every endpoint of sign-off's timing of release 1.1 (the release
 run of commit 3d0deaf, its sta.tsv and path reports for func and shift at
-SS and FF), grouped by the unit and clock region of launch and capture.
+SS and FF) was read, grouped by the unit and clock region of launch and capture.
 The counts below are sign-off's. scripts/eco2_paths.tcl gives the same
 grouping in the router's timer or in OpenROAD's.
 
@@ -108,7 +108,7 @@ whole period, with the later launch. The memory registers are the only
 capture side of these paths.
 
 The record "SRAM read path: setup lost since commit 4e702da" left open what in the tree stage made this
-endpoint about 10 ps worse before repair. We did not find it: the
+endpoint about 10 ps worse before repair. It was not found: the
 comparison needs the tree stage of two builds, which this ECO does not
 rebuild, and the fix below does not depend on it.
 

@@ -562,8 +562,8 @@ Timing audit
 ~~~~~~~~~~~~
 
 The audit's two processes started at 19:51, when the per-corner timing
-sessions had ended, and wrote their first traces at about 19:58. We
-counted the ports with rows in each progress file
+sessions had ended, and wrote their first traces at about 19:58. The
+ports with rows were counted in each progress file
 (timing/MODE/SS/audit.tsv) as the run went.
 
 .. list-table:: Ports traced by the audit (first pass, second pass)
@@ -616,8 +616,8 @@ Audit rate of the two layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 To see whether the layout's changes since commit 4e702da slow the audit,
-we rebuilt commit 4e702da in a clone of its own (``make gds``, 20
-minutes) and ran ``signoff run --only sdc`` on it, beside the release
+commit 4e702da was rebuilt in a clone of its own (``make gds``, 20
+minutes) and ``signoff run --only sdc`` ran on it, beside the release
 run, from 22:00. Its audit started at 22:14 and was stopped at 23:27,
 after two samples, so as not to slow the release run further; it gave
 no verdict. Over the same ports of the first pass, on the same host, the
@@ -705,8 +705,8 @@ Verbatim lines from the files that this run's finished checks left
 
 The audit waits for the per-corner timing sessions, so its two processes
 started at 14:33. After reading the constraints, mode func wrote its first
-trace at about 14:44 and mode shift at about 14:53. We counted the ports
-with rows in each progress file (timing/MODE/SS/audit.tsv) as the run went.
+trace at about 14:44 and mode shift at about 14:53. The ports with rows
+in each progress file (timing/MODE/SS/audit.tsv) were counted as the run went.
 The second pass also traces the three reset inputs, which have no rows in
 the first, so it ends at 2,455.
 

@@ -5,7 +5,7 @@ Release 1.0 left three weaknesses in the verification: a copy of the RTL
 that acknowledges the FIFO flush before the write pointer is cleared passed
 every bench run, the reset sweeps checked stop mode across a core reset but
 not wrap, and one mutant of the sign-off's draw survived on a claim without
-a check. We closed them with new checks on the frozen RTL (commit b74b315,
+a check. New checks closed them on the frozen RTL (commit b74b315,
 unchanged), in commits dd8eea8 and 39199b1. None of these checks fails on
 the frozen RTL. A later stress phase of the gathers run did fail on it
 (sync spacing); that miss and its ECO are in runs/eco-sync.rst.
@@ -282,7 +282,7 @@ on ECO 1's configuration instead, with the same figures and survivor
 Record of the released figures
 ------------------------------
 
-runs/signoff.csv held the figures of commit 4e702da. We rebuilt the layout
+runs/signoff.csv held the figures of commit 4e702da. The layout was rebuilt
 from synthesis to GDS at the head of main (commit f81067a, whose RTL,
 constraints and layout scripts are those of release 1.0) and, in a clean
 clone, at commit 64dfc67. Both builds, and the hand-off views of both
