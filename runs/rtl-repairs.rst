@@ -123,8 +123,8 @@ chains of 1,269 to 1,270 flops. `signoff run signoff/vte.toml --only
 slack,electrical -j 4` on that build: SIGNOFF PARTIAL, 2 passed, setup
 +13.9 ps and hold +7.3 ps.
 
-Record run
-----------
+Stopped record run, commit b1c6c09
+----------------------------------
 
 Run: `make signoff SIGNOFF_ARGS=--record` in the working checkout at commit b1c6c09,
 build folder outside the checkout, started at 18:41 on the 15-core host, the
@@ -217,8 +217,100 @@ pace it could not end before the session's landing point, so the run was
 stopped at 21:54, with func at 3,735 and shift at 2,517 traces. The run
 gave no verdict and wrote nothing into runs/signoff.csv, whose vte figures
 are still those of release 1.0's record (commit 4e702da, slacks renewed
-from release 1.0's layout). A record run that reaches the end, on a quiet
-host from the start of a session, comes next, and a release run after it.
+from release 1.0's layout). The record run of commit 3cd365c below,
+started on a quiet host at the start of a session, reached the end.
+
+Record run of commit 3cd365c
+----------------------------
+
+Run: ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+3cd365c beside the locked limits, build folder of its own outside the
+clone, on the 15-core host with 47 GB and nothing else heavy beside it,
+the sign-off at -j 6, started at 22:37. The make built the layout from
+synthesis to GDS (PNR_THREADS 4) in 14 minutes, and only then started
+``signoff run signoff/vte.toml -D build=build -j 6 --record``, at 22:51.
+The routed DEF and the layout picture equal those of the stopped run
+above byte for byte (md5 ce81a64b3799f0810bb02f975227a431 and
+4c0f9da05f7715865d4e1355627344c0): the flow repeats exactly.
+
+.. code-block:: text
+
+   8f99d9bc2d022fa90726e0f40fd53873  synth/vte.v
+   ce81a64b3799f0810bb02f975227a431  pnr/final.def
+   46e33356326738acb7ff10eec9405a33  pnr/final.v
+   8b498709f87c93351eaf72efdf3e4330  pnr/final.spef
+   39c14724d6ad239aaed6b41b571a87b1  pnr/scan_chains.txt
+   dde558d7c9b25ca79982cd6c0984161c  pnr/vte.gds
+
+The project checks ran beside it from 22:51 to 23:15, all passing, with
+the figures of the stopped run: make bench-internal 12 of 12 runs;
+read-back 1.3 ps (SS) and 0.3 ps (FF); make reset-x on the RTL and the
+netlist; make scan-shift; make shift-exceptions (334 pins in 5 patterns);
+make flow-check (func setup +9.9 ps at SS, hold +10.8 ps at FF, shift
+hold +12.1 ps at SS and +3.7 ps at FF, router DRC 0); make clock-report
+(core_clk skew 43.0 ps at SS and 35.0 ps at FF, 0 of 19,999 sinks outside
+320 to 380 ps at SS, mean 346.7 ps; fab_clk 259.1 and 16.1 ps at SS;
+99.5% of core_clk flops behind regional gates; SLVT 28.4%); make equiv
+EQUIVALENT.
+
+The sign-off's lines, in the order the log printed them:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 96 s
+   PASS  placement    4 of 4 items passed, 123 s
+   PASS  design       14 of 14 items passed, 128 s
+   PASS  structure    7 of 7 items passed, 147 s
+   PASS  grid         7 of 7 items passed, 280 s
+   PASS  crossings    9 of 9 items passed, 412 s
+   PASS  coverage     3 of 3 items passed, 777 s
+   PASS  lvs          7 of 7 items passed, 792 s
+   PASS  macros       7 of 7 items passed, 1188 s
+   PASS  parasitics   3 of 3 items passed, 1599 s
+   PASS  electrical   13 of 13 items passed, 1600 s
+   PASS  slack        36 of 36 items passed, 1606 s
+   PASS  corners      11 of 11 items passed, 1607 s
+   PASS  bench        18 of 18 items passed, 1961 s
+   PASS  power        5 of 5 items passed, 2093 s
+   PASS  ir           2 of 2 items passed, 2519 s
+   PASS  rtl          6 of 6 items passed, 2642 s
+   PASS  equiv        6 of 6 items passed, 2772 s
+   PASS  routing      6 of 6 items passed, 2927 s
+   PASS  gatesim      24 of 24 items passed, 3587 s
+   PASS  drc          3 of 3 items passed, 4935 s
+   PASS  mutants      2 of 2 items passed, 5009 s
+   PASS  clocks       16 of 16 items passed, 19793 s
+   PASS  constrained  19 of 19 items passed, 19793 s
+   PASS  exceptions   3 of 3 items passed, 19794 s
+   PASS  sdc          23 of 23 items passed, 19796 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vte: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The timing facts (timing/MODE/CORNER/sta.tsv) and the IR drop (0.46% on
+VDD, 0.47% on VSS) equal the stopped run's, listed above.
+
+The timing audit (sdc, clocks, constrained, exceptions) traces each port
+alone, twice in each mode, in one OpenROAD process a mode at one thread.
+Both processes wrote their constraints at 23:27. Mode func ended at 02:40
+(3 hours 13 minutes); mode shift ended its first pass at about 02:00 and
+its second at 04:21 (4 hours 54 minutes), traced at 13 to 41 ports a
+minute in its second pass (samples of timing/shift/SS/audit.tsv every ten
+minutes from 02:16). The run ended in SIGNOFF PASS at 04:21, 5 hours 30
+minutes after ``signoff run`` began, and wrote the 16 vte figures of
+runs/signoff.csv, which this record replaces: against release 1.0's
+record, setup slack 13.943 ps (was 5.060), hold slack 7.319 ps (was
+1.531), 107,392 cells after synthesis (was 107,413), cell area 18,395 um2
+(was 18,430), wire 1.273 m (was 1.295), power 120.37 mW (was 120.57),
+86,682 timed endpoints (was 87,638); period, areas, exceptions (27),
+excepted endpoints (1,068), max delays and the bench figures unchanged.
+Commits after 3cd365c change documents only.
 
 Report excerpts
 ---------------

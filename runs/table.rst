@@ -368,3 +368,13 @@ folder.
      - 0
      - 17,216 (cells and taps, placed)
      - rtl-repairs
+   * - record run of the repaired RTL, make signoff --record, fresh clone
+     - 3cd365c
+     - sign-off, SIGNOFF PASS, 28 passed, 16 figures recorded
+     - +13.9 (sign-off), +9.9 (flow)
+     - 0
+     - +7.3 (sign-off, shift, FF), +3.7 (flow, shift, FF)
+     - 0
+     - 0
+     - 17,216 (cells and taps, placed)
+     - rtl-repairs

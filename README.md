@@ -8,7 +8,7 @@ register ring configures the block. It is one flat ASAP7 level, `vte`, with
 core_clk at 680 ps behind 13 regional clock gates, signed off in modes `func`
 and `shift`.
 
-![Routed layout of rtl/ (the RTL of commit a1f7ee6), drawn by make picture in the record run of commit b1c6c09: slices 0 to 3 blue, cyan, green and olive from west to east, packer rose, ring node brown, bank array SRAMs pale purple, drain orange; the core_clk trunk in black with its 13 regional gates as white squares; supply grid hidden. Release 1.1's layout is runs/eco-sync-layout.png](runs/rtl-layout.png)
+![Routed layout of rtl/ (the RTL of commit a1f7ee6), drawn by make picture in the record run of commit b1c6c09 and again, the same file, in that of commit 3cd365c: slices 0 to 3 blue, cyan, green and olive from west to east, packer rose, ring node brown, bank array SRAMs pale purple, drain orange; the core_clk trunk in black with its 13 regional gates as white squares; supply grid hidden. Release 1.1's layout is runs/eco-sync-layout.png](runs/rtl-layout.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review of the plan is doc/design_review.rst, the
@@ -16,8 +16,10 @@ clock trunk as built is doc/trunk.rst, chip integration is in
 doc/integration.rst, ECO 1 on release 1.0 is doc/eco-sync.rst, and ECO 2
 on release 1.1 is doc/eco-timing.rst.
 
-**Status: release 1.1 is commit 3d0deaf, signed off; the layout of this
-tree's rtl/ is a new run from RTL, not yet signed off.** Release 1.1 is
+**Status: release 1.1 is commit 3d0deaf, signed off under the release
+bars; the layout of this tree's rtl/ is a new run from RTL, which ended in
+SIGNOFF PASS in its record run (commit 3cd365c) and has no release run
+yet.** Release 1.1 is
 release 1.0's routed layout with ECO 1, which moves each word assembler's
 sync request from eight words to four (doc/eco-sync.rst). One
 `make signoff-eco1 SIGNOFF_ARGS=--release` from a fresh clone of commit
@@ -55,16 +57,15 @@ at least 0.5 buffer words a cycle at 1.64 times the drain's rate and the
 words lost within 10% of the excess, is not met with exact loss markers
 (make bench-strict, listed in signoff/pending; Closed and open).
 
-Figures of the record run, `make signoff SIGNOFF_ARGS=--record` started
-at commit b1c6c09 (rtl/ as at commit a1f7ee6, unchanged since), read from
-the sign-off's logs and the files its checks left, with the project's
-checks run beside it, unless the row says otherwise. Every sign-off check
-that ended passed; the run was stopped in the timing audit, which traces
-each port alone at one thread a mode and could not end within the
-session, so it gave no verdict and recorded nothing. That run started on
-the routed DEF and GDS of the flow run before it while make remade them
-from the same RTL; the sign-off's own copy of the DEF it read equals the
-remade DEF byte for byte (runs/rtl-repairs.rst, Record run).
+Figures of the record run, `make signoff SIGNOFF_ARGS=--record` in a
+fresh clone of commit 3cd365c (rtl/ as at commit a1f7ee6, unchanged since;
+later commits change documents only), read from the sign-off's log and the
+files its checks left, with the project's checks run beside it, unless the
+row says otherwise. The run ended in SIGNOFF PASS, 28 checks passed, 5
+hours 30 minutes after the sign-off began, and wrote runs/signoff.csv
+(runs/rtl-repairs.rst, Record run of commit 3cd365c). Its flow rebuilt the
+layout of the earlier, stopped record run of commit b1c6c09 byte for byte
+(routed DEF and picture).
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -92,10 +93,10 @@ remade DEF byte for byte (runs/rtl-repairs.rst, Record run).
 | scan chains | 16, equal within one flop | 16 of 1,269 or 1,270 flops, 44 lockup latches; shift simulation passes | make scan-shift |
 | hold false paths of shift mode | proved | 334 pins in 5 patterns | make shift-exceptions |
 | four-state reset, control outputs known | no X | pass on the RTL and its netlist | make reset-x |
-| bound checks inside the drain and assemblers | no failure | 12 of 12 runs (make bench-internal in the record run; again at commit d27020c with the item bound), 5 of 5 at LANES 4 (make bench-lanes4 at commits b1c6c09 and d27020c) | make bench-internal, bench-lanes4 |
+| bound checks inside the drain and assemblers | no failure | 12 of 12 runs (make bench-internal in the record run of commit 3cd365c, the item bound included), 5 of 5 at LANES 4 (make bench-lanes4 at commits b1c6c09 and d27020c) | make bench-internal, bench-lanes4 |
 | hand-off views read back | model within 3 ps of flat | 1.3 ps (SS), 0.3 ps (FF) | make readback |
 | cells | planned 106,000 | 107,424 synthesized (20,313 registers) | synthesis; sign-off size |
-| constraints audit | sdc, clocks, constrained, exceptions pass | not measured: the run was stopped in the audit (func 3,735 and shift 2,517 of 4,904 traces) | sign-off timing audit |
+| constraints audit | sdc, clocks, constrained, exceptions pass | pass (23, 16, 19 and 3 items); 27 exceptions on 1,068 endpoints, 86,682 endpoints timed; the audit took 3 h 13 min (func) and 4 h 54 min (shift) | sign-off sdc, clocks, constrained, exceptions |
 
 ## Release 1.1: targets and results
 
@@ -281,11 +282,12 @@ Closed:
 
 Open:
 
-* The layout of rtl/ is not signed off. Its record run (commit b1c6c09)
-  passed every sign-off check that ended, and was stopped in the timing
-  audit, so it has no verdict and runs/signoff.csv still holds release
-  1.0's vte figures. A record run that reaches the end, then a release
-  run, are to come; until then release 1.1 is the release.
+* The layout of rtl/ has no release run yet. Its record run (commit
+  3cd365c) ended in SIGNOFF PASS and wrote runs/signoff.csv; a release
+  run (`make signoff SIGNOFF_ARGS=--release` from a fresh clone) is to
+  come, and until it passes release 1.1 is the release. A whole sign-off
+  of this layout takes about 5.5 hours, most of it the timing audit of
+  mode shift at one thread.
 * Wrap mode under overload keeps exact loss markers, one at each gap in
   the buffer words, as the specification and the interface notes give
   them and the bench's wrap checks count them. The expectation stated for
@@ -362,9 +364,8 @@ seen to fail, one script a case, each run by hand and recorded in runs/.
 
 build/ holds every result and is never committed. runs/ keeps the table of
 runs and a record of each run that decided something. runs/signoff.csv is
-the sign-off command's record: vte's figures from the signed-off run of
-commit 4e702da (runs/signoff-final.rst), its slacks renewed from release
-1.0's layout (runs/verification-checks.rst), and vte_eco1's figures from
+the sign-off command's record: vte's figures from the record run of
+commit 3cd365c, the layout of rtl/ (runs/rtl-repairs.rst), and vte_eco1's figures from
 the ECO's record run (runs/eco-sync.rst), and vte_eco2's from ECO 2's
 record run of commit 90ae3cd's build (runs/eco-timing.rst) with its four
 audit figures from a record run of the audit alone
