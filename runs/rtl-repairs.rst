@@ -315,6 +315,32 @@ Commits after 3cd365c change documents only.
 Report excerpts
 ---------------
 
+The record run of commit 3cd365c, the timing audit and the verdict
+(make signoff SIGNOFF_ARGS=--record, its log):
+
+.. code-block:: text
+
+   PASS  constrained  19 of 19 items passed, 19793 s
+           note: timed by set_max_delay alone, with no port budget: core_rst_n, fab_rst_n, ring_rst_n
+   PASS  exceptions   3 of 3 items passed, 19794 s
+           note: not proved here, and so in need of the project's proof or assertion: the multicycle paths, or false paths inside one clock, at constraints/shift.sdc:79
+   PASS  sdc          23 of 23 items passed, 19796 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_records_per_cycle=4 bench_addresses_per_lane_cycle=1 bench_record_latency_cycles=10 synth_cells=1.0739e+05 die_area_um2=64121 core_area_um2=62971 cell_area_um2=18395 wire_length_um=1.2733e+06 power_mw=120.37 period_ns=0.68 setup_slack_ns=0.013943 hold_slack_ns=0.007319 timed_endpoints=86682 exceptions=27 excepted_endpoints=1068 max_delays_ns=6.68
+   SIGNOFF PASS vte: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The false paths at constraints/shift.sdc line 79 are the hold false paths
+of shift mode that make shift-exceptions proves (334 pins in 5 patterns,
+in the same run).
+
+make check-floorplan on that run's build, after the run:
+
+.. code-block:: text
+
+   PASS utilization: 63.0% (cells and taps 17216 um2, macros 22472 um2, core 62971 um2; target 62% within 5 points)
+   PASS scan: 16 chains of 1269 to 1270 flops, 44 lockup latches, 20313 scan flops
+   8 passed, 0 failed
+
 `signoff run signoff/vte.toml --only slack,electrical -j 4` on the first
 flow run's build (RTL of commit a1f7ee6):
 
@@ -354,7 +380,8 @@ make bench-strict at commit b1c6c09, with the row in signoff/pending:
    FAIL wrap_overload_strict (exit 0): ERROR at 11667.510 ns: wrap overload: with the buffer full the drain gave 0.414 buffer words a cycle, below 0.5
    OPEN wrap_overload_strict (listed as bench_wrap_overload_strict/vte)
 
-make clock-report in the record run (SS):
+make clock-report in the record runs of commits b1c6c09 and 3cd365c
+(the same lines in both, SS):
 
 .. code-block:: text
 
@@ -365,5 +392,5 @@ make clock-report in the record run (SS):
    PASS fab_clk insertion 259.1 ps at ss (at most 380)
    PASS SLVT share 28.4% (37884 of 133537 cells, at most 32%)
 
-The layout picture drawn by make picture in the record run is
-runs/rtl-layout.png.
+The layout picture drawn by make picture in both record runs (the same
+file) is runs/rtl-layout.png.

@@ -82,7 +82,7 @@ layout of the earlier, stopped record run of commit b1c6c09 byte for byte
 | regional gates, core_clk flops behind them | 13; at least 85% | 13; 99.5% (19,859 of 19,967) | make clock-report |
 | pulse width at regional gates and behind them | Liberty min_pulse_width | worst slack 226.8 ps (SS), 232.7 ps (FF) | make clock-report |
 | SLVT share of cells | at most 32% | 28.4% | make clock-report |
-| utilization at placement | 62% | 63.0% | make check-floorplan |
+| utilization at placement | 62% | 63.0% (8 of 8 floorplan checks pass; make check-floorplan run on the record run's build after it ended) | make check-floorplan |
 | static IR drop per rail | at most 3% | 0.46% VDD (3.22 mV), 0.47% VSS (3.31 mV) | sign-off ir |
 | DRC and LVS | clean | pass (the deck on 137 of 684 windows drawn by the command); LVS pass | sign-off drc, lvs |
 | equivalence, routed netlist to RTL | proved | proved | make equiv, sign-off equiv and rtl |
@@ -95,7 +95,7 @@ layout of the earlier, stopped record run of commit b1c6c09 byte for byte
 | four-state reset, control outputs known | no X | pass on the RTL and its netlist | make reset-x |
 | bound checks inside the drain and assemblers | no failure | 12 of 12 runs (make bench-internal in the record run of commit 3cd365c, the item bound included), 5 of 5 at LANES 4 (make bench-lanes4 at commits b1c6c09 and d27020c) | make bench-internal, bench-lanes4 |
 | hand-off views read back | model within 3 ps of flat | 1.3 ps (SS), 0.3 ps (FF) | make readback |
-| cells | planned 106,000 | 107,424 synthesized (20,313 registers) | synthesis; sign-off size |
+| cells | planned 106,000 | 107,424 synthesized (20,313 registers) in synthesis's log; 107,392 in the sign-off's count (synth_cells) | synthesis; sign-off size |
 | constraints audit | sdc, clocks, constrained, exceptions pass | pass (23, 16, 19 and 3 items); 27 exceptions on 1,068 endpoints, 86,682 endpoints timed; the audit took 3 h 13 min (func) and 4 h 54 min (shift) | sign-off sdc, clocks, constrained, exceptions |
 
 ## Release 1.1: targets and results
