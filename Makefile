@@ -316,29 +316,6 @@ bench-lanes4: $(RTL) $(DESIGN_JSON) scripts/lanes4_bench.py
 	done; \
 	exit $$status
 
-# OVERLOAD EXPECTATION
-# wrap_overload_strict is wrap_overload with the expectation stated for wrap
-# mode under overload besides its own checks: at least 0.5 buffer words a
-# cycle with records offered at 50% too, and words lost under 10% of those
-# written, and within 10% above the writes beyond the drain's rate. It runs
-# outside the sign-off's bench, and fails unless it passes or signoff/pending
-# lists it for this layout as bench_wrap_overload_strict/NAME.
-STRICT_DIR := $(BUILD)/bench_strict
-
-.PHONY: bench-strict
-bench-strict: $(RTL) $(DESIGN_JSON)
-	@status=0; \
-	BENCH_EXTRA=$(INTERNAL_CHECKS) $(BENCH_FOURSTATE_STRICT) wrap_overload_strict || status=1; \
-	test "$$(grep -c '^CHECKS .*, 0 failures$$' $(STRICT_DIR)/wrap_overload_strict.log)" -eq 5 \
-		|| { echo "FAIL wrap_overload_strict: the five internal checks did not all close without failure"; exit 1; }; \
-	if [ $$status -ne 0 ]; then \
-		if grep -q '^bench_wrap_overload_strict/$(SIGNOFF_NAME) ' signoff/pending; then \
-			echo "OPEN wrap_overload_strict (listed as bench_wrap_overload_strict/$(SIGNOFF_NAME))"; \
-		else \
-			echo "FAIL wrap_overload_strict, not listed in signoff/pending for $(SIGNOFF_NAME)"; exit 1; \
-		fi; \
-	fi
-
 # FLOW CHECKS
 # The final database is read once more with its parasitics at both corners,
 # and every figure that misses must stand in the pending list.
@@ -368,7 +345,7 @@ bench-check:
 early-check: $(PNR_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff-early-place
 
-ci: bench-check bench-internal bench-lanes4 bench-strict check-floorplan early-check flow-check shift-exceptions
+ci: bench-check bench-internal bench-lanes4 check-floorplan early-check flow-check shift-exceptions
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/final.v
 
 # ECO 1

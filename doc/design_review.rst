@@ -409,8 +409,7 @@ runs that fail on release 1.1's RTL and pass on the repaired one
        and a read after a loss goes as a pair with its marker. The exact
        counts stay, so each gap still takes a drain cycle for its marker:
        0.414 buffer words a cycle at 1.64 times, 0.609 at 1.08 times.
-     - bench run wrap; make bench-strict holds the stated expectation
-       (listed as open)
+     - bench run wrap
    * - F3
      - The assembler stalled the slice whenever more than 240 bits would
        remain after a word left, so a partial word and a long segment

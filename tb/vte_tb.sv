@@ -956,7 +956,7 @@ module vte_tb;
     if ($value$plusargs("test=%s", name) && name == "reset_core") limit_us = 150.0;
     else if (name == "reset_fab_ring") limit_us = 250.0;
     else if (name == "fab_flush") limit_us = 150.0;
-    else if (name == "wrap" || name == "wrap_overload" || name == "wrap_overload_strict") limit_us = 140.0;
+    else if (name == "wrap" || name == "wrap_overload") limit_us = 140.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     $display("ERROR: watchdog after %0.1f us in test %s", limit_us, test_name);

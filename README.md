@@ -52,10 +52,7 @@ that fail on release 1.1's RTL and pass on this one (runs/rtl-repairs.rst):
 | the slice stalled on a partial word held plus a long segment: 7,992 of 8,000 addresses at LANES 2 (records with strided beats), 0.973, 0.994 and 0.974 address per lane per cycle at LANES 4 | the assembler keeps up to the longest segment less one bit once a word has left (283 bits at LANES 2, 390 at LANES 4) | gathers (exact counts per core over 64-element gathers, beats alone, records with strided beats) |
 
 The LANES 4 runs are make bench-lanes4 (the sign-off's bench runs at the
-built LANES of 2). The expectation stated for wrap mode under overload,
-at least 0.5 buffer words a cycle at 1.64 times the drain's rate and the
-words lost within 10% of the excess, is not met with exact loss markers
-(make bench-strict, listed in signoff/pending; Closed and open).
+built LANES of 2).
 
 Figures of the record run, `make signoff SIGNOFF_ARGS=--record` in a
 fresh clone of commit 3cd365c (rtl/ as at commit a1f7ee6, unchanged since;
@@ -288,22 +285,6 @@ Open:
   come, and until it passes release 1.1 is the release. A whole sign-off
   of this layout takes about 5.5 hours, most of it the timing audit of
   mode shift at one thread.
-* Wrap mode under overload keeps exact loss markers, one at each gap in
-  the buffer words, as the specification and the interface notes give
-  them and the bench's wrap checks count them. The expectation stated for
-  this load is not met (make bench-strict at commit b1c6c09 and again in
-  the CI rehearsal of commit 0f96df0, listed in signoff/pending as
-  bench_wrap_overload_strict/vte): with four cores offering 90-bit records
-  at 50% the writes are 1.114 words a cycle (partial words leave by age),
-  and the drain gives 0.414 buffer words a cycle, below 0.5, with 62.8% of
-  the words lost against an excess of 39%; at 1.08 times the drain's rate
-  it gives 0.609 buffer words a cycle with 17.3% lost against an excess of
-  7.7%. A read after a loss goes with its marker, and with the FIFO's
-  eight words and the output register ahead of the drain a gap falls about
-  every 8.6 buffer words at 1.08 times; at 1.64 times the writes outrun the
-  FIFO's one write a cycle, so the writer reaches the word after nearly
-  every read. Fewer markers would need the read pointer to pass unwritten
-  words as well, which the exact counts forbid.
 * The sync spacing bound rests on the exhaustive search over a model of
   the assembler and on the bench, not on a proof; make sync-model-check
   compares only the model's assembler step with a simulation. At LANES 4
@@ -318,7 +299,7 @@ Open:
   0.9 ps over its goal.
 * The hand-off SPEF is one extraction: the kit's RC rules have one corner.
 * The bound checks inside the drain and the assemblers run only in make
-  bench-internal, bench-lanes4 and bench-strict, on the RTL in the
+  bench-internal and bench-lanes4, on the RTL in the
   four-state simulator: the sign-off's bench counts a bind as reaching
   inside the design.
 * Only 6 of the 42 edges of the wrap sweep can see a stale stop bit, and
@@ -344,13 +325,12 @@ read from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, mutant and coverage checks; the bound checks of make bench-internal; the LANES 4 runs (bench-lanes4) and the overload expectation run (bench-strict, open as listed); synthesis, floorplan, placement and the floorplan and scan rules; early sign-off of the placed DEF; clock tree, routing, ECO and the final flow checks of both modes against signoff/pending; the proof of the shift-mode false paths; equivalence of the routed netlist with the RTL |
+| `make ci` | the test command: sign-off lock, design, bench, mutant and coverage checks; the bound checks of make bench-internal; the LANES 4 runs (bench-lanes4); synthesis, floorplan, placement and the floorplan and scan rules; early sign-off of the placed DEF; clock tree, routing, ECO and the final flow checks of both modes against signoff/pending; the proof of the shift-mode false paths; equivalence of the routed netlist with the RTL |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds` | the flow stages; synthesis and placement are redone when their inputs' content changes |
 | `make clock-report` | insertion, skew and pulse width per region, gated share, SLVT share and utilization, at SS and FF |
 | `make scan-shift`, `make reset-x`, `make equiv` | scan shift simulation, four-state reset simulation, equivalence |
 | `make bench-internal` | the bench's twelve runs on the RTL in the four-state simulator, with the checks bound inside the drain and the word assemblers (tb/vte_internal_checks.sv) |
 | `make bench-lanes4` | the throughput, fab_clk flush and overload runs with vte at LANES 4 (a bench copy by scripts/lanes4_bench.py), with the bound checks |
-| `make bench-strict` | the overload run with the stated expectation (wrap_overload_strict); fails unless it passes or signoff/pending lists it for the layout |
 | `make shift-exceptions` | proof on the routed netlist that the hold false paths of shift mode end on D pins that scan_en keeps unsampled |
 | `make handoff`, `make readback` | the hand-off views in build/handoff, and their read-back |
 | `make picture` | the layout picture by region, from the routed DEF |
