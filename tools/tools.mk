@@ -38,8 +38,6 @@ SIM_UNIT = tools/sim_unit.sh
 # The bench on the RTL in the four-state simulator; BENCH_EXTRA adds files.
 BENCH_FOURSTATE = SIM_WORK=$(BUILD)/bench_internal DESIGN_JSON=$(DESIGN_JSON) tools/sim_fourstate.sh
 # The same bench with vte at LANES = 4, from the copy that
-# scripts/lanes4_bench.py writes, and the bench's run that holds the
-# overload expectations.
+# scripts/lanes4_bench.py writes.
 BENCH_FOURSTATE_LANES4 = SIM_WORK=$(BUILD)/bench_lanes4 DESIGN_JSON=$(BUILD)/bench_lanes4/src/design.json \
 	BENCH_PLUSARGS=+lanes=4 tools/sim_fourstate.sh
-BENCH_FOURSTATE_STRICT = SIM_WORK=$(BUILD)/bench_strict DESIGN_JSON=$(DESIGN_JSON) tools/sim_fourstate.sh
