@@ -311,7 +311,9 @@ record, setup slack 13.943 ps (was 5.060), hold slack 7.319 ps (was
 (was 18,430), wire 1.273 m (was 1.295), power 120.37 mW (was 120.57),
 86,682 timed endpoints (was 87,638); period, areas, exceptions (27),
 excepted endpoints (1,068), max delays and the bench figures unchanged.
-Commits after 3cd365c change documents only.
+Commits from 3cd365c to f2b35d5 change documents only; commit 18b6a5f
+removes the overload expectation run from the bench and CI (below), with
+rtl/, the constraints and the flow unchanged.
 
 Overload expectation withdrawn
 ------------------------------
