@@ -341,6 +341,12 @@ or a marker at 97% or more of its cycles, with at least one buffer word
 for each marker, and at 1.08 times at least 0.5 buffer words a cycle.
 rtl/ and the layout do not change.
 
+After the removal, the bench run wrap passed in the four-state simulator
+(tools/sim_fourstate.sh wrap at commit 97f19d1: at 1.64 times, 4,152
+buffer words and 2,649 markers, the drain busy at 100.0% of its cycles),
+and ``make bench-lanes4 LANES4_RUNS=wrap_overload`` passed at commit
+394b34c with the five bound checks at 0 failures.
+
 Report excerpts
 ---------------
 
