@@ -1,7 +1,10 @@
 Release runs
 ============
 
-Five release runs in a fresh clone beside the locked limits. The run of
+Six release runs in a fresh clone beside the locked limits. The run of
+commit 97f19d1, ``make signoff SIGNOFF_ARGS=--release`` of the layout of
+rtl/, was stopped in the timing audit when the time available for it ran
+out, with no check failed; release 2.0 is not made. The run of
 commit 9004f4e, ``make signoff-eco2 SIGNOFF_ARGS=--release``, ended in
 SIGNOFF FAIL on the record check alone, so release 1.2 is not made. The
 run of commit 3d0deaf, ``make signoff-eco1 SIGNOFF_ARGS=--release``, ended
@@ -10,6 +13,97 @@ in SIGNOFF PASS and makes release 1.1. The three runs before it,
 The third, of commit 64dfc67, ended in SIGNOFF PASS and makes release
 1.0. The first two were stopped in the sign-off command's timing audit
 when the time available for them ran out.
+
+Release run of commit 97f19d1, stopped in the timing audit
+----------------------------------------------------------
+
+Run: ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit
+97f19d1 beside the locked limits, build folder of its own outside the
+clone, on a host with 15 cores and 47 GB (sign-off at -j 6), started at
+05:11 with nothing else heavy beside it. The make built the layout of
+rtl/ from synthesis to GDS (PNR_THREADS 4) in 15 minutes, so that
+``signoff run signoff/vte.toml -D build=build -j 6 --release`` began at
+05:26. signoff/pending held no row. The project's checks ran beside it
+from 05:26 to 05:47, all passing. The run was stopped at 10:44, in the
+timing audit of mode shift, when the time available for it ran out; it
+gave no verdict and release 2.0 is not made.
+
+The layout equals that of the record run of commit 3cd365c
+(runs/rtl-repairs.rst) byte for byte: commits 3cd365c to 97f19d1 change
+no file that synthesis or the flow reads.
+
+.. code-block:: text
+
+   8f99d9bc2d022fa90726e0f40fd53873  synth/vte.v
+   ce81a64b3799f0810bb02f975227a431  pnr/final.def
+   46e33356326738acb7ff10eec9405a33  pnr/final.v
+   8b498709f87c93351eaf72efdf3e4330  pnr/final.spef
+   39c14724d6ad239aaed6b41b571a87b1  pnr/scan_chains.txt
+   4c0f9da05f7715865d4e1355627344c0  pnr/layout.png
+
+The GDS equals the record run's but for the dates in its headers
+(scripts/gds_compare.py: ``GDS EQUAL but for dates: 22563775 records,
+301 header dates differ``). The sign-off's timing facts
+(timing/MODE/CORNER/sta.tsv, three corners in each mode) differ from the
+record run's only in the clone's path in the lines that name the
+constraint files.
+
+From the run's log, with the figures of the record run: make
+bench-internal ``INTERNAL CHECKS PASS: 12 runs``; read-back 1.3 ps (SS)
+and 0.3 ps (FF), at most 3.0; make reset-x on the RTL and the netlist;
+make scan-shift; make shift-exceptions (``5 patterns, 334 pins proved``);
+make flow-check (func setup +9.9 ps at SS, hold +10.8 ps at FF, shift
+hold +12.1 ps at SS and +3.7 ps at FF, router DRC 0); make clock-report
+(core_clk skew 43.0 ps at SS and 35.0 ps at FF, 0 of 19,999 sinks outside
+320 to 380 ps at SS, mean 346.7 ps; fab_clk 259.1 and 16.1 ps at SS;
+99.5% of core_clk flops behind regional gates; SLVT 28.4%); make equiv
+EQUIVALENT. scripts/check_floorplan.py with make check-floorplan's
+arguments, run on this build during the timing audit: 8 passed, 0 failed,
+utilization 63.0%.
+
+The sign-off's lines before the stop, in the order the log printed them;
+the four checks of the timing audit (sdc, clocks, constrained,
+exceptions), levels, goals, faults and record had not printed:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 94 s
+   PASS  design       14 of 14 items passed, 114 s
+   PASS  placement    4 of 4 items passed, 127 s
+   PASS  structure    7 of 7 items passed, 142 s
+   PASS  grid         7 of 7 items passed, 223 s
+   PASS  crossings    9 of 9 items passed, 398 s
+   PASS  macros       7 of 7 items passed, 704 s
+   PASS  bench        18 of 18 items passed, 789 s
+   PASS  lvs          7 of 7 items passed, 885 s
+   PASS  coverage     3 of 3 items passed, 1345 s
+   PASS  parasitics   3 of 3 items passed, 1438 s
+   PASS  electrical   13 of 13 items passed, 1438 s
+   PASS  slack        36 of 36 items passed, 1443 s
+   PASS  corners      11 of 11 items passed, 1444 s
+   PASS  routing      6 of 6 items passed, 2203 s
+   PASS  power        5 of 5 items passed, 2379 s
+   PASS  equiv        6 of 6 items passed, 2416 s
+   PASS  rtl          6 of 6 items passed, 2798 s
+   PASS  gatesim      24 of 24 items passed, 3034 s
+   PASS  ir           2 of 2 items passed, 3173 s
+   PASS  drc          3 of 3 items passed, 4736 s
+   PASS  mutants      2 of 2 items passed, 4767 s
+
+The timing audit traces each port alone, twice in each mode, in one
+OpenROAD process a mode at one thread. Both processes started at 05:52.
+Mode func ended at 09:42 (3 hours 50 minutes, against 3 hours 13 minutes
+in the record run). Mode shift ended its first pass at about 08:40 (2
+hours 48 minutes, against about 2 hours 33 minutes) and had traced
+1,438 of 2,455 ports of its second pass at the stop, at 10 to 16
+ports a minute, against 13 to 41 in the record run (samples of
+timing/MODE/SS/audit.tsv every ten minutes). At that pace the run would
+have ended at about 11:40, some 6 hours 30 minutes after it started,
+beyond the time available. No check had failed.
 
 ECO 2, commit 9004f4e: SIGNOFF FAIL, release 1.2 not made
 ---------------------------------------------------------

@@ -18,8 +18,9 @@ on release 1.1 is doc/eco-timing.rst.
 
 **Status: release 1.1 is commit 3d0deaf, signed off under the release
 bars; the layout of this tree's rtl/ is a new run from RTL, which ended in
-SIGNOFF PASS in its record run (commit 3cd365c) and has no release run
-yet.** Release 1.1 is
+SIGNOFF PASS in its record run (commit 3cd365c); its release run of
+commit 97f19d1 was stopped in the timing audit with no check failed, and
+release 2.0 is not made.** Release 1.1 is
 release 1.0's routed layout with ECO 1, which moves each word assembler's
 sync request from eight words to four (doc/eco-sync.rst). One
 `make signoff-eco1 SIGNOFF_ARGS=--release` from a fresh clone of commit
@@ -279,12 +280,16 @@ Closed:
 
 Open:
 
-* The layout of rtl/ has no release run yet. Its record run (commit
-  3cd365c) ended in SIGNOFF PASS and wrote runs/signoff.csv; a release
-  run (`make signoff SIGNOFF_ARGS=--release` from a fresh clone) is to
-  come, and until it passes release 1.1 is the release. A whole sign-off
-  of this layout takes about 5.5 hours, most of it the timing audit of
-  mode shift at one thread.
+* The layout of rtl/ has no release. Its record run (commit 3cd365c)
+  ended in SIGNOFF PASS and wrote runs/signoff.csv. Its release run
+  (`make signoff SIGNOFF_ARGS=--release` from a fresh clone of commit
+  97f19d1) passed every check that ended, and was stopped at 10:44 in the
+  timing audit of mode shift, 1,438 of 2,455 ports into its second pass,
+  when the time available for it ran out (runs/signoff-release.rst).
+  Until a release run passes, release 1.1 is the release. A whole
+  sign-off of this layout, flow included, took 5 hours 44 minutes in the
+  record run, and the release run's pace points to about 6 hours 30
+  minutes; most of it is the timing audit of mode shift at one thread.
 * The sync spacing bound rests on the exhaustive search over a model of
   the assembler and on the bench, not on a proof; make sync-model-check
   compares only the model's assembler step with a simulation. At LANES 4
@@ -354,7 +359,8 @@ runs/signoff-release.rst keeps
 the release runs of release 1.1 and release 1.0, ECO 2's release run of
 commit 9004f4e, which failed on the record check, and the two earlier
 release runs, of commits e1269a3 and f564841, which were stopped in the
-timing audit. runs/rtl-repairs.rst keeps the runs of the repaired RTL,
+timing audit, and the release run of the layout of rtl/ at commit
+97f19d1, stopped in the timing audit too. runs/rtl-repairs.rst keeps the runs of the repaired RTL,
 among them the record run of commit b1c6c09, stopped in the timing audit.
 The picture above, runs/rtl-layout.png, was drawn by `make picture` in
 that run; release 1.1's layout, drawn in its release run, is
