@@ -8,7 +8,7 @@ register ring configures the block. It is one flat ASAP7 level, `vte`, with
 core_clk at 680 ps behind 13 regional clock gates, signed off in modes `func`
 and `shift`.
 
-![Routed layout of rtl/ (the RTL of commit a1f7ee6), drawn by make picture in the record run of commit b1c6c09 and again, the same file, in that of commit 3cd365c: slices 0 to 3 blue, cyan, green and olive from west to east, packer rose, ring node brown, bank array SRAMs pale purple, drain orange; the core_clk trunk in black with its 13 regional gates as white squares; supply grid hidden. Release 1.1's layout is runs/eco-sync-layout.png](runs/rtl-layout.png)
+![Routed layout of rtl/ (the RTL of commit a1f7ee6), drawn by make picture in the record run of commit b1c6c09 and again, the same file, in that of commit 3cd365c and in the stopped release run of commit 97f19d1: slices 0 to 3 blue, cyan, green and olive from west to east, packer rose, ring node brown, bank array SRAMs pale purple, drain orange; the core_clk trunk in black with its 13 regional gates as white squares; supply grid hidden. Release 1.1's layout is runs/eco-sync-layout.png](runs/rtl-layout.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review of the plan is doc/design_review.rst, the
@@ -57,13 +57,18 @@ built LANES of 2).
 
 Figures of the record run, `make signoff SIGNOFF_ARGS=--record` in a
 fresh clone of commit 3cd365c (rtl/ as at commit a1f7ee6, unchanged since;
-later commits change documents only), read from the sign-off's log and the
+later commits change no file that synthesis or the flow reads, and commit
+18b6a5f removes the overload expectation run from the bench and CI), read from the sign-off's log and the
 files its checks left, with the project's checks run beside it, unless the
 row says otherwise. The run ended in SIGNOFF PASS, 28 checks passed, 5
 hours 30 minutes after the sign-off began, and wrote runs/signoff.csv
 (runs/rtl-repairs.rst, Record run of commit 3cd365c). Its flow rebuilt the
 layout of the earlier, stopped record run of commit b1c6c09 byte for byte
-(routed DEF and picture).
+(routed DEF and picture). The release run of commit 97f19d1, stopped in
+the timing audit, rebuilt the same layout and gave the same figures in
+every check that ended, the project's checks included
+(runs/signoff-release.rst); the audit's figures in the last row are the
+record run's alone.
 
 | target | limit | measured | check |
 |---|---|---|---|
