@@ -388,3 +388,13 @@ folder.
      - 0
      - 17,216 (cells and taps, placed)
      - signoff-release
+   * - release run of the layout of rtl/, make signoff --release, fresh clone, stopped in the timing audit of mode shift
+     - ef3dbff
+     - sign-off, every ended check passed, no verdict, release 2.0 not made
+     - +13.9 (sign-off), +9.9 (flow)
+     - 0
+     - +7.3 (sign-off, shift, FF), +3.7 (flow, shift, FF)
+     - 0
+     - 0
+     - 17,216 (cells and taps, placed)
+     - signoff-release

@@ -8,7 +8,7 @@ register ring configures the block. It is one flat ASAP7 level, `vte`, with
 core_clk at 680 ps behind 13 regional clock gates, signed off in modes `func`
 and `shift`.
 
-![Routed layout of rtl/ (the RTL of commit a1f7ee6), drawn by make picture in the record run of commit b1c6c09 and again, the same file, in that of commit 3cd365c and in the stopped release run of commit 97f19d1: slices 0 to 3 blue, cyan, green and olive from west to east, packer rose, ring node brown, bank array SRAMs pale purple, drain orange; the core_clk trunk in black with its 13 regional gates as white squares; supply grid hidden. Release 1.1's layout is runs/eco-sync-layout.png](runs/rtl-layout.png)
+![Routed layout of rtl/ (the RTL of commit a1f7ee6), drawn by make picture in the record run of commit b1c6c09 and again, the same file, in that of commit 3cd365c and in the stopped release runs of commits 97f19d1 and ef3dbff: slices 0 to 3 blue, cyan, green and olive from west to east, packer rose, ring node brown, bank array SRAMs pale purple, drain orange; the core_clk trunk in black with its 13 regional gates as white squares; supply grid hidden. Release 1.1's layout is runs/eco-sync-layout.png](runs/rtl-layout.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review of the plan is doc/design_review.rst, the
@@ -18,9 +18,9 @@ on release 1.1 is doc/eco-timing.rst.
 
 **Status: release 1.1 is commit 3d0deaf, signed off under the release
 bars; the layout of this tree's rtl/ is a new run from RTL, which ended in
-SIGNOFF PASS in its record run (commit 3cd365c); its release run of
-commit 97f19d1 was stopped in the timing audit with no check failed, and
-release 2.0 is not made.** Release 1.1 is
+SIGNOFF PASS in its record run (commit 3cd365c); its release runs of
+commits 97f19d1 and ef3dbff were both stopped in the timing audit with no
+check failed, and release 2.0 is not made.** Release 1.1 is
 release 1.0's routed layout with ECO 1, which moves each word assembler's
 sync request from eight words to four (doc/eco-sync.rst). One
 `make signoff-eco1 SIGNOFF_ARGS=--release` from a fresh clone of commit
@@ -64,8 +64,8 @@ row says otherwise. The run ended in SIGNOFF PASS, 28 checks passed, 5
 hours 30 minutes after the sign-off began, and wrote runs/signoff.csv
 (runs/rtl-repairs.rst, Record run of commit 3cd365c). Its flow rebuilt the
 layout of the earlier, stopped record run of commit b1c6c09 byte for byte
-(routed DEF and picture). The release run of commit 97f19d1, stopped in
-the timing audit, rebuilt the same layout and gave the same figures in
+(routed DEF and picture). The release runs of commits 97f19d1 and ef3dbff,
+both stopped in the timing audit, rebuilt the same layout and gave the same figures in
 every check that ended, the project's checks included
 (runs/signoff-release.rst); the audit's figures in the last row are the
 record run's alone.
@@ -286,15 +286,17 @@ Closed:
 Open:
 
 * The layout of rtl/ has no release. Its record run (commit 3cd365c)
-  ended in SIGNOFF PASS and wrote runs/signoff.csv. Its release run
-  (`make signoff SIGNOFF_ARGS=--release` from a fresh clone of commit
-  97f19d1) passed every check that ended, and was stopped at 10:44 in the
-  timing audit of mode shift, 1,438 of 2,455 ports into its second pass,
-  when the time available for it ran out (runs/signoff-release.rst).
-  Until a release run passes, release 1.1 is the release. A whole
-  sign-off of this layout, flow included, took 5 hours 44 minutes in the
-  record run, and the release run's pace points to about 6 hours 30
-  minutes; most of it is the timing audit of mode shift at one thread.
+  ended in SIGNOFF PASS and wrote runs/signoff.csv. Two release runs
+  (`make signoff SIGNOFF_ARGS=--release` from fresh clones of commits
+  97f19d1 and ef3dbff) passed every check that ended, and were stopped in
+  the timing audit of mode shift when the time available for them ran
+  out: the second at 16:33, 1,668 of 2,455 ports into the audit's second
+  pass (runs/signoff-release.rst). Until a release run passes, release
+  1.1 is the release. A whole sign-off of this layout, flow included,
+  took 5 hours 44 minutes in the record run; the two release runs' pace
+  points to 6 hours 15 to 6 hours 30 minutes, most of it the timing audit
+  of mode shift at one thread, so that a release run started in the first
+  minute of a six-hour window ends some 15 to 30 minutes after it.
 * The sync spacing bound rests on the exhaustive search over a model of
   the assembler and on the bench, not on a proof; make sync-model-check
   compares only the model's assembler step with a simulation. At LANES 4
@@ -364,8 +366,8 @@ runs/signoff-release.rst keeps
 the release runs of release 1.1 and release 1.0, ECO 2's release run of
 commit 9004f4e, which failed on the record check, and the two earlier
 release runs, of commits e1269a3 and f564841, which were stopped in the
-timing audit, and the release run of the layout of rtl/ at commit
-97f19d1, stopped in the timing audit too. runs/rtl-repairs.rst keeps the runs of the repaired RTL,
+timing audit, and the release runs of the layout of rtl/ at commits
+97f19d1 and ef3dbff, stopped in the timing audit too. runs/rtl-repairs.rst keeps the runs of the repaired RTL,
 among them the record run of commit b1c6c09, stopped in the timing audit.
 The picture above, runs/rtl-layout.png, was drawn by `make picture` in
 that run; release 1.1's layout, drawn in its release run, is
